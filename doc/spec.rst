@@ -1,0 +1,557 @@
+Burbot-DBF specification
+========================
+
+Burbot-DBF is the deblocking filter of the NVR SoC's decoder subsystem. It
+filters reconstructed macroblocks of two layers, a base layer and an ROI
+enhancement layer, both at full resolution, with the H.264 loop filter on
+8-bit 4:2:0 samples, and sends the filtered samples to the frame-store writer.
+It is one flat block in ASAP7 on a seven-metal stack, clocked at 712 ps
+(1.404 GHz) at the slow corner. What is seen at the ports and registers is in
+the Burbot-DBF interface note; this document gives the function, the
+structure and the budgets behind it.
+
+Function
+--------
+
+Each layer is filtered on its own. A layer's picture is divided into
+macroblocks of 16x16 luma and 8x8 samples of each chroma plane, and each
+macroblock into 4x4 luma blocks. Luma edges lie on every fourth column and
+row; chroma edges on columns and rows 0 and 4 of each macroblock. An edge is
+cut into segments of four luma lines, and all lines of a segment share one
+boundary strength (bS). A chroma line ``j`` (0 to 7 along the edge) belongs
+to luma segment ``j / 2`` of the matching luma edge: chroma edge 0 matches
+luma edge 0, and chroma edge 4 matches luma edge 8.
+
+Edge order
+~~~~~~~~~~
+
+We filter every vertical edge of a picture before any horizontal edge, and the
+horizontal pass reads vertically filtered samples. Vertical edges are filtered
+left to right along each row of macroblocks, horizontal edges top to bottom
+down each column of macroblocks. Every edge reads the samples as left by the
+edges before it. This is the order that HEVC uses, and it is the only one that
+gives one macroblock pair every 12 cycles with a three-cycle loop between
+dependent edges: in H.264's per-macroblock order, each macroblock adds a chain
+of six dependent edge segments, or 18 cycles per pair.
+
+The two orders give different samples near macroblock corners, and the filter
+is in the decoding loop. Whether SVAC streams are encoded for this order is an
+open question for the owner of the requirements, and the integration notes
+list it.
+
+Edges on the picture boundary are not filtered.
+
+Boundary strength
+~~~~~~~~~~~~~~~~~
+
+Motion information is for P prediction: each 4x4 block has one reference index
+(0 to 7) and one motion vector (14-bit horizontal, 12-bit vertical, signed,
+quarter samples). Bi-prediction is not supported. For the blocks ``p`` and
+``q`` on either side of a segment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition, first that holds
+     - bS
+   * - either macroblock intra, and the edge is a macroblock edge
+     - 4
+   * - either macroblock intra
+     - 3
+   * - either block has coded coefficients
+     - 2
+   * - reference indexes differ, or a motion component differs by 4 or more
+     - 1
+   * - otherwise
+     - 0
+
+Thresholds
+~~~~~~~~~~
+
+For luma, ``qPav = (QPp + QPq + 1) >> 1`` from the luma QPs of the two
+macroblocks. For chroma each QP is first mapped by
+``QPc = QPC[Clip3(0, 51, QPy + chroma_offset)]``, with the chroma QP offset of
+the frame header, and ``qPav`` is the rounded average of the two ``QPc``.
+
+``indexA = Clip3(0, 51, qPav + offsetA)`` and
+``indexB = Clip3(0, 51, qPav + offsetB)``, where each offset is the sum of the
+frame header's slice offset, the layer's offset and the offset of the ROI
+class of the macroblock that holds ``q0`` (the current macroblock). The
+register offsets come from the committed set (see the interface note).
+``alpha = ALPHA[indexA]``, ``beta = BETA[indexB]``, and for bS 1 to 3
+``tc0 = TC0[indexA][bS - 1]``.
+
+.. list-table:: Threshold tables (H.264, Tables 8-15 and 8-16)
+   :header-rows: 1
+
+   * - index
+     - ALPHA
+     - BETA
+     - TC0 bS 1, 2, 3
+   * - 0 to 15
+     - 0
+     - 0
+     - 0, 0, 0
+   * - 16
+     - 4
+     - 2
+     - 0, 0, 0
+   * - 17
+     - 4
+     - 2
+     - 0, 0, 1
+   * - 18
+     - 5
+     - 2
+     - 0, 0, 1
+   * - 19
+     - 6
+     - 3
+     - 0, 0, 1
+   * - 20
+     - 7
+     - 3
+     - 0, 0, 1
+   * - 21
+     - 8
+     - 3
+     - 0, 1, 1
+   * - 22
+     - 9
+     - 3
+     - 0, 1, 1
+   * - 23
+     - 10
+     - 4
+     - 1, 1, 1
+   * - 24
+     - 12
+     - 4
+     - 1, 1, 1
+   * - 25
+     - 13
+     - 4
+     - 1, 1, 1
+   * - 26
+     - 15
+     - 6
+     - 1, 1, 1
+   * - 27
+     - 17
+     - 6
+     - 1, 1, 2
+   * - 28
+     - 20
+     - 7
+     - 1, 1, 2
+   * - 29
+     - 22
+     - 7
+     - 1, 1, 2
+   * - 30
+     - 25
+     - 8
+     - 1, 1, 2
+   * - 31
+     - 28
+     - 8
+     - 1, 2, 3
+   * - 32
+     - 32
+     - 9
+     - 1, 2, 3
+   * - 33
+     - 36
+     - 9
+     - 2, 2, 3
+   * - 34
+     - 40
+     - 10
+     - 2, 2, 4
+   * - 35
+     - 45
+     - 10
+     - 2, 3, 4
+   * - 36
+     - 50
+     - 11
+     - 2, 3, 4
+   * - 37
+     - 56
+     - 11
+     - 3, 3, 5
+   * - 38
+     - 63
+     - 12
+     - 3, 4, 6
+   * - 39
+     - 71
+     - 12
+     - 3, 4, 6
+   * - 40
+     - 80
+     - 13
+     - 4, 5, 7
+   * - 41
+     - 90
+     - 13
+     - 4, 5, 8
+   * - 42
+     - 101
+     - 14
+     - 4, 6, 9
+   * - 43
+     - 113
+     - 14
+     - 5, 7, 10
+   * - 44
+     - 127
+     - 15
+     - 6, 8, 11
+   * - 45
+     - 144
+     - 15
+     - 6, 8, 13
+   * - 46
+     - 162
+     - 16
+     - 7, 10, 14
+   * - 47
+     - 182
+     - 16
+     - 8, 11, 16
+   * - 48
+     - 203
+     - 17
+     - 9, 12, 18
+   * - 49
+     - 226
+     - 17
+     - 10, 13, 20
+   * - 50
+     - 255
+     - 18
+     - 11, 15, 23
+   * - 51
+     - 255
+     - 18
+     - 13, 17, 25
+
+``QPC[i] = i`` for ``i`` below 30, and for ``i`` = 30 to 51 it is 29, 30,
+31, 32, 32, 33, 34, 34, 35, 35, 36, 36, 37, 37, 37, 38, 38, 38, 39, 39, 39,
+39.
+
+Line filter
+~~~~~~~~~~~
+
+A line crosses the edge with samples ``p3 p2 p1 p0 | q0 q1 q2 q3``. All
+arithmetic is on integers; ``>>`` rounds toward minus infinity and
+``Clip1(x) = Clip3(0, 255, x)``. A line is filtered only if
+``bS != 0``, ``|p0 - q0| < alpha``, ``|p1 - p0| < beta`` and
+``|q1 - q0| < beta``. Let ``ap = |p2 - p0|`` and ``aq = |q2 - q0|``.
+
+For bS 1 to 3:
+
+* ``tc = tc0 + (ap < beta) + (aq < beta)`` for luma, ``tc0 + 1`` for chroma.
+* ``delta = Clip3(-tc, tc, (((q0 - p0) << 2) + (p1 - q1) + 4) >> 3)``,
+  ``p0' = Clip1(p0 + delta)``, ``q0' = Clip1(q0 - delta)``.
+* Luma only: if ``ap < beta``,
+  ``p1' = p1 + Clip3(-tc0, tc0, (p2 + ((p0 + q0 + 1) >> 1) - (p1 << 1)) >> 1)``,
+  and ``q1'`` likewise with ``aq``, ``q2``, ``q1``.
+
+For bS 4, luma, on the p side (the q side is symmetric):
+
+* If ``ap < beta`` and ``|p0 - q0| < (alpha >> 2) + 2``:
+  ``p0' = (p2 + 2p1 + 2p0 + 2q0 + q1 + 4) >> 3``,
+  ``p1' = (p2 + p1 + p0 + q0 + 2) >> 2``,
+  ``p2' = (2p3 + 3p2 + p1 + p0 + q0 + 4) >> 3``.
+* Otherwise ``p0' = (2p1 + p0 + q1 + 2) >> 2``.
+
+For bS 4, chroma: ``p0' = (2p1 + p0 + q1 + 2) >> 2`` and
+``q0' = (2q1 + q0 + p1 + 2) >> 2``.
+
+Samples that no rule names are unchanged.
+
+ROI classes
+~~~~~~~~~~~
+
+Each layer has a map of 2-bit classes, one per macroblock, built at each
+frame start from the regions of the frame header (interface note, Parameter
+beats). The class selects one of four class offsets.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - input ports
+     - ``dbf_in_port``
+     - registered-ready skid buffers for samples and parameters
+   * - sequencer
+     - ``dbf_seq``
+     - frame alignment, header and region decode, descriptors, sample beat tags
+   * - strength unit
+     - ``dbf_bs``
+     - bS, alpha, beta and tc0 for every edge, left and above side information
+   * - working buffer
+     - ``dbf_wbuf``
+     - vertical and horizontal windows of each stream, and the transposer
+   * - vertical engine
+     - ``dbf_vedge``
+     - ``LANES`` lanes of ``dbf_filter`` at fixed taps
+   * - horizontal engine
+     - ``dbf_hedge``
+     - the same, on columns
+   * - above-row store
+     - ``dbf_above``
+     - 28 SRAMs with read and write staging
+   * - ROI map store
+     - ``dbf_roi``
+     - 8 SRAMs and the rasterizer
+   * - output port
+     - ``dbf_out_port``
+     - chroma beat assembly and skid buffer
+   * - register slave
+     - ``dbf_regs``
+     - AXI4-Lite slave and the offset registers
+   * - wrappers
+     - ``dbf_sram_256x64``, ``dbf_clock_gate``, ``dbf_reset_sync``
+     - one SRAM, one clock gate, one reset synchronizer
+
+``LANES`` (4 to 16, default 16) is the one sizing parameter: the lanes of each
+engine. At 16 lanes one slot filters a whole luma edge of a macroblock (16
+lines), or one chroma edge of both planes (8 lines each).
+
+Streams and strips
+~~~~~~~~~~~~~~~~~~
+
+Both engines work on strips of 64 samples, so one datapath serves luma and
+chroma. A vertical luma strip is 16 rows by 4 columns of a macroblock. A
+vertical chroma strip is the same four columns of Cb (8 rows, lanes 0 to 7)
+and Cr (8 rows, lanes 8 to 15). A horizontal strip is the transpose: 4 rows by
+16 luma columns, or 4 rows of 8 Cb and 8 Cr columns.
+
+A stream is one layer's luma or chroma, so there are four on each side. Each
+edge of a stream takes the strip on its left (or above), ``P``, and the strip
+on its right (or below), ``Q``. After the edge, ``P`` is final for this pass
+and leaves, and ``Q`` becomes the next edge's ``P``. Each vertical stream
+therefore sees one edge per input strip, in raster order along the row of
+macroblocks. The first edge of each row is the picture's left boundary and is
+not filtered; its ``P`` is the last strip of the previous row, which leaves.
+One flush step at frame end lets the last strip leave.
+
+On the horizontal side the strips of one macroblock are its four luma row
+strips (two for chroma). The first ``P`` of a macroblock is the above strip,
+rows -4 to -1 (chroma -4 to -1, of which only -2 and -1 are read), from the
+above-row store, or zero in the top macroblock row. After the last edge, rows
+12 to 15 (chroma 6 and 7) are written to the above-row store and, in the
+bottom macroblock row, also leave on the output.
+
+The engines run in slots of one cycle, repeating base luma, enhancement luma,
+chroma. The chroma slot serves both chroma streams in macroblock order. An
+edge's filtered samples reach the next edge of the same stream three cycles
+later through three register stages: read select, filter and write select.
+A window is a shift register that moves one strip per edge of its stream, past
+fixed filter taps, so that a lane reads and writes fixed positions and each
+select is a choice of stream.
+
+Macroblock ``n``'s columns 13 to 15 are final only after macroblock ``n+1``'s
+left edge, so the horizontal engine works on ``n`` while the vertical engine
+works on ``n+1``. The strength unit runs at least one macroblock ahead of the
+vertical engine.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+The strength unit drives each engine with edge records, one per edge (and one
+per flush step), on three valid/ready streams per engine: base luma,
+enhancement luma and chroma (base and enhancement chroma in macroblock order).
+The record type ``dbf_edge_t`` is declared in ``dbf_pkg``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``layer``
+     - 1
+     - 0 base, 1 enhancement
+   * - ``chroma``
+     - 1
+     - chroma stream
+   * - ``mbx``, ``mby``
+     - 8, 8
+     - macroblock position
+   * - ``k``
+     - 2
+     - strip or edge index in the macroblock (luma 0 to 3, chroma 0 and 1)
+   * - ``flush``
+     - 1
+     - vertical: no input strip; ``P`` leaves unfiltered (frame end)
+   * - ``first``
+     - 1
+     - vertical: first strip of the frame in its stream; nothing leaves
+   * - ``top``
+     - 1
+     - horizontal: top macroblock row; the above strip is zero
+   * - ``bottom``
+     - 1
+     - horizontal: bottom macroblock row; rows 12 to 15 (chroma 6 and 7) also leave
+   * - ``frame``
+     - 8
+     - frame number, for the output sidebands
+   * - ``bs``
+     - 4 x 3
+     - bS of each segment, 0 where the segment is not filtered
+   * - ``alpha``, ``beta``
+     - 8, 5
+     - thresholds of the edge
+   * - ``tc0``
+     - 4 x 5
+     - tc0 of each segment
+
+Lane ``i`` of a luma edge is line ``i`` and belongs to segment ``i / 4``.
+Lane ``i`` of a chroma edge is Cb line ``i`` for ``i`` below 8 and Cr line
+``i - 8`` otherwise, and belongs to segment ``(i mod 8) / 2``.
+
+The sequencer tags sample beats for the working buffer. While a frame is open
+for samples, it presents the layer and the beat index (0 to 5) of the beat at
+the head of the sample skid, and the working buffer takes that beat when it
+has room. Outside an open frame the sequencer discards beats up to the next
+frame start.
+
+Throughput
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource per macroblock pair
+     - Need
+     - Cycles at 16 lanes
+   * - vertical engine
+     - 128 luma and 64 chroma line filters
+     - 12
+   * - horizontal engine
+     - the same
+     - 12
+   * - sample input
+     - 768 bytes, 12 beats
+     - 12
+   * - filtered output
+     - 12 beats (16 in the bottom row)
+     - 12
+   * - parameter input
+     - 8 beats
+     - 8
+   * - each above-row SRAM
+     - one read and one write of its layer
+     - 2 of 12
+
+At ``LANES`` lanes a pair takes ``192 / LANES`` cycles. At 1.404 GHz and 12
+cycles the block filters 117 M pairs/s against 93.3 M for 96 channels of 4K30
+(240 x 135 macroblocks), which leaves 20% for frame starts and stalls.
+
+Memories
+--------
+
+All 36 memories are ``fakeram_256x64`` (16.72 x 42.0 um), behind
+``dbf_sram_256x64``. The wrapper registers the request and the read data next
+to the macro, so read data is valid three cycles after the request, and the
+user registers it again. The macro has no write mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macros per layer
+     - Address
+     - Word
+   * - luma rows
+     - 8 (row 12 + ``m / 2``, half ``m mod 2``)
+     - macroblock column
+     - 8 pixels of one row, pixel ``i`` in byte ``i``
+   * - chroma rows
+     - 4 (Cb row 6, Cb row 7, Cr row 6, Cr row 7)
+     - macroblock column
+     - 8 pixels of one row
+   * - side information
+     - 2 (bits 63:0 and 127:64)
+     - macroblock column
+     - bottom-row side record
+   * - ROI map
+     - 4 (bank ``w mod 4``)
+     - ``w / 4``
+     - classes of macroblocks ``32w`` to ``32w + 31`` in raster order, class ``i`` in bits ``2i+1:2i``
+
+The side record of a macroblock holds its bottom 4x4 blocks 12 to 15: bits
+``[30c+29:30c]`` hold block ``12 + c`` as in the descriptor payload, bit 120
+the intra flag and bits ``[126:121]`` the luma QP.
+
+A frame must be at least 4 macroblocks wide, so the above-row write of
+macroblock ``(x, y)`` always lands before the read for ``(x, y+1)``. The ROI
+rasterizer builds each 32-class word in flops and writes whole words, and the
+strength unit waits for the first word of each layer.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``core_clk``
+     - port, 52 x 27 MHz
+     - 712 ps
+     - everything except the register slave
+   * - ``axi_clk``
+     - port, ``core_clk`` divided by 2 in the SoC, rising edges aligned
+     - 1424 ps
+     - AXI4-Lite slave and registers
+
+The clocks are synchronous. Paths between them are single-cycle paths with no
+synchronizer. The shadow offset set sits on ``core_clk`` and loads over those
+paths. Core events that the register slave reads (commit done, frame start)
+are held for two core cycles, so each spans exactly one ``axi_clk`` edge.
+
+Each reset pin passes a ``dbf_reset_sync`` of two flops without asynchronous
+clear, and every flop of its domain resets synchronously from the last stage.
+The ready and valid outputs of the domain are ANDed with the inverse of the
+same stage, so no transfer completes while the logic behind it is in reset.
+Every clock gate over flops with a reset has the reset in its enable, and no
+port register sits behind a clock gate. The shadow offset set resets only
+while both synchronized resets are active, so a core reset alone keeps the
+committed set. The reset lengths and the effect of each reset alone are in
+the interface note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 712 ps and 1424 ps
+   * - ``shift``
+     - 1
+     - 1
+     - both at 10 ns
+
+Test
+----
+
+Full scan with 32 chains of at most 1,500 flops, ``axi_clk`` flops on chains
+of their own. Flops are swapped for scan flops after the floorplan and
+stitched by location after global placement. Clock gates take ``test_mode``
+on their test enable, and reset synchronizers are bypassed in ``test_mode``.

@@ -1,0 +1,22 @@
+// Two-stage reset synchronizer, asserting and releasing on the clock.
+module dbf_reset_sync (
+  input  logic clk,
+  input  logic rst_n,      // asynchronous pin
+  input  logic test_mode,
+  output logic rst         // active high, synchronous to clk
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Both stages have no asynchronous clear, so a reset pulse reaches the
+  // domain and its port gates on the same edge and never in mid-cycle.
+  always_ff @(posedge clk) begin
+    stage1 <= ~rst_n;
+    stage2 <= stage1;
+  end
+
+  // SYNCHRONIZER BYPASS
+  assign rst = test_mode ? ~rst_n : stage2;
+
+endmodule
