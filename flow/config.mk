@@ -1,0 +1,53 @@
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS = $(PROJECT_ROOT)/flow
+
+# DESIGN
+export DESIGN_NAME = burbot_dbf
+export DESIGN_NICKNAME = burbot_dbf
+export PLATFORM = asap7
+export PLATFORM_DIR = $(PROJECT_ROOT)/build/platform/asap7_7m
+
+# LIBRARIES
+# LVT comes first, so flops, clock buffers, ties and fill are LVT. SLVT is
+# loaded but barred by the dont-use list until its share is counted.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# The SRAM has a typical view only. It stands in at both corners, and the
+# constraints derate it by 10%. Each corner gets a copy under its own
+# library name, since the timer reads a library name only once.
+MACRO_VIEWS = $(PROJECT_ROOT)/build/platform/macro_views
+export ADDITIONAL_LIBS = $(MACRO_VIEWS)/fakeram_256x64_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_VIEWS)/fakeram_256x64_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_VIEWS)/fakeram_256x64_fast.lib
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/burbot_dbf.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/burbot_dbf.sdc
+
+# FLOORPLAN
+export DIE_AREA = 0 0 340 212
+export CORE_AREA = 1.08 1.08 338.92 210.92
+export MACRO_PLACE_HALO = 4 4
+export MACRO_PLACEMENT_TCL = $(wildcard $(FLOW_SCRIPTS)/floorplan.tcl)
+export IO_CONSTRAINTS = $(wildcard $(FLOW_SCRIPTS)/pins.tcl)
+export POST_FLOORPLAN_TCL = $(wildcard $(FLOW_SCRIPTS)/scan_swap.tcl)
+export PDN_TCL = $(or $(wildcard $(FLOW_SCRIPTS)/pdn.tcl),$(PLATFORM_DIR)/openRoad/pdn/grid_strategy-M1-M2-M5-M6.tcl)
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(wildcard $(FLOW_SCRIPTS)/scan_stitch.tcl)
+
+# CLOCK TREE
+# Repair waits for the constraints to be read against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export BURBOT_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

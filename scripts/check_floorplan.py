@@ -1,0 +1,393 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import fnmatch
+import os
+import re
+import sys
+
+SRAM = "fakeram_256x64"
+SRAM_COUNT = 36
+UTILIZATION = (60.0, 5.0)         # target and tolerance in points
+ASPECT = (1.6, 0.03)              # width over height, relative tolerance
+EDGE_MARGIN_MIN = 30.0            # macro bands to the west and east die edges
+CHANNEL = (8.0, 14.0)             # facing pin edges of a pair
+KEEP_OUT = 1.0                    # no cell this close to a macro
+CHAIN_COUNT = 32
+CHAIN_LIMIT = 1500
+TOP_LAYER = "M7"
+SIDES = {
+    "left": ["smp_in_*", "prm_in_*"],
+    "right": ["flt_out_*"],
+    "top": ["s_axi_*", "core_clk", "axi_clk", "core_rst_n", "axi_rst_n",
+            "scan_en", "test_mode", "scan_in*", "scan_out*"],
+}
+SIDE_LAYERS = {"left": {"M4", "M6"}, "right": {"M4", "M6"}, "top": {"M3", "M5", "M7"}}
+SIDE_COUNTS = {"left": 653, "right": 542, "top": 176}
+SYNCHRONIZER = ["*rst_sync*", "*reset_sync*"]
+
+results = []
+
+
+def report(name, passed, detail):
+    results.append(passed)
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+
+
+def read_lefs(paths):
+    """Routing layers in order, and each macro's size, class and pin directions."""
+    layers = []
+    macros = {}
+    for path in paths:
+        macro = None
+        pin = None
+        layer = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and macro is None and pin is None and len(words) == 2:
+                layer = words[1]
+            elif words[0] == "TYPE" and layer is not None and words[1].rstrip(";") == "ROUTING":
+                if layer not in layers:
+                    layers.append(layer)
+            elif words[0] == "END" and len(words) > 1 and words[1] == layer:
+                layer = None
+            elif words[0] == "MACRO":
+                macro = words[1]
+                macros[macro] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+            elif macro is not None and words[0] == "CLASS" and pin is None:
+                macros[macro]["class"] = words[1].rstrip(";")
+            elif macro is not None and words[0] == "SIZE":
+                macros[macro]["size"] = (float(words[1]), float(words[3]))
+            elif macro is not None and words[0] == "PIN":
+                pin = words[1]
+            elif pin is not None and words[0] == "DIRECTION":
+                macros[macro]["pins"][pin] = words[1].rstrip(";")
+            elif words[0] == "END" and len(words) > 1:
+                if pin is not None and words[1] == pin:
+                    pin = None
+                elif macro is not None and words[1] == macro:
+                    macro = None
+    return layers, macros
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [int(value) / units for value in re.search(
+        r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+
+    rows = []
+    for name, x, y, orient, count_x, count_y, step_x, step_y in re.findall(
+            r"^ROW\s+(\S+)\s+\S+\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+            text, re.M):
+        rows.append((int(x) / units, int(y) / units,
+                     (int(x) + int(count_x) * int(step_x)) / units, int(y) / units))
+
+    components = {}
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    for item in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", item, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s*(PLACED|FIXED|COVER|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        if place:
+            status, x, y, orient = place.groups()
+            components[name] = (master, status, int(x), int(y), orient)
+        else:
+            components[name] = (master, "UNPLACED", 0, 0, "N")
+
+    pins = {}
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.S | re.M)
+    for item in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+\+\s*NET\s+(\S+)(.*)", item, re.S)
+        if not match:
+            continue
+        name, net, rest = match.groups()
+        if "+ SPECIAL" in rest:
+            continue
+        layer = re.search(r"LAYER\s+(\S+)", rest)
+        place = re.search(r"(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        pins[name] = (net, layer.group(1) if layer else None,
+                      (int(place.group(2)) / units, int(place.group(3)) / units) if place else None)
+
+    blockages = [tuple(int(value) / units for value in box) for box in re.findall(
+        r"PLACEMENT[^;]*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)]
+
+    nets = {}
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
+    wire_layers = set()
+    for item in section.group(1).split(";\n"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", item, re.S)
+        if not match:
+            continue
+        name, rest = match.groups()
+        head = rest.split("+")[0]
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        wire_layers.update(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(M\d+)", rest))
+    special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if special:
+        wire_layers.update(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(M\d+)", special.group(1)))
+        wire_layers.update(re.findall(r"LAYER\s+(M\d+)", special.group(1)))
+    return units, die, rows, components, pins, blockages, nets, wire_layers
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    for name in ("MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER"):
+        if name in os.environ:
+            settings[name] = os.environ[name]
+    return settings
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
+    parser.add_argument("--floorplan-def", help="DEF after the floorplan, for utilization")
+    parser.add_argument("--lef", action="append", required=True,
+                        help="technology LEF first, then cell and macro LEFs")
+    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--chains", required=True, help="chain list written by the stitch")
+    args = parser.parse_args()
+
+    layers, masters = read_lefs(args.lef)
+    units, die, rows, components, pins, blockages, nets, wire_layers = read_def(args.def_path)
+    settings = read_settings(args.config)
+
+    def size_of(master):
+        if master not in masters:
+            raise KeyError(f"{master} is in no LEF given")
+        return masters[master]["size"]
+
+    # UTILIZATION AND OUTLINE
+    fp_components, fp_rows = components, rows
+    if args.floorplan_def:
+        _, _, fp_rows, fp_components, _, _, _, _ = read_def(args.floorplan_def)
+    core = (min(r[0] for r in fp_rows), min(r[1] for r in fp_rows),
+            max(r[2] for r in fp_rows), max(r[3] for r in fp_rows) + 0.27)
+    area = 0.0
+    for master, *_ in fp_components.values():
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        width, height = size_of(master)
+        area += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100.0 * area / core_area
+    target, tolerance = UTILIZATION
+    report("utilization", abs(utilization - target) <= tolerance,
+           f"{utilization:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core "
+           f"(target {target:.0f} +- {tolerance:.0f})")
+
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    ratio = die_width / die_height
+    report("aspect ratio", abs(ratio / ASPECT[0] - 1) <= ASPECT[1],
+           f"{die_width:.2f} x {die_height:.2f} um is {ratio:.3f}:1 (target {ASPECT[0]}:1 within "
+           f"{100 * ASPECT[1]:.0f}%)")
+
+    # MACROS
+    boxes = {}
+    for name, (master, status, x, y, orient) in components.items():
+        if master != SRAM:
+            continue
+        width, height = size_of(master)
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes[name] = (x / units, y / units, x / units + width, y / units + height, orient, status, x, y)
+    grid = units / 1000.0
+    misplaced = [name for name, box in boxes.items()
+                 if box[5] not in ("FIXED", "FIRM", "PLACED") or box[6] % grid or box[7] % grid]
+    report("macros placed", len(boxes) == SRAM_COUNT and not misplaced,
+           f"{len(boxes)} of {SRAM_COUNT} {SRAM}, {len(misplaced)} unplaced or off the 1 nm grid")
+    margin = min([min(box[0] - die[0], die[2] - box[2]) for box in boxes.values()] or [0.0])
+    report("band margins", margin >= EDGE_MARGIN_MIN,
+           f"nearest macro {margin:.2f} um from the west or east edge (at least {EDGE_MARGIN_MIN})")
+
+    # The pins of fakeram_256x64 sit on its west edge in N, so an FN macro
+    # faces east. Every FN macro needs an N partner across one channel.
+    unpaired = []
+    channels = []
+    partnered = set()
+    for name, box in boxes.items():
+        if box[4] not in ("N", "FN"):
+            unpaired.append(name)
+            continue
+        if box[4] != "FN":
+            continue
+        partners = [other for other, obox in boxes.items() if obox[4] == "N" and obox[1] == box[1]
+                    and CHANNEL[0] <= obox[0] - box[2] <= CHANNEL[1]]
+        if len(partners) != 1:
+            unpaired.append(name)
+        else:
+            channels.append(boxes[partners[0]][0] - box[2])
+            partnered.add(partners[0])
+    unpaired += [name for name, box in boxes.items() if box[4] == "N" and name not in partnered]
+    report("macro orientation", not unpaired,
+           f"{len(channels)} mirrored pairs, pin channels {min(channels or [0]):.2f} to "
+           f"{max(channels or [0]):.2f} um, {len(unpaired)} macros without a facing partner")
+
+    # KEEP-OUTS
+    ring = {name: (box[0] - KEEP_OUT, box[1] - KEEP_OUT, box[2] + KEEP_OUT, box[3] + KEEP_OUT)
+            for name, box in boxes.items()}
+    intruders = 0
+    for name, (master, status, x, y, orient) in components.items():
+        if master == SRAM or status == "UNPLACED":
+            continue
+        width, height = size_of(master)
+        cell = (x / units, y / units, x / units + width, y / units + height)
+        if any(overlaps(cell, keep) for keep in ring.values()):
+            intruders += 1
+    blocked = [name for name, box in boxes.items()
+               if not any(b[0] <= box[0] + 0.01 and b[1] <= box[1] + 0.01 and b[2] >= box[2] - 0.01
+                          and b[3] >= box[3] - 0.01 for b in blockages)]
+    report("macro keep-outs", intruders == 0 and not blocked,
+           f"{intruders} cells within {KEEP_OUT} um of a macro, {len(blocked)} macros without "
+           f"a placement blockage")
+
+    # PINS
+    misplaced = []
+    counts = {side: 0 for side in SIDES}
+    for name, (net, layer, place) in pins.items():
+        side = next((side for side, patterns in SIDES.items()
+                     if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)), None)
+        if side is None or place is None:
+            misplaced.append(name)
+            continue
+        x, y = place
+        actual = {"left": abs(x - die[0]) < 1.0, "right": abs(x - die[2]) < 1.0,
+                  "top": abs(y - die[3]) < 1.0}
+        if not actual[side] or layer not in SIDE_LAYERS[side]:
+            misplaced.append(name)
+        counts[side] += 1
+    report("pin sides", not misplaced and counts == SIDE_COUNTS,
+           f"west {counts['left']}, east {counts['right']}, north {counts['top']}, "
+           f"{len(misplaced)} off their edge or layer" + (f" (first {misplaced[0]})" if misplaced else ""))
+
+    # SCAN CHAINS
+    # Each chain is traced in the netlist from scan_in through SI and QN to
+    # scan_out and compared with the chain list.
+    listed = {}
+    with open(args.chains) as chain_file:
+        for row in csv.DictReader(chain_file):
+            listed.setdefault(int(row["chain"]), []).append((row["instance"], row["clock"]))
+    pin_net = {}
+    drivers = {}
+    for net, terms in nets.items():
+        for component, pin in terms:
+            pin_net[(component, pin)] = net
+            if component == "PIN":
+                continue
+            master = components.get(component, ("",))[0]
+            if masters.get(master, {}).get("pins", {}).get(pin) == "OUTPUT":
+                drivers[net] = (component, pin)
+    port_net = {pin: net for net, terms in nets.items() for component, pin in terms if component == "PIN"}
+    scan_loads = {}
+    buffer_loads = {}
+    for (component, pin), net in pin_net.items():
+        master = components.get(component, ("",))[0]
+        if pin == "SI":
+            scan_loads.setdefault(net, []).append(component)
+        elif pin == "A" and re.match(r"(BUF|HB)", master):
+            buffer_loads.setdefault(net, []).append(component)
+
+    # Repair may buffer a chain's links, so a link is followed through
+    # buffers to the next SI pin or to the scan output.
+    def next_links(net, depth=0):
+        found = [("SI", component) for component in scan_loads.get(net, [])]
+        if net in port_net.values():
+            found += [("PORT", port) for port, port_net_name in port_net.items()
+                      if port_net_name == net and port.startswith("scan_out")]
+        for buffer in buffer_loads.get(net, []):
+            output = next((pin_net[(buffer, pin)] for pin in ("Y",) if (buffer, pin) in pin_net), None)
+            if output is not None and depth < 20:
+                found += next_links(output, depth + 1)
+        return found
+
+    def clock_root(net, depth=0):
+        if depth > 40 or net not in nets:
+            return None
+        ports = [pin for component, pin in nets[net] if component == "PIN"]
+        if ports:
+            return ports[0]
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        master = components[driver[0]][0]
+        for pin in ("CLK", "A"):
+            if (driver[0], pin) in pin_net and re.match(r"(ICG|BUF|INV|CKINV|HB)", master):
+                return clock_root(pin_net[(driver[0], pin)], depth + 1)
+        return None
+
+    problems = []
+    lengths = []
+    chain_clocks = {}
+    for index in range(CHAIN_COUNT):
+        net = port_net.get(f"scan_in[{index}]")
+        traced = []
+        reached = None
+        while net is not None and len(traced) <= CHAIN_LIMIT + 10:
+            links = next_links(net)
+            if len(links) != 1:
+                if len(links) > 1:
+                    problems.append(f"chain {index} forks at {net}")
+                break
+            kind, name = links[0]
+            if kind == "PORT":
+                reached = name
+                break
+            traced.append(name)
+            net = pin_net.get((name, "QN"))
+        if reached != f"scan_out[{index}]":
+            problems.append(f"chain {index} does not reach scan_out[{index}]")
+        lengths.append(len(traced))
+        if [name for name, _ in listed.get(index, [])] != [name.replace("\\", "") for name in traced] and \
+                [name for name, _ in listed.get(index, [])] != traced:
+            problems.append(f"chain {index} differs from the chain list")
+        clocks = {clock_root(pin_net.get((flop, "CLK"))) for flop in traced}
+        chain_clocks[index] = clocks
+        if len(clocks) != 1 or None in clocks:
+            problems.append(f"chain {index} has clocks {sorted(str(c) for c in clocks)}")
+        if traced and any(fnmatch.fnmatchcase(traced[-1], pattern) for pattern in SYNCHRONIZER):
+            problems.append(f"chain {index} ends on synchronizer flop {traced[-1]}")
+    if len(listed) != CHAIN_COUNT:
+        problems.append(f"chain list has {len(listed)} chains")
+    scan_flops = {name for name, (master, *_) in components.items() if master.startswith("SDF")}
+    on_chains = sum(lengths)
+    axi_chains = sorted(index for index, clocks in chain_clocks.items() if clocks == {"axi_clk"})
+    report("scan chains", not problems and max(lengths) <= CHAIN_LIMIT and on_chains == len(scan_flops),
+           f"{len(lengths)} chains traced, longest {max(lengths)} (at most {CHAIN_LIMIT}), "
+           f"{on_chains} of {len(scan_flops)} scan flops, axi_clk alone on chains {axi_chains}"
+           + (f"; {problems[0]}" + (f" and {len(problems) - 1} more" if len(problems) > 1 else "")
+              if problems else ""))
+
+    enable_roots = {clock_root(pin_net.get((flop, "SE"))) for flop in scan_flops}
+    report("scan enable", enable_roots == {"scan_en"},
+           f"every SE pin of {len(scan_flops)} scan flops traces to {sorted(str(r) for r in enable_roots)}")
+
+    # ROUTING LAYERS
+    above = layers[layers.index(TOP_LAYER) + 1:] if TOP_LAYER in layers else layers
+    wires_above = sorted(layer for layer in wire_layers if layer in above or
+                         (layer.startswith("M") and layer not in layers))
+    pins_above = sorted({layer for _, layer, _ in pins.values() if layer and layer not in layers[:7]})
+    report("routing layers", settings.get("MAX_ROUTING_LAYER") == TOP_LAYER and TOP_LAYER in layers
+           and not above and not wires_above and not pins_above,
+           f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')}, technology layers above "
+           f"{TOP_LAYER}: {above or 'none'}, wires or pins above it: {wires_above + pins_above or 'none'}")
+
+    failed = results.count(False)
+    print(f"{len(results) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
