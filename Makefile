@@ -67,7 +67,18 @@ $(MACRO_VIEWS)/fakeram_256x64_%.lib: $(STACK_STAMP)
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SDC) $(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/tools/tools.mk $(STACK_STAMP)
+# A stamp holds the hash of everything that synthesis reads, and is
+# rewritten only when that hash changes, so that a new date alone redoes
+# nothing.
+SYNTH_STAMP = $(SYNTH_DIR)/inputs.sha256
+
+$(SYNTH_STAMP): FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@{ echo '$(RTL_FILES) $(DONT_USE) $(KEEP_MODULES)'; cat $(RTL_FILES) $(SDC) $(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/tools/tools.mk $(STACK_STAMP); } | sha256sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(NETLIST): $(SYNTH_STAMP)
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files"; exit 1; }
 	mkdir -p $(SYNTH_DIR)/reports
 	rm -rf $(SYNTH_DIR)/stages
@@ -92,20 +103,26 @@ $(RESULTS)/1_2_yosys.sdc: $(SDC)
 	mkdir -p $(RESULTS)
 	cmp -s $< $@ || cp $< $@
 
+# Each stage's inputs are hashed, and the hash is kept beside the stage's
+# database. A stage whose hash differs is deleted, so that the flow redoes
+# it and every later stage.
+FLOW_FILE = $(PROJECT_ROOT)/flow
 STAGE_INPUTS = \
   1_synth:$(RESULTS)/1_2_yosys.v 1_synth:$(RESULTS)/1_2_yosys.sdc 1_synth:$(STACK_STAMP) \
-  2_1_floorplan:$(PROJECT_ROOT)/flow/config.mk 2_1_floorplan:$(PROJECT_ROOT)/flow/scan_swap.tcl \
-  2_1_floorplan:$(PROJECT_ROOT)/flow/pins.tcl 2_2_floorplan_macro:$(PROJECT_ROOT)/flow/floorplan.tcl \
-  2_4_floorplan_pdn:$(PROJECT_ROOT)/flow/pdn.tcl 3_1_place_gp_skip_io:$(PROJECT_ROOT)/flow/scan_stitch.tcl \
-  4_1_cts:$(PROJECT_ROOT)/flow/post_cts.tcl
+  2_1_floorplan:$(FLOW_FILE)/config.mk 2_1_floorplan:$(FLOW_FILE)/dont_use.tcl \
+  2_1_floorplan:$(FLOW_FILE)/scan_swap.tcl 2_1_floorplan:$(FLOW_FILE)/pins.tcl \
+  2_2_floorplan_macro:$(FLOW_FILE)/floorplan.tcl 2_4_floorplan_pdn:$(FLOW_FILE)/pdn.tcl \
+  3_1_place_gp_skip_io:$(FLOW_FILE)/scan_stitch.tcl 4_1_cts:$(FLOW_FILE)/post_cts.tcl
 
 .PHONY: flow-inputs
 flow-inputs: $(STACK_STAMP) $(MACRO_CORNER_LIBS) $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
-	@for pair in $(STAGE_INPUTS); do \
-	  stage=$${pair%%:*}; input=$${pair#*:}; database=$(RESULTS)/$$stage.odb; \
-	  if [ -e $$database ] && [ -e $$input ] && [ $$input -nt $$database ]; then \
-	    echo "$$input changed, redoing from $$stage"; rm -f $$database; \
+	@for stage in $$(echo '$(STAGE_INPUTS)' | tr ' ' '\n' | cut -d: -f1 | uniq); do \
+	  files=$$(echo '$(STAGE_INPUTS)' | tr ' ' '\n' | grep "^$$stage:" | cut -d: -f2-); \
+	  hash=$$(cat $$files | sha256sum | cut -c1-64); database=$(RESULTS)/$$stage.odb; \
+	  if [ -e $$database ] && [ "$$(cat $$database.inputs 2>/dev/null)" != "$$hash" ]; then \
+	    echo "inputs of $$stage changed, redoing from it"; rm -f $$database; \
 	  fi; \
+	  echo $$hash > $(RESULTS)/$$stage.odb.inputs; \
 	done
 
 floorplan: flow-inputs
@@ -128,3 +145,67 @@ versions:
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# CHECKS
+include $(PROJECT_ROOT)/tools/eqcheck.mk
+
+SIGNOFF_CONFIG = signoff/burbot_dbf.toml
+PENDING = $(PROJECT_ROOT)/signoff/pending
+LAYOUT_DIR ?= $(BUILD)/layout
+PLACED_DEF = $(LAYOUT_DIR)/3_place.def
+FLOORPLAN_DEF = $(LAYOUT_DIR)/2_floorplan.def
+ROUTED_DEF = $(LAYOUT_DIR)/5_route.def
+CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+.PHONY: early check-floorplan grid-share bench-signoff flow-gate ci
+
+$(LAYOUT_DIR)/%.def: $(RESULTS)/%.odb
+	@mkdir -p $(LAYOUT_DIR)
+	EXPORT_DATABASE=$< EXPORT_DEF=$@.partial $(PIN) $(EXPORT_COMMAND) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.partial $@
+
+# Constraints and taps on the placed design, before routing
+EARLY_OUT ?= $(BUILD)/signoff_early
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT)
+
+# Floorplan and scan targets
+check-floorplan: $(PLACED_DEF) $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --config flow/config.mk --chains $(RESULTS)/scan_chains.csv
+
+# Track share of the power grid, from the routed design if there is one
+GRID_SHARE = $(LAYOUT_DIR)/grid_share.csv
+grid-share:
+	@if [ -e $(RESULTS)/5_route.odb ]; then stage=5_route; else stage=3_place; fi; \
+	  $(MAKE) --no-print-directory $(LAYOUT_DIR)/$$stage.def && \
+	  python3 scripts/grid_share.py --def $(LAYOUT_DIR)/$$stage.def \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(GRID_SHARE)
+
+# Testbench on the RTL
+BENCH_OUT ?= $(BUILD)/signoff_bench
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BENCH_OUT)
+
+# Routing and timing results against signoff/pending
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/burbot_dbf/base
+GATE_FACTS = $(LAYOUT_DIR)/flow_gate.facts
+flow-gate:
+	@mkdir -p $(LAYOUT_DIR)
+	@test -e $(RESULTS)/5_route.odb || { echo "flow-gate: no routed database in $(RESULTS)"; exit 1; }
+	GATE_DATABASE=$(RESULTS)/5_route.odb $(PIN) $(ROUTER_EXE) -exit scripts/flow_gate.tcl > $(GATE_FACTS) 2>&1 \
+	  || { tail -20 $(GATE_FACTS); exit 1; }
+	python3 scripts/flow_gate.py --logs $(FLOW_LOGS) --facts $(GATE_FACTS) --pending $(PENDING)
+
+# Every step runs, and the target fails if any of them failed
+CI_STEPS = bench-signoff route flow-gate early check-floorplan eqcheck
+ci:
+	@passed=0; failed=""; for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	done; \
+	echo "ci: failed steps:$${failed:- none}"; \
+	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	test -z "$$failed"

@@ -235,7 +235,14 @@ A frame starts when the head of the parameter input is a frame header and the
 head of the sample input is a beat with ``smp_in_sof``. If their frame numbers
 are equal, the frame is filtered. If not, the input whose number is behind
 discards beats up to its next frame start, and the comparison is made again.
-Number ``a`` is behind ``b`` when ``(b - a) mod 256`` is in 1 to 127.
+With ``s`` the sample frame number and ``p`` the header's, the parameter
+input is behind when ``(s - p) mod 256`` is 1 to 127, and the sample input is
+behind when it is 128 to 255. A new frame starts only once the strength unit
+has finished the previous one.
+
+Within an open frame the sample input counts beats, so ``smp_in_sof`` on a
+beat inside the frame is not read. The frame's sample part ends with the
+last beat of the last macroblock pair.
 
 Beats that arrive on either input while no frame is open, and that are not a
 frame start, are discarded. After a core reset both inputs therefore discard
@@ -286,7 +293,7 @@ Bits ``[1:0]`` give the beat type.
    * - ``[44:41]``
      - number of base layer regions, 0 to 8
    * - ``[48:45]``
-     - number of enhancement layer regions, 0 to 8
+     - number of enhancement layer regions, 0 to 8 (the block keeps at most the last 8 regions of each layer)
    * - ``[127:49]``
      - 0
 
@@ -310,9 +317,11 @@ Bits ``[1:0]`` give the beat type.
    * - ``[127:37]``
      - 0
 
-A macroblock's class is that of the last region of its layer, in list order,
-that contains it, and 0 if none does. A region with ``x0 > x1`` or
-``y0 > y1`` contains nothing.
+The region beats follow the header in one list, whose length is the sum of
+the two counts. Bit 2 of each region gives its layer. A macroblock's class is
+that of the last region of its layer, in list order, that contains it, and 0
+if none does. A region with ``x0 > x1`` or ``y0 > y1`` contains nothing, and
+a region may reach past the frame, where it has no effect.
 
 A macroblock descriptor is four beats, the first of type 2 and the next three
 of type 3. Its 504-bit payload ``P`` is
@@ -338,9 +347,14 @@ of type 3. Its 504-bit payload ``P`` is
    * - ``[503:487]``
      - 0
 
-For an intra macroblock the block fields are not read. A beat whose type is
-not the one expected at its place in the frame sequence is discarded and the
-input waits for the next frame header.
+For an intra macroblock the block fields are not read.
+
+A beat whose type is not the one expected at its place in the frame sequence
+is discarded. Outside a frame the input then waits for the next frame header.
+Inside a frame the rest of that frame's descriptors are taken as intra
+macroblocks with QP 0, so that the frame's samples still leave as a whole
+(their values are then not specified), and the parameter input discards up
+to the next frame header.
 
 Filtered beats
 ~~~~~~~~~~~~~~
@@ -383,8 +397,9 @@ So a macroblock of the bottom row leaves eight beats per layer. Every beat
 carries its layer, kind, macroblock position and frame number on the
 sidebands, which are valid with ``flt_out_valid``.
 
-Within one layer, luma beats leave in raster order of macroblocks and by kind
-(0, 1, 2, 3, then 6), and chroma beats likewise (4, 5, then 7). The
+Within one layer, luma beats leave in frame order, then raster order of
+macroblocks and by kind (0, 1, 2, 3, then 6), and chroma beats likewise (4,
+5, then 7). The
 interleaving of luma and chroma beats and of the two layers is free, and a
 receiver must place each beat by its sidebands.
 
@@ -416,7 +431,7 @@ Write strobes are ignored: every write replaces the whole register.
      - ``FRAMES``
      - RO
      - 0
-     - ``[15:0]`` frames started since the last AXI reset, modulo 65536
+     - ``[15:0]`` frames started (with matching frame numbers) since the last AXI reset, modulo 65536
    * - 0x010
      - ``BASE_OFFSET``
      - RW
@@ -452,7 +467,14 @@ Collisions
 ~~~~~~~~~~
 
 * A write and a read that are both waiting in one cycle: the write is taken
-  first and the read returns the written value.
+  first and the read returns the value after the write (the old value if the
+  write was answered SLVERR). A write is waiting once both its address and
+  its data have been taken.
+* A write to ``CTRL`` in the cycle in which the core's copy clears commit is
+  answered SLVERR, since commit was still 1 when it was decoded.
+* A reset while commit is 1: a core reset alone leaves ``CTRL.commit`` set,
+  and the copy happens at the first frame start after the reset. An AXI reset
+  clears commit, so no copy happens and the core keeps its last set.
 * A write of commit and a frame start in one cycle: the commit bit is set by
   the write and the frame start sees it one ``axi_clk`` cycle later, so that
   frame uses the old set and the copy happens at the next frame start.

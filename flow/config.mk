@@ -32,6 +32,7 @@ export DIE_AREA = 0 0 340 212
 export CORE_AREA = 1.08 1.08 338.92 210.92
 export MACRO_PLACE_HALO = 4 4
 export MACRO_PLACEMENT_TCL = $(wildcard $(FLOW_SCRIPTS)/floorplan.tcl)
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export IO_CONSTRAINTS = $(wildcard $(FLOW_SCRIPTS)/pins.tcl)
 export POST_FLOORPLAN_TCL = $(wildcard $(FLOW_SCRIPTS)/scan_swap.tcl)
 export PDN_TCL = $(or $(wildcard $(FLOW_SCRIPTS)/pdn.tcl),$(PLATFORM_DIR)/openRoad/pdn/grid_strategy-M1-M2-M5-M6.tcl)

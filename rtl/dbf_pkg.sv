@@ -1,7 +1,7 @@
 // Shared types and sizes of the deblocking filter.
 package dbf_pkg;
 
-  localparam int LANES_DEFAULT = 16;
+  localparam int LANES_DEFAULT = 4;
 
   // EDGE RECORD
   typedef struct packed {

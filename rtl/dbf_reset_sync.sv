@@ -17,6 +17,14 @@ module dbf_reset_sync (
   end
 
   // SYNCHRONIZER BYPASS
-  assign rst = test_mode ? ~rst_n : stage2;
+  // The two terms are kept as nets of their own. Merged into one mux gate,
+  // synthesis adds a consensus term through which the pin still reaches the
+  // ready and valid ports in functional mode, where test_mode is 0.
+  (* keep *) logic pin_reset;
+  (* keep *) logic sync_reset;
+
+  assign pin_reset = test_mode & ~rst_n;
+  assign sync_reset = ~test_mode & stage2;
+  assign rst = pin_reset | sync_reset;
 
 endmodule

@@ -1,0 +1,157 @@
+Burbot-DBF design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was raised later by
+reading the plan. Each row gives the failing case, its severity, what the
+design does about it, and the bench run or flow run that covers it. Bench
+runs are named by their ``+test`` plusarg (see ``design.json``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Edge order. In H.264's per-macroblock order, macroblock n+1's left
+       edge reads n's columns 12 to 15 after n's horizontal edges, so with
+       bS 2 on n's row-4 edge and an intra n+1 the corner samples differ from
+       picture order.
+     - serious
+     - No change of order: per-macroblock order needs 18 cycles per pair with
+       the three-cycle loop. The specification defines picture order, the
+       model follows it, and the integration notes and README list SVAC
+       conformance of the order as open.
+     - ``filter`` (corner case against the picture-order model),
+       ``workload`` (pair cycles)
+   * - R2
+     - Window overflow at the hand-over between the vertical and horizontal
+       windows slips the steady state to 15 cycles per pair.
+     - serious
+     - Windows sized from the slot table in the specification: the horizontal
+       engine works on macroblock n while the vertical engine works on n+1.
+     - ``workload`` prints ``FIGURE pair_cycles``
+   * - R3
+     - Cell and area budget: the flops and the missing enable flop put the
+       design far above 80,000 cells and outgrow the outline.
+     - serious
+     - Windows are shift registers past fixed taps, groups of flops load
+       through clock gates instead of hold muxes, and ``LANES`` is set from
+       the first synthesis. The outline is derived from the synthesized cell
+       area.
+     - first synthesis by unit in ``runs/``, hold buffer counts in every run
+   * - R4
+     - Handshakes after reset: ready and valid outputs stay active for up to
+       three edges after a reset asserts, so a beat can be accepted and lost.
+     - serious
+     - Every ready and valid output is gated by its domain's synchronized
+       reset, which now asserts on the clock (see S3), so gating and the
+       reset of the logic start on the same edge.
+     - ``core_reset``, ``axi_reset``, ``both_resets`` (no handshake in
+       reset, access in the first cycle after)
+   * - R5
+     - A clock gate blocks its own reset: the output skid behind a gate
+       enabled by ``flt_out_ready`` never resets while ready is low.
+     - serious
+     - Every clock gate over reset flops has the reset in its enable, and no
+       port register is clock gated.
+     - ``core_reset`` (output held back through a core reset)
+   * - R6
+     - ``flt_out_ready`` budget: a clock gate checks its enable about 150 ps
+       ahead of its flops, and gated and free branches break the port skew
+       window.
+     - serious
+     - ``flt_out_ready`` is a data select, fanned out to one mux per bit of
+       the output registers.
+     - placed timing of the ``flt_out_ready`` paths, sign-off clocks check
+   * - R7
+     - Shadow copies on ``axi_clk`` miss a one-cycle frame-start strobe about
+       half of the time.
+     - serious
+     - Shadow registers sit on ``core_clk``; core events are held for two
+       core cycles.
+     - ``registers`` (frame starts at both ``axi_clk`` phases)
+   * - R8
+     - Torn register updates: a frame start between two offset writes gives a
+       mixed set.
+     - minor
+     - Commit bit, copy of the whole set at the next frame start, and SLVERR
+       for set writes while commit is pending (see S4).
+     - ``registers``, ``stress``
+   * - R9
+     - A core reset alone in mid-frame misaligns the sequencer for every
+       later frame.
+     - minor
+     - ``smp_in_sof`` and the frame header mark frame starts; both inputs
+       discard up to their next frame start, and frame numbers realign them
+       (see S1).
+     - ``core_reset``, ``alignment``
+   * - R10
+     - ROI map writes: the SRAM has no write mask.
+     - minor
+     - The rasterizer builds each 32-class word in flops and writes it whole.
+     - ``filter`` (overlapping regions, word boundaries)
+   * - R11
+     - Side information width: H.264 level 5.1 ranges need 131 bits.
+     - minor
+     - P prediction only, reference index 0 to 7, 14-bit and 12-bit motion:
+       127 bits.
+     - ``filter`` (extreme motion, reference indexes across a row boundary)
+   * - R12
+     - North pin gap: too narrow for 182 north pins.
+     - minor
+     - Pins that do not fit the gap go on M5 and M7 over the north band.
+     - floorplan check (``scripts/check_floorplan.py``), placed layout
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Parameters run ahead: the parameter input has taken frame F+1's
+       header when a core reset hits while samples are still in F. Each
+       input then restarts at a different frame, and every later frame pairs
+       samples with the wrong parameters.
+     - serious
+     - ``smp_in_frame`` carries the frame number with ``smp_in_sof``; the
+       input whose number is behind discards whole frames until they match.
+     - ``core_reset`` (directed case), ``alignment``
+   * - S2
+     - A core reset alone returns the shadow offsets to reset values while
+       the registers keep the programmed set and commit is 0, so later frames
+       use the wrong offsets.
+     - serious
+     - The shadow set resets only while both resets are active; both must be
+       low together at power-up.
+     - ``core_reset`` (committed non-default set used after the reset),
+       ``both_resets``
+   * - S3
+     - An asynchronously asserted reset gates ready and valid outputs in
+       mid-cycle, inside the receiver's setup window.
+     - serious
+     - Synchronizers have no asynchronous clear: assertion and release both
+       follow the clock, and the port gates use the same last stage. The
+       minimum reset length covers this latency.
+     - ``core_reset``, ``axi_reset``, ``both_resets``
+   * - S4
+     - Writes after a commit give a frame a mix of two sets, and a commit
+       written as the core clears the bit can be lost.
+     - minor
+     - While commit is 1, writes to the set and to ``CTRL`` are answered
+       SLVERR and change nothing; software polls commit before the next set.
+     - ``registers``

@@ -1,0 +1,1167 @@
+// Working buffer: vertical windows, transposer and horizontal windows of the four streams.
+module dbf_wbuf
+  import dbf_pkg::*;
+#(
+  parameter int LANES = LANES_DEFAULT
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   test_mode,
+
+  // SAMPLE BEATS
+  input  logic                   smp_head_valid,
+  input  logic [511:0]           smp_head_data,
+  input  logic                   smp_open,
+  input  logic                   smp_layer,
+  input  logic [2:0]             smp_beat,
+  output logic                   smp_take,
+
+  // EDGE RECORDS
+  input  dbf_edge_t              vrec_data [3],
+  input  logic [2:0]             vrec_valid,
+  output logic [2:0]             vrec_ready,
+  input  dbf_edge_t              hrec_data [3],
+  input  logic [2:0]             hrec_valid,
+  output logic [2:0]             hrec_ready,
+
+  // VERTICAL ENGINE
+  output logic                   vrd_valid,
+  output logic                   vrd_chroma,
+  output logic [1:0]             vrd_pass,
+  output logic [3:0][2:0]        vrd_bs,
+  output logic [3:0][4:0]        vrd_tc0,
+  output logic [7:0]             vrd_alpha,
+  output logic [4:0]             vrd_beta,
+  output logic [32*LANES-1:0]    vrd_p,
+  output logic [32*LANES-1:0]    vrd_q,
+  input  logic [32*LANES-1:0]    vres_p,
+  input  logic [32*LANES-1:0]    vres_q,
+
+  // HORIZONTAL ENGINE
+  output logic                   hrd_valid,
+  output logic                   hrd_chroma,
+  output logic [1:0]             hrd_pass,
+  output logic [3:0][2:0]        hrd_bs,
+  output logic [3:0][4:0]        hrd_tc0,
+  output logic [7:0]             hrd_alpha,
+  output logic [4:0]             hrd_beta,
+  output logic [32*LANES-1:0]    hrd_p,
+  output logic [32*LANES-1:0]    hrd_q,
+  input  logic [32*LANES-1:0]    hres_p,
+  input  logic [32*LANES-1:0]    hres_q,
+
+  // FILTERED STRIPS TO THE OUTPUT PORT
+  output logic                   hout_valid,
+  output logic                   hout_layer,
+  output logic                   hout_chroma,
+  output logic [1:0]             hout_k,
+  output logic                   hout_last,
+  output logic                   hout_bottom,
+  output logic [7:0]             hout_mbx,
+  output logic [7:0]             hout_mby,
+  output logic [7:0]             hout_frame,
+  output logic [511:0]           hout_p,
+  output logic [511:0]           hout_q,
+  input  logic                   hout_room,
+
+  // ABOVE-ROW STORE
+  output logic                   arow_rd_en,
+  output logic                   arow_rd_layer,
+  output logic                   arow_rd_chroma,
+  output logic [7:0]             arow_rd_addr,
+  input  logic [511:0]           arow_rd_data,
+  output logic                   arow_wr_en,
+  output logic                   arow_wr_layer,
+  output logic                   arow_wr_chroma,
+  output logic [7:0]             arow_wr_addr,
+  output logic [511:0]           arow_wr_data
+);
+  localparam int PASSES = 16 / LANES;
+  localparam int GROUP = 32 * LANES;
+
+  // Streams: 0 base luma, 1 enhancement luma, 2 base chroma, 3 enhancement
+  // chroma. Slots 0, 1 and 2 serve base luma, enhancement luma and chroma.
+
+  // SLOT COUNTER
+  logic [1:0] slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot <= 2'd0;
+    end else if (slot == 2'd2) begin
+      slot <= 2'd0;
+    end else begin
+      slot <= slot + 2'd1;
+    end
+  end
+
+  // NEXT SLOT RECORDS
+  // The head records of the coming slot are registered a cycle ahead, with
+  // one-hot read selects, so that the wide selects start from flops. A head
+  // only changes when its own slot takes it, so the copy is never stale, and
+  // the live valid is still required in case a source withdraws a record.
+  logic [1:0] slot_next;
+  dbf_edge_t  vrec;
+  dbf_edge_t  hrec;
+  logic       vrec_present;
+  logic       hrec_present;
+
+  assign slot_next = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+
+  // Slot 3 never occurs; it repeats slot 2 so that every index is in range.
+  dbf_edge_t  vrec_slot [4];
+  dbf_edge_t  hrec_slot [4];
+  logic [3:0] vrec_valid_slot;
+  logic [3:0] hrec_valid_slot;
+
+  assign vrec_slot[0] = vrec_data[0];
+  assign vrec_slot[1] = vrec_data[1];
+  assign vrec_slot[2] = vrec_data[2];
+  assign vrec_slot[3] = vrec_data[2];
+  assign hrec_slot[0] = hrec_data[0];
+  assign hrec_slot[1] = hrec_data[1];
+  assign hrec_slot[2] = hrec_data[2];
+  assign hrec_slot[3] = hrec_data[2];
+  assign vrec_valid_slot = {vrec_valid[2], vrec_valid};
+  assign hrec_valid_slot = {hrec_valid[2], hrec_valid};
+
+  always_ff @(posedge clk) begin
+    vrec <= vrec_slot[slot_next];
+    hrec <= hrec_slot[slot_next];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vrec_present <= 1'b0;
+      hrec_present <= 1'b0;
+    end else begin
+      vrec_present <= vrec_valid_slot[slot_next];
+      hrec_present <= hrec_valid_slot[slot_next];
+    end
+  end
+
+  // SAMPLE INPUT SLOTS
+  logic [511:0] luma_in [2][4];
+  logic [511:0] chroma_in [2][2];          // plane 0 Cb, 1 Cr
+  logic [3:0]   luma_in_valid [2];
+  logic [1:0]   chroma_in_valid [2];
+  logic         beat_room;
+
+  always_comb begin
+    if (smp_beat[2] == 1'b0) begin
+      beat_room = ~luma_in_valid[smp_layer][smp_beat[1:0]];
+    end else if (smp_beat[1] == 1'b0) begin
+      beat_room = ~chroma_in_valid[smp_layer][smp_beat[0]];
+    end else begin
+      beat_room = 1'b0;
+    end
+  end
+
+  assign smp_take = smp_open & smp_head_valid & beat_room;
+
+  for (genvar layer = 0; layer < 2; layer++) begin : g_in_layer
+    for (genvar k = 0; k < 4; k++) begin : g_luma
+      logic gclk;
+      logic load;
+
+      assign load = smp_take & (smp_layer == 1'(layer)) & (smp_beat == 3'(k));
+
+      dbf_clock_gate u_gate (
+        .clk     (clk),
+        .en      (load | rst),
+        .test_en (test_mode),
+        .gclk    (gclk)
+      );
+
+      logic [511:0] strip;
+
+      always_ff @(posedge gclk) begin
+        strip <= smp_head_data;
+      end
+
+      assign luma_in[layer][k] = strip;
+    end
+
+    for (genvar plane = 0; plane < 2; plane++) begin : g_chroma
+      logic gclk;
+      logic load;
+
+      assign load = smp_take & (smp_layer == 1'(layer)) & (smp_beat == 3'(4 + plane));
+
+      dbf_clock_gate u_gate (
+        .clk     (clk),
+        .en      (load | rst),
+        .test_en (test_mode),
+        .gclk    (gclk)
+      );
+
+      logic [511:0] beat;
+
+      always_ff @(posedge gclk) begin
+        beat <= smp_head_data;
+      end
+
+      assign chroma_in[layer][plane] = beat;
+    end
+  end
+
+  // Chroma strip k holds Cb rows on lanes 0 to 7 and Cr rows on lanes 8 to 15.
+  logic [511:0] chroma_strip [2][2];
+
+  for (genvar layer = 0; layer < 2; layer++) begin : g_cstrip_layer
+    for (genvar k = 0; k < 2; k++) begin : g_cstrip
+      for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+        for (genvar c = 0; c < 4; c++) begin : g_column
+          assign chroma_strip[layer][k][8*(4*lane+c) +: 8] =
+            chroma_in[layer][lane / 8][8*(8*(lane % 8) + 4*k + c) +: 8];
+        end
+      end
+    end
+  end
+
+  // VERTICAL ISSUE
+  logic [1:0] vstream;
+  logic       vchroma;
+  logic       vlayer;
+  logic [1:0] vpass [3];
+  logic [1:0] vpass_slot [4];
+  logic       vpass_last;
+  logic       vq_present;
+  logic [1:0] vcol_slot;
+  logic       vcol_free;
+  logic       vissue;
+  logic [1:0] vnext_stream;
+  logic [1:0] vnext_col_slot;
+  logic [4:0] vnext_unit;
+  logic       vfree_early;
+  logic       vfree_same;
+  logic [4:0] hunit [4];
+  logic [3:0] hrow_valid;
+  logic [3:0] fill_place;
+  logic [3:0] collected;
+  logic [3:0] collecting;
+  logic       hissue;
+  logic [1:0] hstream;
+
+  assign vchroma = (slot == 2'd2);
+  assign vlayer = vchroma ? vrec.layer : slot[0];
+  assign vstream = {vchroma, vlayer};
+  assign vpass_slot[0] = vpass[0];
+  assign vpass_slot[1] = vpass[1];
+  assign vpass_slot[2] = vpass[2];
+  assign vpass_slot[3] = vpass[2];
+  assign vpass_last = (vpass_slot[slot] == 2'(PASSES - 1));
+
+  always_comb begin
+    if (vrec.flush) begin
+      vq_present = 1'b1;
+    end else if (vchroma) begin
+      vq_present = &chroma_in_valid[vlayer];
+    end else begin
+      vq_present = luma_in_valid[vlayer][vrec.k];
+    end
+  end
+
+  // The leaving P strip goes to the column of its strip in the shared
+  // buffer, and a flush or a left edge sends the last strip of the previous
+  // macroblock.
+  always_comb begin
+    if (vrec.flush | (vrec.k == 2'd0)) begin
+      vcol_slot = vchroma ? 2'd1 : 2'd3;
+    end else begin
+      vcol_slot = vrec.k - 2'd1;
+    end
+  end
+
+  // A column group is written over only after the horizontal engine has read
+  // the row group that shares its tiles. In the steady state both issue in
+  // the same cycle, so that exact horizontal issue also frees it. The check
+  // is prepared a cycle ahead, with its own copy of the next slot, and folds
+  // in a macroblock completing in between.
+  logic [1:0] check_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_slot <= 2'd1;
+    end else if (check_slot == 2'd2) begin
+      check_slot <= 2'd0;
+    end else begin
+      check_slot <= check_slot + 2'd1;
+    end
+  end
+
+  assign vnext_stream = (check_slot == 2'd2) ? {1'b1, vrec_data[2].layer} : {1'b0, check_slot[0]};
+
+  always_comb begin
+    if (vrec_slot[check_slot].flush | (vrec_slot[check_slot].k == 2'd0)) begin
+      vnext_col_slot = (check_slot == 2'd2) ? 2'd1 : 2'd3;
+    end else begin
+      vnext_col_slot = vrec_slot[check_slot].k - 2'd1;
+    end
+  end
+
+  assign vnext_unit = 5'(PASSES * vnext_col_slot) + 5'(vpass_slot[check_slot]);
+
+  always_ff @(posedge clk) begin
+    vfree_early <= vrec_slot[check_slot].first
+                 | ~(hrow_valid[vnext_stream] | collected[vnext_stream])
+                 | (hunit[vnext_stream] > vnext_unit);
+    vfree_same  <= (hunit[vnext_stream] == vnext_unit);
+  end
+
+  assign vcol_free = vfree_early | (hissue & (hstream == vstream) & vfree_same);
+  assign vissue = vrec_present & vrec_valid_slot[slot] & vq_present & vcol_free;
+
+  // A record is taken in the cycle after its last pass issues, which keeps
+  // the issue decision off the ready output. It leaves before the next copy
+  // of its slot's head is made two cycles later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vrec_ready <= 3'b000;
+    end else begin
+      vrec_ready <= 3'b000;
+      vrec_ready[slot] <= vissue & vpass_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vpass[0] <= 2'd0;
+      vpass[1] <= 2'd0;
+      vpass[2] <= 2'd0;
+    end else if (vissue) begin
+      vpass[slot] <= vpass_last ? 2'd0 : vpass_slot[slot] + 2'd1;
+    end
+  end
+
+  // FILL PLACEMENT
+  // Macroblocks alternate between column and row placement in the shared
+  // buffer. The placement flips when the last column group of a macroblock
+  // issues, and the write carries the placement it issued with.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_place <= 4'd0;
+    end else if (vissue & ~vrec.first & vpass_last & (vcol_slot == (vchroma ? 2'd1 : 2'd3))) begin
+      fill_place[vstream] <= ~fill_place[vstream];
+    end
+  end
+
+  // Input slots empty once the last pass of their edge has read them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      luma_in_valid[0]   <= 4'd0;
+      luma_in_valid[1]   <= 4'd0;
+      chroma_in_valid[0] <= 2'd0;
+      chroma_in_valid[1] <= 2'd0;
+    end else begin
+      if (smp_take & ~smp_beat[2]) begin
+        luma_in_valid[smp_layer][smp_beat[1:0]] <= 1'b1;
+      end
+      if (smp_take & smp_beat[2]) begin
+        chroma_in_valid[smp_layer][smp_beat[0]] <= 1'b1;
+      end
+      if (vissue & vpass_last & ~vrec.flush & ~vchroma) begin
+        luma_in_valid[vlayer][vrec.k] <= 1'b0;
+      end
+      if (vissue & vpass_last & ~vrec.flush & vchroma & vrec.k[0]) begin
+        chroma_in_valid[vlayer] <= 2'd0;
+      end
+    end
+  end
+
+  // VERTICAL READ SELECT
+  logic [511:0] p_strip [4];
+  logic [11:0]  vq_select [4];   // base luma k, enhancement luma k, chroma layer and k
+  logic [3:0]   vp_select [4];
+  logic [1:0]   vgroup;
+  logic [511:0] vq_strip;
+  logic [511:0] vp_strip;
+
+  // Each quarter of the strip has its own copy of the selects, to keep the
+  // select fanout short ahead of the lanes' decisions.
+  for (genvar part = 0; part < 4; part++) begin : g_vselect
+    always_ff @(posedge clk) begin
+      vq_select[part] <= 12'd0;
+      vp_select[part] <= 4'd0;
+      if (slot_next == 2'd2) begin
+        vq_select[part][8 + 2*vrec_data[2].layer + vrec_data[2].k[0]] <= 1'b1;
+        vp_select[part][2 + vrec_data[2].layer] <= 1'b1;
+      end else begin
+        vq_select[part][4*slot_next[0] + vrec_slot[slot_next].k] <= 1'b1;
+        vp_select[part][{1'b0, slot_next[0]}] <= 1'b1;
+      end
+    end
+
+    always_comb begin
+      vq_strip[128*part +: 128] = '0;
+      vp_strip[128*part +: 128] = '0;
+      for (int k = 0; k < 4; k++) begin
+        vq_strip[128*part +: 128] = vq_strip[128*part +: 128] | (luma_in[0][k][128*part +: 128] & {128{vq_select[part][k]}});
+        vq_strip[128*part +: 128] = vq_strip[128*part +: 128] | (luma_in[1][k][128*part +: 128] & {128{vq_select[part][4+k]}});
+      end
+      for (int layer = 0; layer < 2; layer++) begin
+        for (int k = 0; k < 2; k++) begin
+          vq_strip[128*part +: 128] = vq_strip[128*part +: 128]
+                                    | (chroma_strip[layer][k][128*part +: 128] & {128{vq_select[part][8+2*layer+k]}});
+        end
+      end
+      for (int stream = 0; stream < 4; stream++) begin
+        vp_strip[128*part +: 128] = vp_strip[128*part +: 128] | (p_strip[stream][128*part +: 128] & {128{vp_select[part][stream]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vgroup <= vpass_slot[slot_next];
+  end
+
+  if (PASSES == 1) begin : g_vread_whole
+    assign vrd_p = vp_strip;
+    assign vrd_q = vq_strip;
+  end else begin : g_vread_group
+    assign vrd_p = vp_strip[GROUP*vgroup +: GROUP];
+    assign vrd_q = vq_strip[GROUP*vgroup +: GROUP];
+  end
+
+  assign vrd_valid  = vissue;
+  assign vrd_chroma = vchroma;
+  assign vrd_pass   = vpass_slot[slot];
+  assign vrd_bs     = vrec.bs;
+  assign vrd_tc0    = vrec.tc0;
+  assign vrd_alpha  = vrec.alpha;
+  assign vrd_beta   = vrec.beta;
+
+  // VERTICAL PIPELINE
+  logic       v1_valid;
+  logic [1:0] v1_stream;
+  logic [1:0] v1_pass;
+  logic       v1_last;
+  logic       v1_write_p;
+  logic       v1_push;
+  logic [1:0] v1_col_slot;
+  logic       v1_place;
+  logic       v1_first_pass;
+  logic       v1_second_strip;
+  logic [7:0] v1_mbx;
+  logic       v1_top_row;
+  logic       v2_valid;
+  logic [1:0] v2_stream;
+  logic [1:0] v2_pass;
+  logic       v2_last;
+  logic       v2_write_p;
+  logic       v2_push;
+  logic [1:0] v2_col_slot;
+  logic       v2_place;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      v1_valid <= 1'b0;
+      v2_valid <= 1'b0;
+    end else begin
+      v1_valid <= vissue;
+      v2_valid <= v1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    v1_stream   <= vstream;
+    v1_pass     <= vpass_slot[slot];
+    v1_last     <= vpass_last;
+    v1_write_p  <= ~vrec.flush;
+    v1_push     <= ~vrec.first;
+    v1_col_slot <= vcol_slot;
+    v1_place    <= fill_place[vstream];
+    v1_first_pass   <= (vpass_slot[slot] == 2'd0);
+    v1_second_strip <= ~vrec.flush & (vrec.k == 2'd1);
+    v1_mbx          <= vrec.mbx;
+    v1_top_row      <= (vrec.mby == 8'd0);
+    v2_stream   <= v1_stream;
+    v2_pass     <= v1_pass;
+    v2_last     <= v1_last;
+    v2_write_p  <= v1_write_p;
+    v2_push     <= v1_push;
+    v2_col_slot <= v1_col_slot;
+    v2_place    <= v1_place;
+  end
+
+  // VERTICAL WRITE SELECT
+  for (genvar stream = 0; stream < 4; stream++) begin : g_vwrite
+    for (genvar g = 0; g < PASSES; g++) begin : g_group
+      logic p_gclk;
+      logic p_load;
+
+      assign p_load = v2_valid & v2_write_p & (v2_stream == 2'(stream)) & (v2_pass == 2'(g));
+
+      dbf_clock_gate u_p_gate (
+        .clk     (clk),
+        .en      (p_load | rst),
+        .test_en (test_mode),
+        .gclk    (p_gclk)
+      );
+
+      logic [GROUP-1:0] p_group;
+
+      always_ff @(posedge p_gclk) begin
+        p_group <= vres_q;
+      end
+
+      assign p_strip[stream][GROUP*g +: GROUP] = p_group;
+    end
+  end
+
+  // SHARED BUFFER
+  // Each stream keeps one macroblock's worth of 4x4 tiles (plane, x, y), each
+  // held as rows of four samples. In column placement column strip j fills
+  // tiles (*, *, j) and row strip k reads tiles (*, k, *); in row placement
+  // the two indices swap. The next macroblock takes the other placement, so
+  // its column j lands exactly in the tiles of the row k = j just read.
+  localparam int TILES_PER_GROUP = LANES / 4;
+
+  logic [127:0] tile [4][2][4][4];
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_buffer
+    localparam int SIDE = (stream < 2) ? 4 : 2;
+    localparam int PLANES = (stream < 2) ? 1 : 2;
+
+    for (genvar plane = 0; plane < 2; plane++) begin : g_plane
+      for (genvar x = 0; x < 4; x++) begin : g_x
+        for (genvar y = 0; y < 4; y++) begin : g_y
+          if ((plane < PLANES) && (x < SIDE) && (y < SIDE)) begin : g_tile
+            // Vertical strip tile index when written as column y, or as column x.
+            localparam int COLUMN_TILE = SIDE * plane + x;
+            localparam int ROW_TILE = SIDE * plane + y;
+            logic         gclk;
+            logic         load;
+            logic [127:0] data;
+            logic [127:0] held;
+
+            assign load = v2_valid & v2_push & (v2_stream == 2'(stream))
+                        & ((~v2_place & (v2_col_slot == 2'(y)) & (v2_pass == 2'(COLUMN_TILE / TILES_PER_GROUP)))
+                         | (v2_place & (v2_col_slot == 2'(x)) & (v2_pass == 2'(ROW_TILE / TILES_PER_GROUP))));
+
+            if ((x == y) || (TILES_PER_GROUP == 1)) begin : g_direct
+              assign data = vres_p[128*(COLUMN_TILE % TILES_PER_GROUP) +: 128];
+            end else begin : g_select
+              assign data = v2_place ? vres_p[128*(ROW_TILE % TILES_PER_GROUP) +: 128]
+                                     : vres_p[128*(COLUMN_TILE % TILES_PER_GROUP) +: 128];
+            end
+
+            dbf_clock_gate u_gate (
+              .clk     (clk),
+              .en      (load | rst),
+              .test_en (test_mode),
+              .gclk    (gclk)
+            );
+
+            always_ff @(posedge gclk) begin
+              held <= data;
+            end
+
+            assign tile[stream][plane][x][y] = held;
+          end else begin : g_unused
+            assign tile[stream][plane][x][y] = '0;
+          end
+        end
+      end
+    end
+  end
+
+  // Row k of a stream in either placement, as a horizontal strip. Part r of
+  // the strip is row r of the tiles, and lane group q is tile column q.
+  logic [511:0] row_view [4][4][2];
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_row_view
+    localparam int SIDE = (stream < 2) ? 4 : 2;
+
+    for (genvar k = 0; k < 4; k++) begin : g_k
+      for (genvar row = 0; row < 4; row++) begin : g_line
+        for (genvar q = 0; q < 4; q++) begin : g_quad
+          localparam int PLANE = q / SIDE;
+          localparam int COLUMN = q % SIDE;
+
+          if (k < SIDE) begin : g_used
+            assign row_view[stream][k][0][8*(16*row+4*q) +: 32] = tile[stream][PLANE][k][COLUMN][32*row +: 32];
+            assign row_view[stream][k][1][8*(16*row+4*q) +: 32] = tile[stream][PLANE][COLUMN][k][32*row +: 32];
+          end else begin : g_unused
+            assign row_view[stream][k][0][8*(16*row+4*q) +: 32] = '0;
+            assign row_view[stream][k][1][8*(16*row+4*q) +: 32] = '0;
+          end
+        end
+      end
+    end
+  end
+
+  // BUFFER STATE
+  // A macroblock is ready for the horizontal engine once its last column
+  // group is written. The horizontal unit count of each stream (row times
+  // passes plus pass) tells the vertical side which tiles are free, and
+  // wraps to zero as the last row leaves.
+  logic [3:0] hrow_release;
+  logic [3:0] hunit_step;
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_buffer_state
+    localparam logic [1:0] LAST_COLUMN = (stream < 2) ? 2'd3 : 2'd1;
+    localparam int UNITS = ((stream < 2) ? 4 : 2) * PASSES;
+
+    assign collected[stream] = v2_valid & v2_push & v2_last
+                             & (v2_stream == 2'(stream)) & (v2_col_slot == LAST_COLUMN);
+    assign collecting[stream] = v1_valid & v1_push & v1_last
+                              & (v1_stream == 2'(stream)) & (v1_col_slot == LAST_COLUMN);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        hrow_valid[stream] <= 1'b0;
+      end else if (collected[stream]) begin
+        hrow_valid[stream] <= 1'b1;
+      end else if (hrow_release[stream]) begin
+        hrow_valid[stream] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        hunit[stream] <= 5'd0;
+      end else if (hunit_step[stream]) begin
+        hunit[stream] <= (hunit[stream] == 5'(UNITS - 1)) ? 5'd0 : hunit[stream] + 5'd1;
+      end
+    end
+  end
+
+  // ABOVE-ROW PREFETCH
+  // Each macroblock's column is queued a cycle after its vertical edge 1 and
+  // read into the above register once the previous macroblock's edge 0 has
+  // used it.
+  logic [7:0]   above_mbx [4][2];
+  logic         above_top [4][2];
+  logic [1:0]   above_count [4];
+  logic [3:0]   above_full;
+  logic [3:0]   above_pending;
+  logic [3:0]   above_push;
+  logic [3:0]   above_pop;
+  logic [3:0]   above_read;
+  logic [3:0]   above_consume;
+  logic [3:0]   above_ask;
+  logic [2:0]   rd_valid_pipe;
+  logic [1:0]   rd_stream_pipe [3];
+  logic [511:0] above_luma [2];
+  logic [255:0] above_chroma [2];
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_above_queue
+    assign above_push[stream] = v1_valid & v1_first_pass & v1_second_strip & (v1_stream == 2'(stream));
+    assign above_ask[stream] = (above_count[stream] != 2'd0) & ~above_full[stream] & ~above_pending[stream];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        above_count[stream] <= 2'd0;
+      end else begin
+        above_count[stream] <= above_count[stream] + {1'b0, above_push[stream]} - {1'b0, above_pop[stream]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (above_pop[stream]) begin
+        above_mbx[stream][0] <= above_mbx[stream][1];
+        above_top[stream][0] <= above_top[stream][1];
+      end
+      if (above_push[stream] & (above_count[stream] == {1'b0, above_pop[stream]})) begin
+        above_mbx[stream][0] <= v1_mbx;
+        above_top[stream][0] <= v1_top_row;
+      end
+      if (above_push[stream]) begin
+        above_mbx[stream][1] <= v1_mbx;
+        above_top[stream][1] <= v1_top_row;
+      end
+    end
+  end
+
+  // One read per cycle, lowest stream first. A top macroblock reads nothing.
+  always_comb begin
+    above_pop  = 4'd0;
+    above_read = 4'd0;
+    for (int stream = 3; stream >= 0; stream--) begin
+      if (above_ask[stream] & above_top[stream][0]) begin
+        above_pop[stream] = 1'b1;
+      end
+    end
+    for (int stream = 3; stream >= 0; stream--) begin
+      if (above_ask[stream] & ~above_top[stream][0]) begin
+        above_read = 4'd0;
+        above_read[stream] = 1'b1;
+      end
+    end
+    above_pop = above_pop | above_read;
+  end
+
+  always_comb begin
+    arow_rd_en     = |above_read;
+    arow_rd_layer  = above_read[1] | above_read[3];
+    arow_rd_chroma = above_read[2] | above_read[3];
+    arow_rd_addr   = 8'd0;
+    for (int stream = 0; stream < 4; stream++) begin
+      if (above_read[stream]) begin
+        arow_rd_addr = above_mbx[stream][0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_valid_pipe <= 3'd0;
+    end else begin
+      rd_valid_pipe <= {rd_valid_pipe[1:0], arow_rd_en};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_stream_pipe[0] <= {arow_rd_chroma, arow_rd_layer};
+    rd_stream_pipe[1] <= rd_stream_pipe[0];
+    rd_stream_pipe[2] <= rd_stream_pipe[1];
+  end
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_above_state
+    logic returned;
+
+    assign returned = rd_valid_pipe[2] & (rd_stream_pipe[2] == 2'(stream));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        above_full[stream]    <= 1'b0;
+        above_pending[stream] <= 1'b0;
+      end else begin
+        if (above_read[stream]) begin
+          above_pending[stream] <= 1'b1;
+        end else if (returned) begin
+          above_pending[stream] <= 1'b0;
+        end
+        if (returned | (above_pop[stream] & ~above_read[stream])) begin
+          above_full[stream] <= 1'b1;
+        end else if (above_consume[stream]) begin
+          above_full[stream] <= 1'b0;
+        end
+      end
+    end
+
+    logic above_gclk;
+
+    dbf_clock_gate u_above_gate (
+      .clk     (clk),
+      .en      (returned | rst),
+      .test_en (test_mode),
+      .gclk    (above_gclk)
+    );
+
+    if (stream < 2) begin : g_luma
+      logic [511:0] strip;
+
+      always_ff @(posedge above_gclk) begin
+        strip <= arow_rd_data;
+      end
+
+      assign above_luma[stream] = strip;
+    end else begin : g_chroma
+      // Only rows 2 and 3 of a chroma above strip are stored; rows 0 and 1 are zero.
+      logic [255:0] half;
+
+      always_ff @(posedge above_gclk) begin
+        half <= arow_rd_data[511:256];
+      end
+
+      assign above_chroma[stream-2] = half;
+    end
+  end
+
+  // HORIZONTAL ISSUE
+  logic       hchroma;
+  logic       hlayer;
+  logic [1:0] hpass [3];
+  logic [1:0] hpass_slot [4];
+  logic       hpass_last;
+  logic       hlast_edge;
+
+  assign hchroma = (slot == 2'd2);
+  assign hlayer = hchroma ? hrec.layer : slot[0];
+  assign hstream = {hchroma, hlayer};
+  assign hpass_slot[0] = hpass[0];
+  assign hpass_slot[1] = hpass[1];
+  assign hpass_slot[2] = hpass[2];
+  assign hpass_slot[3] = hpass[2];
+  assign hpass_last = (hpass_slot[slot] == 2'(PASSES - 1));
+  assign hlast_edge = hchroma ? (hrec.k == 2'd1) : (hrec.k == 2'd3);
+
+  assign hissue = hrec_present
+                & hrec_valid_slot[slot]
+                & hrow_valid[hstream]
+                & ((hrec.k != 2'd0) | above_full[hstream])
+                & hout_room;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hrec_ready <= 3'b000;
+    end else begin
+      hrec_ready <= 3'b000;
+      hrec_ready[slot] <= hissue & hpass_last;
+    end
+  end
+
+  always_comb begin
+    hrow_release  = 4'd0;
+    hunit_step    = 4'd0;
+    above_consume = 4'd0;
+    hrow_release[hstream]  = hissue & hpass_last & hlast_edge;
+    hunit_step[hstream]    = hissue;
+    above_consume[hstream] = hissue & hpass_last & (hrec.k == 2'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hpass[0] <= 2'd0;
+      hpass[1] <= 2'd0;
+      hpass[2] <= 2'd0;
+    end else if (hissue) begin
+      hpass[slot] <= hpass_last ? 2'd0 : hpass_slot[slot] + 2'd1;
+    end
+  end
+
+  // HORIZONTAL Q PREFETCH
+  // The Q row of the coming slot is registered a cycle ahead, so that the
+  // lane decisions start from flops. Its selects come from the unit count and
+  // placement two cycles ahead. The chroma record may still change then, so
+  // enhancement chroma has a register of its own, picked at the output.
+  logic [1:0]       slot_after;
+  logic [1:0]       luma_after;
+  logic [23:0]      first_select [4];   // stream 0 to 2, row and placement
+  logic [3:0]       enh_select [4];     // enhancement chroma row and placement
+  logic [1:0]       first_group;
+  logic [1:0]       enh_group;
+  logic [1:0]       next_row [4];
+  logic [3:0]       next_place;
+  logic [1:0]       next_group [4];
+  logic [511:0]     first_row;
+  logic [511:0]     enh_row;
+  logic [GROUP-1:0] first_next;
+  logic [GROUP-1:0] enh_next;
+  logic [GROUP-1:0] q_first;
+  logic [GROUP-1:0] q_enh_chroma;
+  logic [31:0]      q_use_enh;
+
+  assign slot_after = (slot == 2'd0) ? 2'd2 : slot - 2'd1;
+  assign luma_after = {1'b0, slot_after[0]};
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_qnext
+    assign next_row[stream]   = 2'(hunit[stream] / PASSES);
+    assign next_group[stream] = 2'(hunit[stream] % PASSES);
+    assign next_place[stream] = ~fill_place[stream];
+  end
+
+  for (genvar part = 0; part < 4; part++) begin : g_qselect
+    always_ff @(posedge clk) begin
+      first_select[part] <= 24'd0;
+      enh_select[part]   <= 4'd0;
+      if (slot_after == 2'd2) begin
+        first_select[part][16 + 2*next_row[2] + next_place[2]] <= 1'b1;
+        enh_select[part][2*next_row[3] + next_place[3]] <= 1'b1;
+      end else begin
+        first_select[part][8*slot_after[0] + 2*next_row[luma_after] + next_place[luma_after]] <= 1'b1;
+      end
+    end
+
+    always_comb begin
+      first_row[128*part +: 128] = '0;
+      enh_row[128*part +: 128] = '0;
+      for (int stream = 0; stream < 3; stream++) begin
+        for (int k = 0; k < 4; k++) begin
+          for (int place = 0; place < 2; place++) begin
+            first_row[128*part +: 128] = first_row[128*part +: 128]
+                                       | (row_view[stream][k][place][128*part +: 128] & {128{first_select[part][8*stream+2*k+place]}});
+          end
+        end
+      end
+      for (int k = 0; k < 2; k++) begin
+        for (int place = 0; place < 2; place++) begin
+          enh_row[128*part +: 128] = enh_row[128*part +: 128]
+                                   | (row_view[3][k][place][128*part +: 128] & {128{enh_select[part][2*k+place]}});
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_after == 2'd2) begin
+      first_group <= next_group[2];
+    end else begin
+      first_group <= next_group[luma_after];
+    end
+    enh_group <= next_group[3];
+  end
+
+  // With one pass, a macroblock completed in this cycle is read in the next,
+  // so its last column is taken straight from the vertical result. It is
+  // always row 0, whose last tile column holds tile row 0 of that column.
+  // The choice is registered a cycle ahead from the stage before the write.
+  for (genvar row = 0; row < 4; row++) begin : g_qgroup
+    if (PASSES == 1) begin : g_whole
+      logic luma_bypass;
+      logic chroma_bypass;
+      logic enh_bypass;
+
+      always_ff @(posedge clk) begin
+        luma_bypass   <= (slot_after != 2'd2) & collecting[luma_after];
+        chroma_bypass <= (slot_after == 2'd2) & collecting[2];
+        enh_bypass    <= collecting[3];
+      end
+
+      always_comb begin
+        first_next[128*row +: 128] = first_row[128*row +: 128];
+        enh_next[128*row +: 128]   = enh_row[128*row +: 128];
+        if (luma_bypass) begin
+          first_next[128*row + 96 +: 32] = vres_p[32*row +: 32];
+        end
+        if (chroma_bypass) begin
+          first_next[128*row + 32 +: 32] = vres_p[32*row +: 32];
+          first_next[128*row + 96 +: 32] = vres_p[256 + 32*row +: 32];
+        end
+        if (enh_bypass) begin
+          enh_next[128*row + 32 +: 32] = vres_p[32*row +: 32];
+          enh_next[128*row + 96 +: 32] = vres_p[256 + 32*row +: 32];
+        end
+      end
+    end else begin : g_group
+      assign first_next[8*LANES*row +: 8*LANES] = first_row[8*(16*row+LANES*first_group) +: 8*LANES];
+      assign enh_next[8*LANES*row +: 8*LANES]   = enh_row[8*(16*row+LANES*enh_group) +: 8*LANES];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    q_first <= first_next;
+  end
+
+  logic q_enh_gclk;
+
+  dbf_clock_gate u_q_enh_gate (
+    .clk     (clk),
+    .en      ((slot_next == 2'd2) | rst),
+    .test_en (test_mode),
+    .gclk    (q_enh_gclk)
+  );
+
+  always_ff @(posedge q_enh_gclk) begin
+    q_enh_chroma <= enh_next;
+  end
+
+  // Copies of the layer choice keep its fanout short.
+  for (genvar part = 0; part < 32; part++) begin : g_qsecond
+    always_ff @(posedge clk) begin
+      q_use_enh[part] <= (slot_next == 2'd2) & hrec_data[2].layer;
+    end
+
+    assign hrd_q[LANES*part +: LANES] = q_use_enh[part] ? q_enh_chroma[LANES*part +: LANES]
+                                                       : q_first[LANES*part +: LANES];
+  end
+
+  // HORIZONTAL READ SELECT
+  logic [511:0] hp_strip [4];
+  logic [511:0] above_strip [4];
+  logic [7:0]   hp_select [4];   // above strip, then P strip, of each stream
+  logic [1:0]   hgroup [4];
+  logic [1:0]   hnext_stream;
+  logic [511:0] hp_read;
+
+  assign above_strip[0] = above_luma[0];
+  assign above_strip[1] = above_luma[1];
+  assign above_strip[2] = {above_chroma[0], 256'd0};
+  assign above_strip[3] = {above_chroma[1], 256'd0};
+
+  // A top macroblock selects neither strip and reads a zero above strip.
+  assign hnext_stream = (slot_next == 2'd2) ? {1'b1, hrec_data[2].layer} : {1'b0, slot_next[0]};
+
+  for (genvar part = 0; part < 4; part++) begin : g_hselect
+    always_ff @(posedge clk) begin
+      hp_select[part] <= 8'd0;
+      if (hrec_slot[slot_next].k != 2'd0) begin
+        hp_select[part][4 + hnext_stream] <= 1'b1;
+      end else if (~hrec_slot[slot_next].top) begin
+        hp_select[part][{1'b0, hnext_stream}] <= 1'b1;
+      end
+    end
+
+    always_comb begin
+      hp_read[128*part +: 128] = '0;
+      for (int stream = 0; stream < 4; stream++) begin
+        hp_read[128*part +: 128] = hp_read[128*part +: 128] | (above_strip[stream][128*part +: 128] & {128{hp_select[part][stream]}});
+        hp_read[128*part +: 128] = hp_read[128*part +: 128] | (hp_strip[stream][128*part +: 128] & {128{hp_select[part][4+stream]}});
+      end
+    end
+  end
+
+  for (genvar part = 0; part < 4; part++) begin : g_hgroup
+    always_ff @(posedge clk) begin
+      hgroup[part] <= hpass_slot[slot_next];
+    end
+  end
+
+  for (genvar row = 0; row < 4; row++) begin : g_hread
+    if (PASSES == 1) begin : g_whole
+      assign hrd_p[8*LANES*row +: 8*LANES] = hp_read[8*16*row +: 8*LANES];
+    end else begin : g_group
+      assign hrd_p[8*LANES*row +: 8*LANES] = hp_read[8*(16*row+LANES*hgroup[row]) +: 8*LANES];
+    end
+  end
+
+  assign hrd_valid  = hissue;
+  assign hrd_chroma = hchroma;
+  assign hrd_pass   = hpass_slot[slot];
+  assign hrd_bs     = hrec.bs;
+  assign hrd_tc0    = hrec.tc0;
+  assign hrd_alpha  = hrec.alpha;
+  assign hrd_beta   = hrec.beta;
+
+  // HORIZONTAL PIPELINE
+  logic       h1_valid;
+  logic [1:0] h1_slot;
+  logic [1:0] h1_stream;
+  logic [1:0] h1_pass;
+  logic       h1_last;
+  logic [1:0] h1_k;
+  logic       h1_last_edge;
+  logic       h1_bottom;
+  logic [7:0] h1_mbx;
+  logic [7:0] h1_mby;
+  logic [7:0] h1_frame;
+  logic       h2_valid;
+  logic [1:0] h2_slot;
+  logic [1:0] h2_stream;
+  logic [1:0] h2_pass;
+  logic       h2_last;
+  logic [1:0] h2_k;
+  logic       h2_last_edge;
+  logic       h2_bottom;
+  logic [7:0] h2_mbx;
+  logic [7:0] h2_mby;
+  logic [7:0] h2_frame;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      h1_valid <= 1'b0;
+      h2_valid <= 1'b0;
+    end else begin
+      h1_valid <= hissue;
+      h2_valid <= h1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    h1_slot      <= slot;
+    h1_stream    <= hstream;
+    h1_pass      <= hpass_slot[slot];
+    h1_last      <= hpass_last;
+    h1_k         <= hrec.k;
+    h1_last_edge <= hlast_edge;
+    h1_bottom    <= hrec.bottom;
+    h1_mbx       <= hrec.mbx;
+    h1_mby       <= hrec.mby;
+    h1_frame     <= hrec.frame;
+    h2_slot      <= h1_slot;
+    h2_stream    <= h1_stream;
+    h2_pass      <= h1_pass;
+    h2_last      <= h1_last;
+    h2_k         <= h1_k;
+    h2_last_edge <= h1_last_edge;
+    h2_bottom    <= h1_bottom;
+    h2_mbx       <= h1_mbx;
+    h2_mby       <= h1_mby;
+    h2_frame     <= h1_frame;
+  end
+
+  // HORIZONTAL WRITE SELECT
+  for (genvar stream = 0; stream < 4; stream++) begin : g_hwrite
+    for (genvar g = 0; g < PASSES; g++) begin : g_group
+      logic gclk;
+      logic load;
+
+      assign load = h2_valid & (h2_stream == 2'(stream)) & (h2_pass == 2'(g));
+
+      dbf_clock_gate u_gate (
+        .clk     (clk),
+        .en      (load | rst),
+        .test_en (test_mode),
+        .gclk    (gclk)
+      );
+
+      logic [GROUP-1:0] hp_group;
+
+      always_ff @(posedge gclk) begin
+        hp_group <= hres_q;
+      end
+
+      for (genvar row = 0; row < 4; row++) begin : g_row
+        assign hp_strip[stream][8*(16*row+LANES*g) +: 8*LANES] = hp_group[8*LANES*row +: 8*LANES];
+      end
+    end
+  end
+
+  // FILTERED STRIPS
+  // With fewer than 16 lanes, the earlier passes of the P strip wait in a
+  // register per slot, and the Q strip's earlier passes are already in P.
+  logic [511:0] out_p;
+  logic [511:0] out_q;
+
+  if (PASSES == 1) begin : g_out_whole
+    assign out_p = hres_p;
+    assign out_q = hres_q;
+  end else begin : g_out_groups
+    logic [GROUP-1:0] held_p [3][PASSES-1];
+
+    for (genvar ss = 0; ss < 3; ss++) begin : g_held
+      for (genvar g = 0; g < PASSES - 1; g++) begin : g_group
+        logic gclk;
+        logic load;
+
+        assign load = h2_valid & (h2_slot == 2'(ss)) & (h2_pass == 2'(g));
+
+        dbf_clock_gate u_gate (
+          .clk     (clk),
+          .en      (load | rst),
+          .test_en (test_mode),
+          .gclk    (gclk)
+        );
+
+        logic [GROUP-1:0] held;
+
+        always_ff @(posedge gclk) begin
+          held <= hres_p;
+        end
+
+        assign held_p[ss][g] = held;
+      end
+    end
+
+    for (genvar row = 0; row < 4; row++) begin : g_row
+      for (genvar g = 0; g < PASSES - 1; g++) begin : g_group
+        assign out_p[8*(16*row+LANES*g) +: 8*LANES] = held_p[h2_slot][g][8*LANES*row +: 8*LANES];
+        assign out_q[8*(16*row+LANES*g) +: 8*LANES] = hp_strip[h2_stream][8*(16*row+LANES*g) +: 8*LANES];
+      end
+      assign out_p[8*(16*row+LANES*(PASSES-1)) +: 8*LANES] = hres_p[8*LANES*row +: 8*LANES];
+      assign out_q[8*(16*row+LANES*(PASSES-1)) +: 8*LANES] = hres_q[8*LANES*row +: 8*LANES];
+    end
+  end
+
+  assign hout_valid  = h2_valid & h2_last;
+  assign hout_layer  = h2_stream[0];
+  assign hout_chroma = h2_stream[1];
+  assign hout_k      = h2_k;
+  assign hout_last   = h2_last_edge;
+  assign hout_bottom = h2_bottom;
+  assign hout_mbx    = h2_mbx;
+  assign hout_mby    = h2_mby;
+  assign hout_frame  = h2_frame;
+  assign hout_p      = out_p;
+  assign hout_q      = out_q;
+
+  // ABOVE-ROW WRITE
+  assign arow_wr_en     = h2_valid & h2_last & h2_last_edge;
+  assign arow_wr_layer  = h2_stream[0];
+  assign arow_wr_chroma = h2_stream[1];
+  assign arow_wr_addr   = h2_mbx;
+  assign arow_wr_data   = out_q;
+
+endmodule
