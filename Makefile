@@ -22,8 +22,13 @@ KEEP_MODULES ?= dbf_reset_sync
 # flops and the latches are barred. Scan flops come only from the scan
 # script and clock gates only from the RTL. SLVT stays barred until its
 # share is counted.
+# Synthesis maps to LVT only, without the full-adder and majority cells,
+# whose ripple chains made the filter and threshold sums 80 ps slower at the
+# slow corner than the gates that replace them.
 SLVT_DONT_USE ?= *_ASAP7_75t_SL
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* $(SLVT_DONT_USE)
+RVT_DONT_USE ?= *_ASAP7_75t_R
+ADDER_DONT_USE ?= FAx1* HAxp5* MAJ*
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* $(SLVT_DONT_USE) $(RVT_DONT_USE) $(ADDER_DONT_USE)
 
 # SYNTHESIS
 SYNTH_DIR = $(BUILD)/synth
@@ -154,7 +159,6 @@ PENDING = $(PROJECT_ROOT)/signoff/pending
 LAYOUT_DIR ?= $(BUILD)/layout
 PLACED_DEF = $(LAYOUT_DIR)/3_place.def
 FLOORPLAN_DEF = $(LAYOUT_DIR)/2_floorplan.def
-ROUTED_DEF = $(LAYOUT_DIR)/5_route.def
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -169,25 +173,25 @@ $(LAYOUT_DIR)/%.def: $(RESULTS)/%.odb
 # Constraints and taps on the placed design, before routing
 EARLY_OUT ?= $(BUILD)/signoff_early
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT)
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT)
 
 # Floorplan and scan targets
 check-floorplan: $(PLACED_DEF) $(FLOORPLAN_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
-	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --config flow/config.mk --chains $(RESULTS)/scan_chains.csv
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --config $(PROJECT_ROOT)/flow/config.mk --chains $(RESULTS)/scan_chains.csv
 
 # Track share of the power grid, from the routed design if there is one
 GRID_SHARE = $(LAYOUT_DIR)/grid_share.csv
 grid-share:
 	@if [ -e $(RESULTS)/5_route.odb ]; then stage=5_route; else stage=3_place; fi; \
 	  $(MAKE) --no-print-directory $(LAYOUT_DIR)/$$stage.def && \
-	  python3 scripts/grid_share.py --def $(LAYOUT_DIR)/$$stage.def \
+	  python3 $(PROJECT_ROOT)/scripts/grid_share.py --def $(LAYOUT_DIR)/$$stage.def \
 	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(GRID_SHARE)
 
 # Testbench on the RTL
 BENCH_OUT ?= $(BUILD)/signoff_bench
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BENCH_OUT)
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BENCH_OUT)
 
 # Routing and timing results against signoff/pending
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/burbot_dbf/base
@@ -195,9 +199,9 @@ GATE_FACTS = $(LAYOUT_DIR)/flow_gate.facts
 flow-gate:
 	@mkdir -p $(LAYOUT_DIR)
 	@test -e $(RESULTS)/5_route.odb || { echo "flow-gate: no routed database in $(RESULTS)"; exit 1; }
-	GATE_DATABASE=$(RESULTS)/5_route.odb $(PIN) $(ROUTER_EXE) -exit scripts/flow_gate.tcl > $(GATE_FACTS) 2>&1 \
+	GATE_DATABASE=$(RESULTS)/5_route.odb $(PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/scripts/flow_gate.tcl > $(GATE_FACTS) 2>&1 \
 	  || { tail -20 $(GATE_FACTS); exit 1; }
-	python3 scripts/flow_gate.py --logs $(FLOW_LOGS) --facts $(GATE_FACTS) --pending $(PENDING)
+	python3 $(PROJECT_ROOT)/scripts/flow_gate.py --logs $(FLOW_LOGS) --facts $(GATE_FACTS) --pending $(PENDING)
 
 # Every step runs, and the target fails if any of them failed
 CI_STEPS = bench-signoff route flow-gate early check-floorplan eqcheck

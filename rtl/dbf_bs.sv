@@ -536,14 +536,15 @@ module dbf_bs
     end
 
     // LUMA EMITTERS
-    // A record loads only into an empty register, so the engines' ready
-    // reaches no wide enable. One record in two cycles still outruns the one
-    // slot in three that each stream gets.
+    // The next record loads in the cycle the engine takes the current one,
+    // because the engine wants it a cycle ahead of the stream's next slot.
+    // The engines' ready comes from a flop.
     for (genvar l = 0; l < 2; l++) begin : g_luma
       mb_result_t  head;
       logic        available;
       logic        issue;
       logic        issue_flush;
+      logic        free;
       logic        flush_due;
       logic        last_mb;
       logic        valid;
@@ -559,8 +560,9 @@ module dbf_bs
 
       assign head = entry[l][luma_ptr[l][AW-1:0]];
       assign available = luma_ptr[l] != write_ptr[l];
-      assign issue = active & available & ~valid & ~done & ~flush_due;
-      assign issue_flush = flush_due & ~valid;
+      assign free = ~valid | record_ready[side][l];
+      assign issue = active & available & free & ~done & ~flush_due;
+      assign issue_flush = flush_due & free;
       assign last_mb = (head.mbx == last_x) & (head.mby == last_y) & (k == 2'd3);
       assign index = (k == 2'd0) ? head.luma_edge : head.luma_inner;
       assign bs = head.bs[k];
@@ -653,6 +655,7 @@ module dbf_bs
       logic        available;
       logic        issue;
       logic        issue_flush;
+      logic        free;
       logic        flush_due;
       logic        flush_layer;
       logic        last_mb;
@@ -668,8 +671,9 @@ module dbf_bs
 
       assign head = entry[layer][chroma_ptr[layer][AW-1:0]];
       assign available = chroma_ptr[layer] != write_ptr[layer];
-      assign issue = active & available & ~valid & ~done & ~flush_due;
-      assign issue_flush = flush_due & ~valid;
+      assign free = ~valid | record_ready[side][2];
+      assign issue = active & available & free & ~done & ~flush_due;
+      assign issue_flush = flush_due & free;
       assign last_mb = (head.mbx == last_x) & (head.mby == last_y) & layer & k;
       assign index = k ? head.chroma_inner : head.chroma_edge;
       assign bs = k ? head.bs[2] : head.bs[0];
