@@ -41,6 +41,13 @@ read_rtl -top $top -unit_per_file {*}[setting SYNTH_RTL]
 link_design $top
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 
+# LAYOUT ESTIMATE
+# Port budgets count from the mean clock arrival at the port registers once
+# the tree is built, so the tree's insertion delay cancels on port paths.
+# Left in the estimate, it made every port path look 150 ps late and the
+# whole clock was relaxed around them.
+set_layout_estimate -figures {latency 0}
+
 # SYNTHESIS
 synthesize -stages $stages
 write_netlist $output
