@@ -60,20 +60,23 @@ module burbot_dbf
 
   // RESETS
   logic core_rst;
+  logic core_port_rst;
   logic axi_rst;
 
   dbf_reset_sync u_core_rst_sync (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
-    .rst       (core_rst)
+    .rst       (core_rst),
+    .port_rst  (core_port_rst)
   );
 
   dbf_reset_sync u_axi_rst_sync (
     .clk       (axi_clk),
     .rst_n     (axi_rst_n),
     .test_mode (test_mode),
-    .rst       (axi_rst)
+    .rst       (axi_rst),
+    .port_rst  ()
   );
 
   // Scan chains are stitched in the layout, so the RTL only ties them off.
@@ -92,6 +95,7 @@ module burbot_dbf
   dbf_in_port u_in_port (
     .clk            (core_clk),
     .rst            (core_rst),
+    .port_rst       (core_port_rst),
     .test_mode      (test_mode),
     .smp_in_data    (smp_in_data),
     .smp_in_sof     (smp_in_sof),
@@ -450,6 +454,7 @@ module burbot_dbf
   dbf_out_port u_out_port (
     .clk           (core_clk),
     .rst           (core_rst),
+    .port_rst      (core_port_rst),
     .test_mode     (test_mode),
     .hout_valid    (hout_valid),
     .hout_layer    (hout_layer),

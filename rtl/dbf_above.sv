@@ -246,25 +246,44 @@ module dbf_above (
 
   // READ DATA SELECT
   // The wrappers return data three cycles after the request and hold it, so
-  // the select follows the request through three registers.
-  logic [2:0] rd_layer_delay;
-  logic [2:0] rd_chroma_delay;
-  logic [2:0] side_layer_delay;
-  logic       rd_layer;
-  logic       rd_chroma;
+  // the select follows the request through three registers. The last one is
+  // kept once per strip word and source, so that no select net spans the
+  // macros of every group.
+  logic [1:0]         rd_layer_delay;
+  logic [1:0]         rd_chroma_delay;
+  logic [2:0]         side_layer_delay;
+  logic [7:0][1:0]    luma_select;
+  logic [7:4][1:0]    chroma_select;
 
   always_ff @(posedge clk) begin
-    rd_layer_delay <= {rd_layer_delay[1:0], arow_rd_layer};
-    rd_chroma_delay <= {rd_chroma_delay[1:0], arow_rd_chroma};
+    rd_layer_delay <= {rd_layer_delay[0], arow_rd_layer};
+    rd_chroma_delay <= {rd_chroma_delay[0], arow_rd_chroma};
     side_layer_delay <= {side_layer_delay[1:0], side_rd_layer};
   end
 
-  assign rd_layer = rd_layer_delay[2];
-  assign rd_chroma = rd_chroma_delay[2];
+  for (genvar w = 0; w < 8; w++) begin : g_select
+    always_ff @(posedge clk) begin
+      luma_select[w][0] <= ~rd_chroma_delay[1] & ~rd_layer_delay[1];
+      luma_select[w][1] <= ~rd_chroma_delay[1] & rd_layer_delay[1];
+    end
 
-  // Chroma strips carry rows 6 and 7 in strip rows 2 and 3, and zero above.
-  assign arow_rd_data[255:0] = rd_chroma ? 256'd0 : luma_rdata[rd_layer][255:0];
-  assign arow_rd_data[511:256] = rd_chroma ? chroma_rdata[rd_layer] : luma_rdata[rd_layer][511:256];
+    if (w < 4) begin : g_luma_only
+      assign arow_rd_data[64*w +: 64] = ({64{luma_select[w][0]}} & luma_rdata[0][64*w +: 64])
+                                      | ({64{luma_select[w][1]}} & luma_rdata[1][64*w +: 64]);
+    end else begin : g_shared
+      // Chroma strips carry rows 6 and 7 in strip rows 2 and 3, and zero above.
+      always_ff @(posedge clk) begin
+        chroma_select[w][0] <= rd_chroma_delay[1] & ~rd_layer_delay[1];
+        chroma_select[w][1] <= rd_chroma_delay[1] & rd_layer_delay[1];
+      end
+
+      assign arow_rd_data[64*w +: 64] = ({64{luma_select[w][0]}} & luma_rdata[0][64*w +: 64])
+                                      | ({64{luma_select[w][1]}} & luma_rdata[1][64*w +: 64])
+                                      | ({64{chroma_select[w][0]}} & chroma_rdata[0][64*(w-4) +: 64])
+                                      | ({64{chroma_select[w][1]}} & chroma_rdata[1][64*(w-4) +: 64]);
+    end
+  end
+
   assign side_rd_data = side_rdata[side_layer_delay[2]];
 
 endmodule

@@ -122,22 +122,38 @@ module dbf_bs
   } mb_result_t;
 
   // HELPERS
-  function automatic logic far_apart(input logic [14:0] difference);
-    logic near;
-    near = (difference[14:2] == 13'd0) | ((difference[14:2] == 13'h1fff) & (difference[1:0] != 2'd0));
+  // x is y + 1 when x and y differ exactly in the bits that an increment of
+  // y flips, and y is not all ones.
+  function automatic logic follows(input logic [11:0] x, input logic [11:0] y);
+    logic [11:0] low;
+    follows = ~&y;
+    for (int i = 0; i < 12; i++) begin
+      low = 12'((1 << i) - 1);
+      follows &= (x[i] ^ y[i]) == &(y | ~low);
+    end
+  endfunction
+
+  // Two motion components are near when they differ by less than a whole
+  // sample. The whole-sample parts are compared for equal or adjacent
+  // instead of subtracted, which would put a carry chain on the path.
+  function automatic logic far_apart(input logic [13:0] p, input logic [13:0] q);
+    logic [11:0] p_whole;
+    logic [11:0] q_whole;
+    logic        near;
+    p_whole = {~p[13], p[12:2]};
+    q_whole = {~q[13], q[12:2]};
+    near = (p_whole == q_whole)
+         | (follows(p_whole, q_whole) & (p[1:0] < q[1:0]))
+         | (follows(q_whole, p_whole) & (p[1:0] > q[1:0]));
     far_apart = ~near;
   endfunction
 
   function automatic logic [2:0] segment_strength(input block_t p, input block_t q, input logic intra, input logic mb_edge);
-    logic [14:0] dx;
-    logic [14:0] dy;
-    dx = {p.mvx[13], p.mvx} - {q.mvx[13], q.mvx};
-    dy = {{3{p.mvy[11]}}, p.mvy} - {{3{q.mvy[11]}}, q.mvy};
     if (intra) begin
       segment_strength = mb_edge ? 3'd4 : 3'd3;
     end else if (p.coded | q.coded) begin
       segment_strength = 3'd2;
-    end else if ((p.ref_index != q.ref_index) | far_apart(dx) | far_apart(dy)) begin
+    end else if ((p.ref_index != q.ref_index) | far_apart(p.mvx, q.mvx) | far_apart({{2{p.mvy[11]}}, p.mvy}, {{2{q.mvy[11]}}, q.mvy})) begin
       segment_strength = 3'd1;
     end else begin
       segment_strength = 3'd0;
@@ -294,8 +310,7 @@ module dbf_bs
   logic [5:0]    above_qp;
   logic [5:0]    above_qpc;
   logic [1:0]    current_class;
-  logic [9:0]    layer_offset;
-  logic [9:0]    roi_offset;
+  logic [1:0][9:0] layer_offset;
 
   assign current = desc_data[479:0];
   assign current_intra = desc_data[480];
@@ -306,8 +321,31 @@ module dbf_bs
   assign above_qp = above[126:121];
   assign above_qpc = chroma_qp(above_qp, chroma_qp_offset);
   assign current_class = class_data[take_layer];
-  assign layer_offset = take_layer ? enh_offset : base_offset;
-  assign roi_offset = class_offset[current_class];
+
+  // OFFSET SUMS
+  // A sum is registered for every layer and class, so the class read from
+  // the map only selects one. The offsets change only with a frame start,
+  // two cycles or more ahead of the frame's first take.
+  logic [1:0][3:0][6:0] sum_a;
+  logic [1:0][3:0][6:0] sum_b;
+
+  for (genvar l = 0; l < 2; l++) begin : g_offset_layer
+    assign layer_offset[l] = (l == 0) ? base_offset : enh_offset;
+
+    for (genvar c = 0; c < 4; c++) begin : g_offset_class
+      always_ff @(posedge clk) begin
+        sum_a[l][c] <= offset_sum(slice_alpha_offset, layer_offset[l][4:0], class_offset[c][4:0]);
+        sum_b[l][c] <= offset_sum(slice_beta_offset, layer_offset[l][9:5], class_offset[c][9:5]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && take) begin
+      assert (sum_a[take_layer][current_class] == offset_sum(slice_alpha_offset, layer_offset[take_layer][4:0], class_offset[current_class][4:0]));
+      assert (sum_b[take_layer][current_class] == offset_sum(slice_beta_offset, layer_offset[take_layer][9:5], class_offset[current_class][9:5]));
+    end
+  end
 
   // LEFT MACROBLOCK COLUMNS
   // Takes alternate between the layers, so the column that the next take
@@ -405,8 +443,8 @@ module dbf_bs
     stage_qpc <= current_qpc;
     stage_qpc_left <= take_left_edge ? current_qpc : left.qpc;
     stage_qpc_above <= take_top_edge ? current_qpc : above_qpc;
-    stage_offset_a <= offset_sum(slice_alpha_offset, layer_offset[4:0], roi_offset[4:0]);
-    stage_offset_b <= offset_sum(slice_beta_offset, layer_offset[9:5], roi_offset[9:5]);
+    stage_offset_a <= sum_a[take_layer][current_class];
+    stage_offset_b <= sum_b[take_layer][current_class];
   end
 
   // SIDE RECORD WRITE

@@ -16,30 +16,40 @@ module dbf_filter (
   input  logic [3:0][7:0] p,
   input  logic [3:0][7:0] q,
   output logic [3:0][7:0] p_out,
-  output logic [3:0][7:0] q_out
+  output logic [3:0][7:0] q_out,
+
+  // P0 AND Q0 IN TWO PARTS
+  output logic [7:0]      p0_other,        // p_out[0] unless take_normal
+  output logic [7:0]      q0_other,
+  output logic [7:0]      p0_normal,
+  output logic [7:0]      q0_normal,
+  output logic            take_normal
 );
 
-  // SAMPLE DIFFERENCES
-  logic [7:0] diff_p0q0;
-  logic [7:0] diff_p1p0;
-  logic [7:0] diff_q1q0;
-  logic [7:0] diff_p2p0;
-  logic [7:0] diff_q2q0;
-
-  assign diff_p0q0 = (early_p[0] > early_q[0]) ? early_p[0] - early_q[0] : early_q[0] - early_p[0];
-  assign diff_p1p0 = (early_p[1] > early_p[0]) ? early_p[1] - early_p[0] : early_p[0] - early_p[1];
-  assign diff_q1q0 = (early_q[1] > early_q[0]) ? early_q[1] - early_q[0] : early_q[0] - early_q[1];
-  assign diff_p2p0 = (early_p[2] > early_p[0]) ? early_p[2] - early_p[0] : early_p[0] - early_p[2];
-  assign diff_q2q0 = (early_q[2] > early_q[0]) ? early_q[2] - early_q[0] : early_q[0] - early_q[2];
-
   // EDGE DECISIONS
+  // Each |a - b| < t is taken as a - b - t < 0 and b - a - t < 0, two
+  // three-input sums side by side, so that no compare waits on a subtract.
+  function automatic logic near(input logic [7:0] a, input logic [7:0] b, input logic [7:0] t);
+    logic signed [9:0] ahead;
+    logic signed [9:0] behind;
+    ahead  = $signed({2'b00, a}) - $signed({2'b00, b}) - $signed({2'b00, t});
+    behind = $signed({2'b00, b}) - $signed({2'b00, a}) - $signed({2'b00, t});
+    return ahead[9] & behind[9];
+  endfunction
+
+  logic [7:0] beta_wide;
+  logic [7:0] close_limit;
+
+  assign beta_wide = {3'b000, early_beta};
+  assign close_limit = {2'b00, early_alpha[7:2]} + 8'd2;
+
   assign early_decision[3] = early_active
-                           & (diff_p0q0 < early_alpha)
-                           & (diff_p1p0 < {3'b000, early_beta})
-                           & (diff_q1q0 < {3'b000, early_beta});
-  assign early_decision[2] = diff_p2p0 < {3'b000, early_beta};
-  assign early_decision[1] = diff_q2q0 < {3'b000, early_beta};
-  assign early_decision[0] = diff_p0q0 < ({2'b00, early_alpha[7:2]} + 8'd2);
+                           & near(early_p[0], early_q[0], early_alpha)
+                           & near(early_p[1], early_p[0], beta_wide)
+                           & near(early_q[1], early_q[0], beta_wide);
+  assign early_decision[2] = near(early_p[2], early_p[0], beta_wide);
+  assign early_decision[1] = near(early_q[2], early_q[0], beta_wide);
+  assign early_decision[0] = near(early_p[0], early_q[0], close_limit);
 
   logic filter_line;
   logic ap_small;
@@ -65,52 +75,79 @@ module dbf_filter (
   assign q3 = {4'd0, q[3]};
 
   // NORMAL FILTER
-  // p0 + delta and q0 - delta are formed before the clip to +-tc, and the
-  // clip then picks one of three sums, to keep the adders off the clip path.
-  logic signed [11:0] tc0_wide;
-  logic signed [11:0] tc;
-  logic signed [11:0] delta_raw;
+  // Every candidate sum is formed and clipped to the sample range before
+  // the clip to +-tc picks one. The two compares of delta against tc are
+  // the signs of their own sums, so that they run beside delta, not after.
+  function automatic logic [7:0] clip_sample(input logic signed [12:0] value);
+    return value[12] ? 8'd0 : value[8] ? 8'd255 : value[7:0];
+  endfunction
+
+  logic signed [12:0] tc0_wide;
+  logic signed [12:0] tc;
+  logic signed [12:0] delta_scaled;        // 8 * delta + 0..7
+  logic signed [12:0] delta_over;
+  logic signed [12:0] delta_under;
+  logic               delta_high;          // delta > tc
+  logic               delta_low;           // delta < -tc
   logic signed [12:0] p0_moved;
   logic signed [12:0] q0_moved;
-  logic signed [11:0] p0_sum;
-  logic signed [11:0] q0_sum;
-  logic [7:0]         p0_normal;
-  logic [7:0]         q0_normal;
+  logic [7:0]         p0_up;
+  logic [7:0]         p0_down;
+  logic [7:0]         p0_delta;
+  logic [7:0]         q0_up;
+  logic [7:0]         q0_down;
+  logic [7:0]         q0_delta;
 
-  assign tc0_wide = {7'd0, tc0};
-  assign tc = chroma ? tc0_wide + 12'sd1 : tc0_wide + {11'd0, ap_small} + {11'd0, aq_small};
-  assign delta_raw = (((q0 - p0) <<< 2) + (p1 - q1) + 12'sd4) >>> 3;
+  assign tc0_wide = {8'd0, tc0};
+  assign tc = chroma ? tc0_wide + 13'sd1 : tc0_wide + {12'd0, ap_small} + {12'd0, aq_small};
+  assign delta_scaled = 13'(((q0 - p0) <<< 2) + (p1 - q1) + 12'sd4);
+  assign delta_over  = delta_scaled - (tc <<< 3) - 13'sd8;
+  assign delta_under = delta_scaled + (tc <<< 3);
+  assign delta_high = ~delta_over[12];
+  assign delta_low  = delta_under[12];
+
   assign p0_moved = ((p0 + q0) <<< 2) + p1 - q1 + 12'sd4;
   assign q0_moved = ((p0 + q0) <<< 2) - p1 + q1 + 12'sd3;
-  assign p0_sum = (delta_raw > tc) ? p0 + tc
-                : (delta_raw < -tc) ? p0 - tc
-                : 12'(p0_moved >>> 3);
-  assign q0_sum = (delta_raw > tc) ? q0 - tc
-                : (delta_raw < -tc) ? q0 + tc
-                : 12'(q0_moved >>> 3);
-  assign p0_normal = p0_sum[11] ? 8'd0 : p0_sum[8] ? 8'd255 : p0_sum[7:0];
-  assign q0_normal = q0_sum[11] ? 8'd0 : q0_sum[8] ? 8'd255 : q0_sum[7:0];
+  assign p0_up    = clip_sample(13'(p0) + tc);
+  assign p0_down  = clip_sample(13'(p0) - tc);
+  assign p0_delta = clip_sample(p0_moved >>> 3);
+  assign q0_up    = clip_sample(13'(q0) + tc);
+  assign q0_down  = clip_sample(13'(q0) - tc);
+  assign q0_delta = clip_sample(q0_moved >>> 3);
+
+  assign p0_normal = delta_high ? p0_up : delta_low ? p0_down : p0_delta;
+  assign q0_normal = delta_high ? q0_down : delta_low ? q0_up : q0_delta;
 
   // LUMA SECOND SAMPLES
-  logic signed [11:0] average;
-  logic signed [11:0] p1_step_raw;
-  logic signed [11:0] q1_step_raw;
-  logic signed [11:0] p1_step;
-  logic signed [11:0] q1_step;
-  logic signed [11:0] p1_sum;
-  logic signed [11:0] q1_sum;
+  // Twice the step is p2 + p0 + q0 - 2 p1 plus the rounding bit of the
+  // average, so the compares against tc0 again need no step first. The sum
+  // without the clip is exactly (p2 + average) / 2 and stays in range.
+  logic               average_round;
+  logic signed [12:0] average;
+  logic signed [12:0] p1_twice;
+  logic signed [12:0] q1_twice;
+  logic signed [12:0] p1_over;
+  logic signed [12:0] p1_under;
+  logic signed [12:0] q1_over;
+  logic signed [12:0] q1_under;
+  logic [7:0]         p1_sum;
+  logic [7:0]         q1_sum;
 
-  assign average = (p0 + q0 + 12'sd1) >>> 1;
-  assign p1_step_raw = (p2 + average - (p1 <<< 1)) >>> 1;
-  assign q1_step_raw = (q2 + average - (q1 <<< 1)) >>> 1;
-  assign p1_step = (p1_step_raw > tc0_wide) ? tc0_wide
-                 : (p1_step_raw < -tc0_wide) ? -tc0_wide
-                 : p1_step_raw;
-  assign q1_step = (q1_step_raw > tc0_wide) ? tc0_wide
-                 : (q1_step_raw < -tc0_wide) ? -tc0_wide
-                 : q1_step_raw;
-  assign p1_sum = p1 + p1_step;
-  assign q1_sum = q1 + q1_step;
+  assign average_round = p[0][0] ^ q[0][0];
+  assign average = 13'((p0 + q0 + 12'sd1) >>> 1);
+  assign p1_twice = 13'((p2 <<< 1) + p0 + q0 - (p1 <<< 2)) + {12'd0, average_round};
+  assign q1_twice = 13'((q2 <<< 1) + p0 + q0 - (q1 <<< 2)) + {12'd0, average_round};
+  assign p1_over  = p1_twice - (tc0_wide <<< 2) - 13'sd4;
+  assign p1_under = p1_twice + (tc0_wide <<< 2);
+  assign q1_over  = q1_twice - (tc0_wide <<< 2) - 13'sd4;
+  assign q1_under = q1_twice + (tc0_wide <<< 2);
+
+  assign p1_sum = ~p1_over[12] ? 8'(p1 + 12'(tc0_wide))
+                : p1_under[12] ? 8'(p1 - 12'(tc0_wide))
+                : 8'((p2 + 12'(average)) >>> 1);
+  assign q1_sum = ~q1_over[12] ? 8'(q1 + 12'(tc0_wide))
+                : q1_under[12] ? 8'(q1 - 12'(tc0_wide))
+                : 8'((q2 + 12'(average)) >>> 1);
 
   // STRONG FILTER
   logic signed [11:0] centre;
@@ -140,33 +177,49 @@ module dbf_filter (
   assign p_strong_side = ~chroma & ap_small & close_edge;
   assign q_strong_side = ~chroma & aq_small & close_edge;
 
+  // The engines take p0 and q0 in two parts and pick after their result
+  // register, to keep the normal filter's clip off the last select.
+  logic [3:0][7:0] p_other;
+  logic [3:0][7:0] q_other;
+
+  assign take_normal = filter_line & ~strong_edge;
+  assign p0_other = p_other[0];
+  assign q0_other = q_other[0];
+
   always_comb begin
-    p_out = p;
-    q_out = q;
+    p_out = p_other;
+    q_out = q_other;
+    if (take_normal) begin
+      p_out[0] = p0_normal;
+      q_out[0] = q0_normal;
+    end
+  end
+
+  always_comb begin
+    p_other = p;
+    q_other = q;
     if (filter_line) begin
       if (strong_edge) begin
         if (p_strong_side) begin
-          p_out[0] = p0_strong[7:0];
-          p_out[1] = p1_strong[7:0];
-          p_out[2] = p2_strong[7:0];
+          p_other[0] = p0_strong[7:0];
+          p_other[1] = p1_strong[7:0];
+          p_other[2] = p2_strong[7:0];
         end else begin
-          p_out[0] = p0_weak[7:0];
+          p_other[0] = p0_weak[7:0];
         end
         if (q_strong_side) begin
-          q_out[0] = q0_strong[7:0];
-          q_out[1] = q1_strong[7:0];
-          q_out[2] = q2_strong[7:0];
+          q_other[0] = q0_strong[7:0];
+          q_other[1] = q1_strong[7:0];
+          q_other[2] = q2_strong[7:0];
         end else begin
-          q_out[0] = q0_weak[7:0];
+          q_other[0] = q0_weak[7:0];
         end
       end else begin
-        p_out[0] = p0_normal;
-        q_out[0] = q0_normal;
         if (~chroma & ap_small) begin
-          p_out[1] = p1_sum[7:0];
+          p_other[1] = p1_sum;
         end
         if (~chroma & aq_small) begin
-          q_out[1] = q1_sum[7:0];
+          q_other[1] = q1_sum;
         end
       end
     end

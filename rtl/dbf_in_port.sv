@@ -2,6 +2,7 @@
 module dbf_in_port (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         test_mode,
 
   // SAMPLE INPUT
@@ -49,7 +50,7 @@ module dbf_in_port (
     smp_capture_ready <= smp_in_ready;
   end
 
-  assign smp_in_ready = smp_ready_q & ~rst;
+  assign smp_in_ready = smp_ready_q & ~port_rst;
 
   // SAMPLE ENTRIES
   logic [SMP_BITS-1:0] smp_entry [2];
@@ -122,7 +123,7 @@ module dbf_in_port (
     prm_capture_ready <= prm_in_ready;
   end
 
-  assign prm_in_ready = prm_ready_q & ~rst;
+  assign prm_in_ready = prm_ready_q & ~port_rst;
 
   // PARAMETER ENTRIES
   logic [PRM_BITS-1:0] prm_entry [2];

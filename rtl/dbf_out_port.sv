@@ -2,6 +2,7 @@
 module dbf_out_port (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         test_mode,
 
   // HORIZONTAL ENGINE TRANSFERS
@@ -290,7 +291,7 @@ module dbf_out_port (
     end
   end
 
-  assign flt_out_valid = out_valid & ~rst;
+  assign flt_out_valid = out_valid & ~port_rst;
   assign {flt_out_layer, flt_out_kind, flt_out_mbx, flt_out_mby, flt_out_frame, flt_out_data} = out_beat;
 
 endmodule

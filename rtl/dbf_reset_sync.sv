@@ -3,7 +3,8 @@ module dbf_reset_sync (
   input  logic clk,
   input  logic rst_n,      // asynchronous pin
   input  logic test_mode,
-  output logic rst         // active high, synchronous to clk
+  output logic rst,        // active high, synchronous to clk
+  output logic port_rst    // the same, for the ready and valid port gates
 );
 
   logic stage1;
@@ -26,5 +27,13 @@ module dbf_reset_sync (
   assign pin_reset = test_mode & ~rst_n;
   assign sync_reset = ~test_mode & stage2;
   assign rst = pin_reset | sync_reset;
+
+  // PORT GATE COPY
+  // The ready and valid gates get a copy of their own, so that they do not
+  // sit at the end of the buffer tree that resets the whole domain.
+  (* dont_touch = "true" *) logic port_copy;
+
+  assign port_copy = pin_reset | sync_reset;
+  assign port_rst = port_copy;
 
 endmodule

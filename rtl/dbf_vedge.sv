@@ -28,7 +28,6 @@ module dbf_vedge
 
   // READ STAGE
   logic                   read_valid;
-  logic                   read_chroma;
   logic [32*LANES-1:0]    read_p;
   logic [32*LANES-1:0]    read_q;
 
@@ -43,7 +42,6 @@ module dbf_vedge
   // The read stage loads every cycle, because the issue decision arrives too
   // late for a clock gate and the engine is busy in nearly every cycle.
   always_ff @(posedge clk) begin
-    read_chroma <= edge_chroma;
     read_p      <= edge_p;
     read_q      <= edge_q;
   end
@@ -51,6 +49,9 @@ module dbf_vedge
   // FILTER LANES
   logic [32*LANES-1:0] lane_p;
   logic [32*LANES-1:0] lane_q;
+  logic [8*LANES-1:0]  lane_p_normal;
+  logic [8*LANES-1:0]  lane_q_normal;
+  logic [LANES-1:0]    lane_take_normal;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [3:0]      early_line;
@@ -59,12 +60,18 @@ module dbf_vedge
     logic [3:0][7:0] early_q;
     logic [3:0]      early_decision;
     logic [3:0]      decision;
+    logic            chroma;
     logic            strong_edge;
     logic [4:0]      tc0;
     logic [3:0][7:0] p;
     logic [3:0][7:0] q;
     logic [3:0][7:0] p_out;
     logic [3:0][7:0] q_out;
+    logic [7:0]      p0_other;
+    logic [7:0]      q0_other;
+    logic [7:0]      p0_normal;
+    logic [7:0]      q0_normal;
+    logic            take_normal;
 
     // Lane i of pass n filters line n*LANES + i of the edge.
     if (PASSES == 1) begin : g_one_pass
@@ -87,6 +94,7 @@ module dbf_vedge
     // select out of the filter stage.
     always_ff @(posedge clk) begin
       decision    <= early_decision;
+      chroma      <= edge_chroma;
       strong_edge <= edge_bs[early_segment][2];
       tc0         <= edge_tc0[early_segment];
     end
@@ -99,18 +107,27 @@ module dbf_vedge
       .early_q        (early_q),
       .early_decision (early_decision),
       .decision       (decision),
-      .chroma         (read_chroma),
+      .chroma         (chroma),
       .strong_edge    (strong_edge),
       .tc0            (tc0),
       .p              (p),
       .q              (q),
       .p_out          (p_out),
-      .q_out          (q_out)
+      .q_out          (q_out),
+      .p0_other       (p0_other),
+      .q0_other       (q0_other),
+      .p0_normal      (p0_normal),
+      .q0_normal      (q0_normal),
+      .take_normal    (take_normal)
     );
 
+    assign lane_p_normal[8*i +: 8] = p0_normal;
+    assign lane_q_normal[8*i +: 8] = q0_normal;
+    assign lane_take_normal[i] = take_normal;
+
     for (genvar c = 0; c < 4; c++) begin : g_result
-      assign lane_p[8*(4*i+c) +: 8] = p_out[3-c];
-      assign lane_q[8*(4*i+c) +: 8] = q_out[c];
+      assign lane_p[8*(4*i+c) +: 8] = (c == 3) ? p0_other : p_out[3-c];
+      assign lane_q[8*(4*i+c) +: 8] = (c == 0) ? q0_other : q_out[c];
     end
   end
 
@@ -124,9 +141,32 @@ module dbf_vedge
     .gclk    (result_gclk)
   );
 
+  logic [32*LANES-1:0] held_p;
+  logic [32*LANES-1:0] held_q;
+  logic [8*LANES-1:0]  held_p_normal;
+  logic [8*LANES-1:0]  held_q_normal;
+  logic [LANES-1:0]    held_take_normal;
+
   always_ff @(posedge result_gclk) begin
-    result_p <= lane_p;
-    result_q <= lane_q;
+    held_p           <= lane_p;
+    held_q           <= lane_q;
+    held_p_normal    <= lane_p_normal;
+    held_q_normal    <= lane_q_normal;
+    held_take_normal <= lane_take_normal;
+  end
+
+  // The normal filter's p0 and q0 are picked after the register, which
+  // moves the last select of the filter into the stage that writes the
+  // results.
+  always_comb begin
+    result_p = held_p;
+    result_q = held_q;
+    for (int i = 0; i < LANES; i++) begin
+      if (held_take_normal[i]) begin
+        result_p[8*(4*i+3) +: 8] = held_p_normal[8*i +: 8];
+        result_q[8*(4*i) +: 8] = held_q_normal[8*i +: 8];
+      end
+    end
   end
 
 endmodule

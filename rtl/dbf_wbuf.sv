@@ -370,57 +370,60 @@ module dbf_wbuf
   end
 
   // VERTICAL READ SELECT
-  logic [511:0] p_strip [4];
-  logic [11:0]  vq_select [4];   // base luma k, enhancement luma k, chroma layer and k
-  logic [3:0]   vp_select [4];
-  logic [1:0]   vgroup;
-  logic [511:0] vq_strip;
-  logic [511:0] vp_strip;
+  // Every lane has its own one-hot copy of the selects, decoded a cycle
+  // ahead with the pass folded in, so that no select net drives more than
+  // the 32 bits of its lane ahead of the lanes' decisions.
+  logic [511:0]           p_strip [4];
+  logic [511:0]           vq_source [12];   // base luma k, enhancement luma k, chroma layer and k
+  logic [11:0]            vq_next;
+  logic [3:0]             vp_next;
+  logic [12*PASSES-1:0]   vq_pick [LANES];
+  logic [4*PASSES-1:0]    vp_pick [LANES];
 
-  // Each quarter of the strip has its own copy of the selects, to keep the
-  // select fanout short ahead of the lanes' decisions.
-  for (genvar part = 0; part < 4; part++) begin : g_vselect
+  for (genvar k = 0; k < 4; k++) begin : g_vsource
+    assign vq_source[k]     = luma_in[0][k];
+    assign vq_source[4 + k] = luma_in[1][k];
+  end
+  for (genvar layer = 0; layer < 2; layer++) begin : g_vsource_chroma
+    for (genvar k = 0; k < 2; k++) begin : g_k
+      assign vq_source[8 + 2*layer + k] = chroma_strip[layer][k];
+    end
+  end
+
+  always_comb begin
+    vq_next = 12'd0;
+    vp_next = 4'd0;
+    if (slot_next == 2'd2) begin
+      vq_next[8 + 2*vrec_data[2].layer + vrec_data[2].k[0]] = 1'b1;
+      vp_next[2 + vrec_data[2].layer] = 1'b1;
+    end else begin
+      vq_next[4*slot_next[0] + vrec_slot[slot_next].k] = 1'b1;
+      vp_next[{1'b0, slot_next[0]}] = 1'b1;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_vread
     always_ff @(posedge clk) begin
-      vq_select[part] <= 12'd0;
-      vp_select[part] <= 4'd0;
-      if (slot_next == 2'd2) begin
-        vq_select[part][8 + 2*vrec_data[2].layer + vrec_data[2].k[0]] <= 1'b1;
-        vp_select[part][2 + vrec_data[2].layer] <= 1'b1;
-      end else begin
-        vq_select[part][4*slot_next[0] + vrec_slot[slot_next].k] <= 1'b1;
-        vp_select[part][{1'b0, slot_next[0]}] <= 1'b1;
+      for (int g = 0; g < PASSES; g++) begin
+        vq_pick[lane][12*g +: 12] <= (vpass_slot[slot_next] == 2'(g)) ? vq_next : 12'd0;
+        vp_pick[lane][4*g +: 4]   <= (vpass_slot[slot_next] == 2'(g)) ? vp_next : 4'd0;
       end
     end
 
     always_comb begin
-      vq_strip[128*part +: 128] = '0;
-      vp_strip[128*part +: 128] = '0;
-      for (int k = 0; k < 4; k++) begin
-        vq_strip[128*part +: 128] = vq_strip[128*part +: 128] | (luma_in[0][k][128*part +: 128] & {128{vq_select[part][k]}});
-        vq_strip[128*part +: 128] = vq_strip[128*part +: 128] | (luma_in[1][k][128*part +: 128] & {128{vq_select[part][4+k]}});
-      end
-      for (int layer = 0; layer < 2; layer++) begin
-        for (int k = 0; k < 2; k++) begin
-          vq_strip[128*part +: 128] = vq_strip[128*part +: 128]
-                                    | (chroma_strip[layer][k][128*part +: 128] & {128{vq_select[part][8+2*layer+k]}});
+      vrd_q[32*lane +: 32] = '0;
+      vrd_p[32*lane +: 32] = '0;
+      for (int g = 0; g < PASSES; g++) begin
+        for (int source = 0; source < 12; source++) begin
+          vrd_q[32*lane +: 32] = vrd_q[32*lane +: 32]
+                               | (vq_source[source][32*(LANES*g+lane) +: 32] & {32{vq_pick[lane][12*g+source]}});
+        end
+        for (int stream = 0; stream < 4; stream++) begin
+          vrd_p[32*lane +: 32] = vrd_p[32*lane +: 32]
+                               | (p_strip[stream][32*(LANES*g+lane) +: 32] & {32{vp_pick[lane][4*g+stream]}});
         end
       end
-      for (int stream = 0; stream < 4; stream++) begin
-        vp_strip[128*part +: 128] = vp_strip[128*part +: 128] | (p_strip[stream][128*part +: 128] & {128{vp_select[part][stream]}});
-      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    vgroup <= vpass_slot[slot_next];
-  end
-
-  if (PASSES == 1) begin : g_vread_whole
-    assign vrd_p = vp_strip;
-    assign vrd_q = vq_strip;
-  end else begin : g_vread_group
-    assign vrd_p = vp_strip[GROUP*vgroup +: GROUP];
-    assign vrd_q = vq_strip[GROUP*vgroup +: GROUP];
   end
 
   assign vrd_valid  = vissue;
@@ -959,51 +962,54 @@ module dbf_wbuf
   end
 
   // HORIZONTAL READ SELECT
-  logic [511:0] hp_strip [4];
-  logic [511:0] above_strip [4];
-  logic [7:0]   hp_select [4];   // above strip, then P strip, of each stream
-  logic [1:0]   hgroup [4];
-  logic [1:0]   hnext_stream;
-  logic [511:0] hp_read;
+  // As on the vertical side, every lane has a one-hot copy of the selects
+  // with the pass folded in.
+  logic [511:0]         hp_strip [4];
+  logic [511:0]         above_strip [4];
+  logic [511:0]         hp_source [8];   // above strip, then P strip, of each stream
+  logic [1:0]           hnext_stream;
+  logic [7:0]           hp_next;
+  logic [8*PASSES-1:0]  hp_pick [LANES];
 
   assign above_strip[0] = above_luma[0];
   assign above_strip[1] = above_luma[1];
   assign above_strip[2] = {above_chroma[0], 256'd0};
   assign above_strip[3] = {above_chroma[1], 256'd0};
 
+  for (genvar stream = 0; stream < 4; stream++) begin : g_hsource
+    assign hp_source[stream]     = above_strip[stream];
+    assign hp_source[4 + stream] = hp_strip[stream];
+  end
+
   // A top macroblock selects neither strip and reads a zero above strip.
   assign hnext_stream = (slot_next == 2'd2) ? {1'b1, hrec_data[2].layer} : {1'b0, slot_next[0]};
 
-  for (genvar part = 0; part < 4; part++) begin : g_hselect
-    always_ff @(posedge clk) begin
-      hp_select[part] <= 8'd0;
-      if (hrec_slot[slot_next].k != 2'd0) begin
-        hp_select[part][4 + hnext_stream] <= 1'b1;
-      end else if (~hrec_slot[slot_next].top) begin
-        hp_select[part][{1'b0, hnext_stream}] <= 1'b1;
-      end
-    end
-
-    always_comb begin
-      hp_read[128*part +: 128] = '0;
-      for (int stream = 0; stream < 4; stream++) begin
-        hp_read[128*part +: 128] = hp_read[128*part +: 128] | (above_strip[stream][128*part +: 128] & {128{hp_select[part][stream]}});
-        hp_read[128*part +: 128] = hp_read[128*part +: 128] | (hp_strip[stream][128*part +: 128] & {128{hp_select[part][4+stream]}});
-      end
+  always_comb begin
+    hp_next = 8'd0;
+    if (hrec_slot[slot_next].k != 2'd0) begin
+      hp_next[4 + hnext_stream] = 1'b1;
+    end else if (~hrec_slot[slot_next].top) begin
+      hp_next[{1'b0, hnext_stream}] = 1'b1;
     end
   end
 
-  for (genvar part = 0; part < 4; part++) begin : g_hgroup
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hread
     always_ff @(posedge clk) begin
-      hgroup[part] <= hpass_slot[slot_next];
+      for (int g = 0; g < PASSES; g++) begin
+        hp_pick[lane][8*g +: 8] <= (hpass_slot[slot_next] == 2'(g)) ? hp_next : 8'd0;
+      end
     end
-  end
 
-  for (genvar row = 0; row < 4; row++) begin : g_hread
-    if (PASSES == 1) begin : g_whole
-      assign hrd_p[8*LANES*row +: 8*LANES] = hp_read[8*16*row +: 8*LANES];
-    end else begin : g_group
-      assign hrd_p[8*LANES*row +: 8*LANES] = hp_read[8*(16*row+LANES*hgroup[row]) +: 8*LANES];
+    for (genvar row = 0; row < 4; row++) begin : g_row
+      always_comb begin
+        hrd_p[8*(LANES*row+lane) +: 8] = '0;
+        for (int g = 0; g < PASSES; g++) begin
+          for (int source = 0; source < 8; source++) begin
+            hrd_p[8*(LANES*row+lane) +: 8] = hrd_p[8*(LANES*row+lane) +: 8]
+                                           | (hp_source[source][8*(16*row+LANES*g+lane) +: 8] & {8{hp_pick[lane][8*g+source]}});
+          end
+        end
+      end
     end
   end
 
