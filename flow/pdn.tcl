@@ -20,15 +20,17 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The generated V6 arrays put cuts 34 nm apart where the rules want 45 nm, so
-# the cut pitch is set by hand here and in the SRAM grid.
+# the cut pitch is set by hand.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # SRAM GRID
 # The SRAM supply pins are horizontal M4 bars across the whole macro. Denser
 # M5 straps over each macro reach them and tie into the M6 straps above.
+# The core grid already places the M6-M7 arrays over the macros. An M6-M7
+# connect here only adds single-row arrays along the strap edges, 2 nm from
+# those cuts, which breaks V6 cut spacing, so the SRAM grid has none.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
   -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078

@@ -291,26 +291,45 @@ def main():
             if masters.get(master, {}).get("pins", {}).get(pin) == "OUTPUT":
                 drivers[net] = (component, pin)
     port_net = {pin: net for net, terms in nets.items() for component, pin in terms if component == "PIN"}
+    # Timing and hold repair put buffers, inverters and delay cells into the
+    # links, and port buffers sit at both chain ends, so a link is followed
+    # through any cell with exactly one signal input and one signal output.
+    repeaters = {}
+    for master, view in masters.items():
+        signal = {pin: direction for pin, direction in view["pins"].items() if pin not in ("VDD", "VSS")}
+        inputs = [pin for pin, direction in signal.items() if direction == "INPUT"]
+        outputs = [pin for pin, direction in signal.items() if direction == "OUTPUT"]
+        if len(signal) == 2 and len(inputs) == 1 and len(outputs) == 1:
+            repeaters[master] = (inputs[0], outputs[0])
     scan_loads = {}
-    buffer_loads = {}
+    repeater_loads = {}
     for (component, pin), net in pin_net.items():
         master = components.get(component, ("",))[0]
         if pin == "SI":
             scan_loads.setdefault(net, []).append(component)
-        elif pin == "A" and re.match(r"(BUF|HB)", master):
-            buffer_loads.setdefault(net, []).append(component)
+        elif master in repeaters and pin == repeaters[master][0]:
+            output = pin_net.get((component, repeaters[master][1]))
+            if output is not None:
+                repeater_loads.setdefault(net, []).append(output)
+    scan_out_nets = {}
+    for port, net in port_net.items():
+        if port.startswith("scan_out"):
+            scan_out_nets.setdefault(net, []).append(port)
 
-    # Repair may buffer a chain's links, so a link is followed through
-    # buffers to the next SI pin or to the scan output.
-    def next_links(net, depth=0):
-        found = [("SI", component) for component in scan_loads.get(net, [])]
-        if net in port_net.values():
-            found += [("PORT", port) for port, port_net_name in port_net.items()
-                      if port_net_name == net and port.startswith("scan_out")]
-        for buffer in buffer_loads.get(net, []):
-            output = next((pin_net[(buffer, pin)] for pin in ("Y",) if (buffer, pin) in pin_net), None)
-            if output is not None and depth < 20:
-                found += next_links(output, depth + 1)
+    # Every SI pin and scan output behind a net, each with the number of
+    # repeaters between them
+    def next_links(net):
+        found = []
+        depth = {net: 0}
+        queue = [net]
+        while queue:
+            current = queue.pop(0)
+            found += [("SI", component, depth[current]) for component in scan_loads.get(current, [])]
+            found += [("PORT", port, depth[current]) for port in scan_out_nets.get(current, [])]
+            for output in repeater_loads.get(current, []):
+                if output not in depth:
+                    depth[output] = depth[current] + 1
+                    queue.append(output)
         return found
 
     def clock_root(net, depth=0):
@@ -331,6 +350,7 @@ def main():
     problems = []
     lengths = []
     chain_clocks = {}
+    repeaters_crossed = 0
     for index in range(CHAIN_COUNT):
         net = port_net.get(f"scan_in[{index}]")
         traced = []
@@ -340,8 +360,11 @@ def main():
             if len(links) != 1:
                 if len(links) > 1:
                     problems.append(f"chain {index} forks at {net}")
+                else:
+                    problems.append(f"chain {index} ends at {net} after {len(traced)} flops")
                 break
-            kind, name = links[0]
+            kind, name, crossed = links[0]
+            repeaters_crossed += crossed
             if kind == "PORT":
                 reached = name
                 break
@@ -366,7 +389,8 @@ def main():
     axi_chains = sorted(index for index, clocks in chain_clocks.items() if clocks == {"axi_clk"})
     report("scan chains", not problems and max(lengths) <= CHAIN_LIMIT and on_chains == len(scan_flops),
            f"{len(lengths)} chains traced, longest {max(lengths)} (at most {CHAIN_LIMIT}), "
-           f"{on_chains} of {len(scan_flops)} scan flops, axi_clk alone on chains {axi_chains}"
+           f"{on_chains} of {len(scan_flops)} scan flops, {repeaters_crossed} buffers or inverters in "
+           f"the links, axi_clk alone on chains {axi_chains}"
            + (f"; {problems[0]}" + (f" and {len(problems) - 1} more" if len(problems) > 1 else "")
               if problems else ""))
 
