@@ -30,6 +30,10 @@ RVT_DONT_USE ?= *_ASAP7_75t_R
 ADDER_DONT_USE ?= FAx1* HAxp5* MAJ*
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* $(SLVT_DONT_USE) $(RVT_DONT_USE) $(ADDER_DONT_USE)
 
+# Layout repair may also take RVT (hold buffers) and SLVT (late paths); a
+# script holds SLVT to its share of the instances.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
 # SYNTHESIS
 SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/burbot_dbf.v
@@ -46,7 +50,7 @@ RESULTS = $(FLOW_WORK)/results/asap7/burbot_dbf/base
 ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_WORK) PROJECT_ROOT=$(PROJECT_ROOT) \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(DONT_USE)' \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(FLOW_ARGS)
 
 .PHONY: FORCE all stack synth floorplan place cts route final versions clean-flow

@@ -42,6 +42,13 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(wildcard $(FLOW_SCRIPTS)/scan_stitch.tcl)
 
 # CLOCK TREE
+# The skew limit also stops repair from spending skew on timing. SRAM clock
+# pins join the register tree after it is built, ahead of their input
+# registers by the lead (ps, fast corner).
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export CTS_ARGS = -max_skew 25
+export BURBOT_SRAM_CLOCK_LEAD = 45
+
 # Repair waits for the constraints to be read against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
