@@ -121,7 +121,7 @@ STAGE_INPUTS = \
   2_1_floorplan:$(FLOW_FILE)/config.mk 2_1_floorplan:$(FLOW_FILE)/dont_use.tcl \
   2_1_floorplan:$(FLOW_FILE)/scan_swap.tcl 2_1_floorplan:$(FLOW_FILE)/pins.tcl \
   2_2_floorplan_macro:$(FLOW_FILE)/floorplan.tcl 2_4_floorplan_pdn:$(FLOW_FILE)/pdn.tcl \
-  3_1_place_gp_skip_io:$(FLOW_FILE)/scan_stitch.tcl 4_1_cts:$(FLOW_FILE)/post_cts.tcl
+  3_1_place_gp_skip_io:$(FLOW_FILE)/scan_stitch.tcl 4_1_cts:$(FLOW_FILE)/cts.tcl 4_1_cts:$(FLOW_FILE)/post_cts.tcl
 
 .PHONY: flow-inputs
 flow-inputs: $(STACK_STAMP) $(MACRO_CORNER_LIBS) $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
@@ -217,3 +217,63 @@ ci:
 	echo "ci: failed steps:$${failed:- none}"; \
 	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed"; \
 	test -z "$$failed"
+
+# SIGN-OFF
+# The project's own checks beside the sign-off command. CHECK_RESULTS picks
+# the run that they read.
+CHECK_RESULTS ?= $(RESULTS)
+SCAN_RESULTS ?= $(CHECK_RESULTS)
+include $(PROJECT_ROOT)/tools/scan.mk
+
+.PHONY: slvt-share clock-report signoff
+
+# SLVT share of the final layout
+SLVT_DEF ?= $(CHECK_RESULTS)/6_final.def
+SLVT_LIMIT ?= 25
+slvt-share:
+	@test -e $(SLVT_DEF) || { echo "slvt-share: no $(SLVT_DEF)"; exit 1; }
+	python3 $(PROJECT_ROOT)/scripts/slvt_share.py --def $(SLVT_DEF) --limit $(SLVT_LIMIT)
+
+# Clock insertion delay and skew at both corners
+# Parasitics come from the final SPEF where the database is the final one,
+# and are estimated from placement otherwise.
+CLOCK_DIR = $(CHECK_BUILD)/clock
+CLOCK_RECORD ?= $(subst /results/,/reports/,$(CHECK_RESULTS))/clock_report.txt
+CLOCK_SKEW_LIMIT ?= 30
+CLOCK_SLOW_LIBS = $(SS_LIBS) $(MACRO_VIEWS)/fakeram_256x64_slow.lib
+CLOCK_FAST_LIBS = $(subst _SS_,_FF_,$(SS_LIBS)) $(MACRO_VIEWS)/fakeram_256x64_fast.lib
+clock-report:
+	@for lib in $(CLOCK_SLOW_LIBS) $(CLOCK_FAST_LIBS); do test -e $$lib || { echo "clock-report: no $$lib"; exit 1; }; done
+	@mkdir -p $(CLOCK_DIR) $(dir $(CLOCK_RECORD))
+	@database=$$(ls -t $(CHECK_RESULTS)/6_final.odb $(CHECK_RESULTS)/5_route.odb 2>/dev/null | head -1); \
+	  test -n "$$database" || { echo "clock-report: no routed database in $(CHECK_RESULTS)"; exit 1; }; \
+	  stage=$$(basename $$database .odb); spef=; \
+	  if [ $$stage = 6_final ] && [ -e $(CHECK_RESULTS)/6_final.spef ]; then spef=$(CHECK_RESULTS)/6_final.spef; fi; \
+	  echo "clock-report: $$database, parasitics $${spef:-estimated}"; \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs='$(CLOCK_SLOW_LIBS)'; else libs='$(CLOCK_FAST_LIBS)'; fi; \
+	    CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_DATABASE=$$database CLOCK_SDC=$(SDC) \
+	      CLOCK_SPEF=$$spef CLOCK_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	      $(PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/scripts/clock_report.tcl > $(CLOCK_DIR)/$$corner.log 2>&1 \
+	      || { tail -20 $(CLOCK_DIR)/$$corner.log; exit 1; }; \
+	  done
+	python3 $(PROJECT_ROOT)/scripts/clock_report.py --log slow=$(CLOCK_DIR)/slow.log --log fast=$(CLOCK_DIR)/fast.log \
+	  --skew-limit $(CLOCK_SKEW_LIMIT) --out $(CLOCK_RECORD)
+
+# Full sign-off from a clean checkout
+# The flow is rebuilt to GDS, the sign-off command runs as installed, and
+# then every own check runs whatever failed before it.
+SIGNOFF_OUT ?= $(BUILD)/signoff/burbot_dbf
+OWN_CHECKS = scan-shift xcheck slvt-share check-floorplan grid-share clock-report
+signoff:
+	@failed=""; \
+	  echo "== final"; \
+	  $(MAKE) --no-print-directory final || failed="$$failed final"; \
+	  echo "== signoff run"; \
+	  (cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)) || failed="$$failed signoff-run"; \
+	  for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  done; \
+	  echo "signoff: failed:$${failed:- none}"; \
+	  test -z "$$failed"

@@ -1,4 +1,4 @@
-include = "signoff/burbot_dbf.limits.toml"
+include = ["signoff/burbot_dbf.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 related_clocks = [["core_clk", "axi_clk"]]
@@ -47,3 +47,9 @@ reason = "test_mode bypasses the reset synchronizers"
 
 [power]
 mode = "func"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "dbf_wbuf"
+text = ["end else if (smp_beat[1] == 1'b0) begin"]
+reason = "the sequencer's sample beat index runs 0 to 5, so the arm for beat indexes 6 and 7 is never taken"
