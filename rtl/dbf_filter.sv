@@ -27,14 +27,33 @@ module dbf_filter (
 );
 
   // EDGE DECISIONS
-  // Each |a - b| < t is taken as a - b - t < 0 and b - a - t < 0, two
-  // three-input sums side by side, so that no compare waits on a subtract.
+  // Each |a - b| < t is taken as a < b + t and b < a + t, side by side. A
+  // side adds b, t and the complement of a in carry-save form and takes the
+  // carry out of a prefix tree, because a rippled compare was too slow here.
+  function automatic logic below(input logic [7:0] a, input logic [7:0] b, input logic [7:0] t);
+    logic [7:0] inverse;
+    logic [7:0] sum;
+    logic [7:0] carry;
+    logic [7:0] shifted;
+    logic [7:0] gen;
+    logic [7:0] prop;
+    inverse = ~a;
+    sum     = b ^ t ^ inverse;
+    carry   = (b & t) | (b & inverse) | (t & inverse);
+    shifted = {carry[6:0], 1'b0};
+    gen     = sum & shifted;
+    prop    = sum | shifted;
+    for (int step = 1; step < 8; step = step * 2) begin
+      for (int i = 7; i >= step; i--) begin
+        gen[i]  = gen[i] | (prop[i] & gen[i-step]);
+        prop[i] = prop[i] & prop[i-step];
+      end
+    end
+    return carry[7] | gen[7];
+  endfunction
+
   function automatic logic near(input logic [7:0] a, input logic [7:0] b, input logic [7:0] t);
-    logic signed [9:0] ahead;
-    logic signed [9:0] behind;
-    ahead  = $signed({2'b00, a}) - $signed({2'b00, b}) - $signed({2'b00, t});
-    behind = $signed({2'b00, b}) - $signed({2'b00, a}) - $signed({2'b00, t});
-    return ahead[9] & behind[9];
+    return below(a, b, t) & below(b, a, t);
   endfunction
 
   logic [7:0] beta_wide;

@@ -370,54 +370,151 @@ module dbf_wbuf
   end
 
   // VERTICAL READ SELECT
-  // Every lane has its own one-hot copy of the selects, decoded a cycle
-  // ahead with the pass folded in, so that no select net drives more than
-  // the 32 bits of its lane ahead of the lanes' decisions.
+  // The Q strip of the coming slot is fetched into a register a cycle ahead,
+  // so that the lanes' decisions start from flops. Its source kind and pass
+  // are known two cycles ahead and narrow the sources to one candidate per
+  // strip (chroma: layer and strip). The record picks among these a cycle
+  // ahead, and a beat that lands in the picked strip in that same cycle is
+  // taken straight from the sample head. The P strip keeps one-hot selects
+  // per lane, decoded a cycle ahead with the pass folded in.
   logic [511:0]           p_strip [4];
-  logic [511:0]           vq_source [12];   // base luma k, enhancement luma k, chroma layer and k
-  logic [11:0]            vq_next;
+  logic [511:0]           vq_source [3][4];     // luma base, luma enhancement, chroma; by strip
+  logic [1:0]             vq_slot_after;
+  logic [1:0]             vq_pass_after;
+  logic [3*PASSES-1:0]    vq_kind_next;
+  logic [PASSES-1:0]      vq_group_next;
+  logic [3*PASSES-1:0]    vq_kind_pick [LANES][2];
+  logic [PASSES-1:0]      vq_group [LANES];
+  logic [3:0]             vq_strip;
+  logic                   vq_luma_hit;
+  logic [1:0]             vq_chroma_hit;
+  logic [32*LANES-1:0]    vq_fetch;
   logic [3:0]             vp_next;
-  logic [12*PASSES-1:0]   vq_pick [LANES];
   logic [4*PASSES-1:0]    vp_pick [LANES];
 
   for (genvar k = 0; k < 4; k++) begin : g_vsource
-    assign vq_source[k]     = luma_in[0][k];
-    assign vq_source[4 + k] = luma_in[1][k];
+    assign vq_source[0][k] = luma_in[0][k];
+    assign vq_source[1][k] = luma_in[1][k];
   end
   for (genvar layer = 0; layer < 2; layer++) begin : g_vsource_chroma
     for (genvar k = 0; k < 2; k++) begin : g_k
-      assign vq_source[8 + 2*layer + k] = chroma_strip[layer][k];
+      assign vq_source[2][2*layer + k] = chroma_strip[layer][k];
     end
   end
 
+  // Slot and pass two cycles on. A reset restarts the slots at 0 and the
+  // passes at 0, as the slot counter and pass registers do.
+  assign vq_slot_after = rst ? 2'd1 : (slot == 2'd0) ? 2'd2 : slot - 2'd1;
+  assign vq_pass_after = rst ? 2'd0 : vpass_slot[vq_slot_after];
+
   always_comb begin
-    vq_next = 12'd0;
+    for (int g = 0; g < PASSES; g++) begin
+      vq_group_next[g]            = (vq_pass_after == 2'(g));
+      vq_kind_next[g]             = (vq_slot_after == 2'd0) & vq_group_next[g];
+      vq_kind_next[PASSES + g]    = (vq_slot_after == 2'd1) & vq_group_next[g];
+      vq_kind_next[2*PASSES + g]  = (vq_slot_after == 2'd2) & vq_group_next[g];
+    end
+  end
+
+  // Strip pick and head bypass, a cycle ahead
+  always_comb begin
+    vq_strip = 4'd0;
+    if (slot_next == 2'd2) begin
+      vq_strip[{vrec_data[2].layer, vrec_data[2].k[0]}] = 1'b1;
+    end else begin
+      vq_strip[vrec_slot[slot_next].k] = 1'b1;
+    end
+  end
+
+  // A beat is taken into the picked strip exactly when that strip is empty
+  // and the head matches it. The room is looked up from the record, not from
+  // the head, to keep the bypass short. A reset loads every input slot from
+  // the head, as the clock gates do.
+  assign vq_luma_hit = (slot_next != 2'd2)
+                     & (rst | (smp_open & smp_head_valid & ~smp_beat[2]
+                               & (smp_layer == slot_next[0])
+                               & (smp_beat[1:0] == vrec_slot[slot_next].k)
+                               & ~luma_in_valid[slot_next[0]][vrec_slot[slot_next].k]));
+
+  for (genvar plane = 0; plane < 2; plane++) begin : g_vq_hit
+    assign vq_chroma_hit[plane] = (slot_next == 2'd2)
+                                & (rst | (smp_open & smp_head_valid & (smp_beat == 3'(4 + plane))
+                                          & (smp_layer == vrec_data[2].layer)
+                                          & ~chroma_in_valid[vrec_data[2].layer][plane]));
+  end
+
+  always_comb begin
     vp_next = 4'd0;
     if (slot_next == 2'd2) begin
-      vq_next[8 + 2*vrec_data[2].layer + vrec_data[2].k[0]] = 1'b1;
       vp_next[2 + vrec_data[2].layer] = 1'b1;
     end else begin
-      vq_next[4*slot_next[0] + vrec_slot[slot_next].k] = 1'b1;
       vp_next[{1'b0, slot_next[0]}] = 1'b1;
     end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_vread
+    logic [3:0][31:0] candidate;
+    logic [31:0]      head_luma;
+    logic [31:0]      head_chroma;
+    logic             chroma_hit;
+    logic [31:0]      fetched;
+
     always_ff @(posedge clk) begin
+      vq_kind_pick[lane][0] <= vq_kind_next;
+      vq_kind_pick[lane][1] <= vq_kind_next;
+      vq_group[lane]        <= vq_group_next;
       for (int g = 0; g < PASSES; g++) begin
-        vq_pick[lane][12*g +: 12] <= (vpass_slot[slot_next] == 2'(g)) ? vq_next : 12'd0;
-        vp_pick[lane][4*g +: 4]   <= (vpass_slot[slot_next] == 2'(g)) ? vp_next : 4'd0;
+        vp_pick[lane][4*g +: 4] <= (vpass_slot[slot_next] == 2'(g)) ? vp_next : 4'd0;
+      end
+    end
+
+    // Candidates by source kind and pass
+    always_comb begin
+      for (int j = 0; j < 4; j++) begin
+        candidate[j] = '0;
+        for (int g = 0; g < PASSES; g++) begin
+          for (int kind = 0; kind < 3; kind++) begin
+            candidate[j] = candidate[j]
+                         | (vq_source[kind][j][32*(LANES*g+lane) +: 32] & {32{vq_kind_pick[lane][j/2][PASSES*kind+g]}});
+          end
+        end
+      end
+    end
+
+    // Head bypass by pass
+    always_comb begin
+      head_luma   = '0;
+      head_chroma = '0;
+      chroma_hit  = 1'b0;
+      for (int g = 0; g < PASSES; g++) begin
+        head_luma   = head_luma
+                    | (smp_head_data[32*(LANES*g+lane) +: 32] & {32{vq_group[lane][g]}});
+        head_chroma = head_chroma
+                    | (smp_head_data[8*(8*((LANES*g+lane)%8)+4*vrec_data[2].k[0]) +: 32] & {32{vq_group[lane][g]}});
+        chroma_hit  = chroma_hit | (vq_chroma_hit[(LANES*g+lane)/8] & vq_group[lane][g]);
       end
     end
 
     always_comb begin
-      vrd_q[32*lane +: 32] = '0;
+      if (vq_luma_hit) begin
+        fetched = head_luma;
+      end else if (chroma_hit) begin
+        fetched = head_chroma;
+      end else begin
+        fetched = '0;
+        for (int j = 0; j < 4; j++) begin
+          fetched = fetched | (candidate[j] & {32{vq_strip[j]}});
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      vq_fetch[32*lane +: 32] <= fetched;
+    end
+
+    always_comb begin
       vrd_p[32*lane +: 32] = '0;
       for (int g = 0; g < PASSES; g++) begin
-        for (int source = 0; source < 12; source++) begin
-          vrd_q[32*lane +: 32] = vrd_q[32*lane +: 32]
-                               | (vq_source[source][32*(LANES*g+lane) +: 32] & {32{vq_pick[lane][12*g+source]}});
-        end
         for (int stream = 0; stream < 4; stream++) begin
           vrd_p[32*lane +: 32] = vrd_p[32*lane +: 32]
                                | (p_strip[stream][32*(LANES*g+lane) +: 32] & {32{vp_pick[lane][4*g+stream]}});
@@ -425,6 +522,8 @@ module dbf_wbuf
       end
     end
   end
+
+  assign vrd_q = vq_fetch;
 
   assign vrd_valid  = vissue;
   assign vrd_chroma = vchroma;
@@ -1141,10 +1240,27 @@ module dbf_wbuf
       end
     end
 
+    // Each row and group of the Q strip has its own one-hot copy of the
+    // stream, which keeps the select short on the long way to the above-row
+    // store.
     for (genvar row = 0; row < 4; row++) begin : g_row
       for (genvar g = 0; g < PASSES - 1; g++) begin : g_group
+        logic [3:0]         q_stream;
+        logic [8*LANES-1:0] q_part;
+
+        always_ff @(posedge clk) begin
+          q_stream <= 4'd1 << h1_stream;
+        end
+
+        always_comb begin
+          q_part = '0;
+          for (int stream = 0; stream < 4; stream++) begin
+            q_part = q_part | (hp_strip[stream][8*(16*row+LANES*g) +: 8*LANES] & {8*LANES{q_stream[stream]}});
+          end
+        end
+
         assign out_p[8*(16*row+LANES*g) +: 8*LANES] = held_p[h2_slot][g][8*LANES*row +: 8*LANES];
-        assign out_q[8*(16*row+LANES*g) +: 8*LANES] = hp_strip[h2_stream][8*(16*row+LANES*g) +: 8*LANES];
+        assign out_q[8*(16*row+LANES*g) +: 8*LANES] = q_part;
       end
       assign out_p[8*(16*row+LANES*(PASSES-1)) +: 8*LANES] = hres_p[8*LANES*row +: 8*LANES];
       assign out_q[8*(16*row+LANES*(PASSES-1)) +: 8*LANES] = hres_q[8*LANES*row +: 8*LANES];
