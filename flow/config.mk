@@ -53,7 +53,9 @@ export BURBOT_SRAM_CLOCK_LEAD = 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export BURBOT_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired with 5 ps beyond the constraints' own 8 ps uncertainty.
+# At 15 ps the repair placed 38,000 to 54,000 buffers, mostly on scan links.
+export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
 
 # ROUTING

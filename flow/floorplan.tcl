@@ -217,6 +217,113 @@ foreach name $all_macros {
     [expr { round($keep_ux * $dbu) }] [expr { round($keep_uy * $dbu) }]
 }
 
+# PORT RESET COPY
+# The synchronizer's port copy is meant to drive the ready and valid gates
+# alone, but synthesis merges it with the domain reset gate, which leaves
+# those gates at the far end of the domain's reset buffer tree. A copy of the
+# gate is made here from the same inputs where none exists.
+proc port_reset_copy { block path ports } {
+  set outputs {}
+  foreach inst [$block getInsts] {
+    if { [string first "$path/" [$inst getName]] != 0 } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        dict set outputs [[$iterm getNet] getName] $inst
+      }
+    }
+  }
+  set gates {}
+  foreach port $ports {
+    set driver [[[$block findBTerm $port] getNet] getFirstOutput]
+    if { $driver eq "NULL" } {
+      error "floorplan: port $port has no driver"
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $outputs [[$iterm getNet] getName]] } {
+        lappend gates $iterm
+      }
+    }
+  }
+  if { [llength $gates] != [llength $ports] } {
+    error "floorplan: found [llength $gates] reset pins at the gates of $ports"
+  }
+  set reset [[lindex $gates 0] getNet]
+  set source [dict get $outputs [$reset getName]]
+  if { [llength [$reset getITerms]] <= [llength $ports] + 1 } {
+    puts "floorplan: $ports already have a reset copy of their own"
+    return
+  }
+  set copy [odb::dbInst_create $block [$source getMaster] "$path/port_copy"]
+  set net [odb::dbNet_create $block "$path/port_rst"]
+  foreach iterm [$source getITerms] {
+    if { [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pin [$copy findITerm [[$iterm getMTerm] getName]]
+    if { [$iterm isOutputSignal] } {
+      $pin connect $net
+    } else {
+      $pin connect [$iterm getNet]
+    }
+  }
+  foreach iterm $gates {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "floorplan: [$copy getName] drives the reset pins of $ports"
+}
+
+port_reset_copy $block u_core_rst_sync {smp_in_ready prm_in_ready flt_out_valid}
+
+# RESET SYNCHRONIZERS
+# The core reset gates the sample and parameter readies on the west edge and
+# the filtered valid on the east edge, so its synchronizer is fenced at the
+# middle of the west edge, where the readies are short and the valid has the
+# core's width to cover. The AXI synchronizer is fenced under the north
+# macros, next to the AXI pins. The fences stand a few microns in from the
+# core edge so that the end taps stay outside them.
+proc fence_cells { block path name x y width height } {
+  set dbu [$block getDbUnitsPerMicron]
+  set members {}
+  foreach inst [$block getInsts] {
+    if { [string first "$path/" [$inst getName]] == 0 || [string first "$path." [$inst getName]] == 0 } {
+      lappend members $inst
+    }
+  }
+  if { [llength $members] == 0 } {
+    error "floorplan: no cells under $path"
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr { round($x * $dbu) }] [expr { round($y * $dbu) }] \
+    [expr { round(($x + $width) * $dbu) }] [expr { round(($y + $height) * $dbu) }]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "floorplan: %d cells of %s fenced at (%.2f, %.2f), %.2f x %.2f um" \
+    [llength $members] $path $x $y $width $height]
+}
+
+set fence_width [expr { 48 * $site_width }]
+set fence_height [expr { 8 * $row_height }]
+set fence_inset 4.0
+
+set core_fence_y [expr { $core_ly + round(($core_uy - $core_ly - $fence_height) / 2 / $row_height) * $row_height }]
+fence_cells $block u_core_rst_sync core_reset_fence \
+  [snap_x [expr { $core_lx + $fence_inset }]] $core_fence_y $fence_width $fence_height
+
+set north_floor $core_uy
+foreach name $north_row {
+  set box [[$block findInst $name] getBBox]
+  set north_floor [expr { min($north_floor, [$box yMin] / double($dbu)) }]
+}
+set axi_fence_y [expr { $core_ly + floor(($north_floor - $macro_halo - $fence_inset - $fence_height - $core_ly) / $row_height) * $row_height }]
+fence_cells $block u_axi_rst_sync axi_reset_fence \
+  [snap_x [expr { ($core_lx + $core_ux - $fence_width) / 2 }]] $axi_fence_y $fence_width $fence_height
+
 # UTILIZATION
 set cell_area 0.0
 set macro_area 0.0

@@ -21,54 +21,174 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+proc pin_of {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[string match */$name [get_full_name $pin]]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Buffers of the ungated tree below a clock port whose input takes the edge
+# uninverted, each with its input net. A pin hung beside one of them sees
+# about the buffer's own input arrival.
+proc free_tree_taps {block port} {
+  set taps {}
+  set queue [list [list [[$block findBTerm $port] getNet] 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net inverted
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set flip 0
+      } elseif {[string match INV* $master]} {
+        set flip 1
+      } else {
+        continue
+      }
+      if {!$inverted} {
+        lappend taps [list $net $inst]
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$inverted ^ $flip}]]
+        }
+      }
+    }
+  }
+  return $taps
+}
+
 # SRAM CLOCK TAPS
-# Each SRAM is clocked from the tap of the register tree that leads its own
-# input registers by BURBOT_SRAM_CLOCK_LEAD at the fast corner, which meets
-# most of its hold without buffers and gives the read path that time.
+# Each SRAM is clocked by a buffer of its own, fed from a net of the ungated
+# core_clk tree beside one of that tree's buffers near the clock pin. The tap
+# is picked so that the pin leads the SRAM's own input registers by
+# BURBOT_SRAM_CLOCK_LEAD at the fast corner, which meets most of its hold
+# without buffers and gives the read path the time. The SRAM clock pin loads
+# the tree as much as fifty flops, so it is never hung on a tree net
+# directly, which would delay every register below the tap. Two further
+# passes move each buffer's input by what its own delay and wires added.
 set lead $::env(BURBOT_SRAM_CLOCK_LEAD)
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set taps [free_tree_taps $block core_clk]
+set tap_arrival [dict create]
+set srams {}
 foreach item $::sram_clock_pins {
   lassign $item iterm original
   set name [[$iterm getInst] getName]
-  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-  set leaves {}
+  set cell [get_cells $name]
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
   set latencies {}
   foreach pin [get_fanin -to $inputs -startpoints_only] {
     set latency [clock_arrival $pin fast]
     if {$latency ne "" && [string match */CLK [get_full_name $pin]]} {
-      lappend leaves $pin
       lappend latencies $latency
     }
   }
-  set tap $original
-  if {[llength $leaves]} {
-    set target [expr {[mean $latencies] - $lead}]
-    foreach leaf $leaves {
-      set net [get_nets -of_objects $leaf]
-      set found ""
-      while {$found eq ""} {
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[string map {\\ {}} [get_full_name $net]] eq [string map {\\ {}} $original]} {
-          set found [get_full_name $net]
-        } elseif {$driver eq "" || ![regexp {^(BUF|INV)} [get_property [get_cells -of_objects $driver] ref_name]]} {
-          break
-        }
-        set latency [clock_arrival $driver fast]
-        if {$latency ne "" && $latency <= $target} {
-          set found [get_full_name $net]
-        }
-        set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+  }
+  dict set srams $name [dict create iterm $iterm original $original x $x y $y \
+    target [expr {[llength $latencies] ? [mean $latencies] - $lead : ""}] delay 20.0]
+}
+
+proc choose_tap {sram} {
+  upvar taps taps tap_arrival tap_arrival units units
+  set best ""
+  set best_cost ""
+  set best_error ""
+  foreach radius {30 60 90} {
+    foreach item $taps {
+      lassign $item net sink
+      set box [$sink getBBox]
+      set distance [expr {(abs([$box xCenter] - [dict get $sram x]) + abs([$box yCenter] - [dict get $sram y])) / double($units)}]
+      if {$distance > $radius} {
+        continue
       }
-      if {$found ne ""} {
-        set tap $found
-        break
+      set sink_name [$sink getName]
+      if {![dict exists $tap_arrival $sink_name]} {
+        dict set tap_arrival $sink_name [clock_arrival [pin_of [get_cells $sink_name] A] fast]
+      }
+      set arrival [dict get $tap_arrival $sink_name]
+      if {$arrival eq ""} {
+        continue
+      }
+      set error [expr {abs($arrival + [dict get $sram delay] - [dict get $sram target])}]
+      set cost [expr {$error + 0.1 * $distance}]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best [list $net $sink_name]
+        set best_cost $cost
+        set best_error $error
       }
     }
+    if {$best ne "" && $best_error <= 8} {
+      break
+    }
   }
-  $iterm connect [$block findNet $tap]
-  puts "post_cts.tcl: $name clock on $tap"
+  return $best
 }
-estimate_parasitics -placement
+
+proc sram_arrival {name} {
+  return [clock_arrival [pin_of [get_cells $name] clk] fast]
+}
+
+foreach pass {first second third} {
+  dict for {name sram} $srams {
+    set iterm [dict get $sram iterm]
+    if {[dict get $sram target] eq ""} {
+      if {$pass eq "first"} {
+        $iterm connect [$block findNet [dict get $sram original]]
+        puts "post_cts.tcl: $name has no clocked inputs, back on [dict get $sram original]"
+      }
+      continue
+    }
+    if {$pass ne "first"} {
+      set arrival [dict get $sram arrival]
+      if {abs([dict get $sram target] - $arrival) <= 8} {
+        continue
+      }
+      dict set sram delay [expr {$arrival - [dict get $tap_arrival [dict get $sram sink]]}]
+    }
+    lassign [choose_tap $sram] tap sink
+    if {$pass eq "first"} {
+      $iterm connect $tap
+      set location [list [expr {[dict get $sram x] / double($units)}] [expr {[dict get $sram y] / double($units)}]]
+      insert_buffer -net [get_nets [$tap getName]] -load_pins [pin_of [get_cells $name] clk] \
+        -buffer_cell BUFx4_ASAP7_75t_L -buffer_name sram_clock -net_name sram_clock -location $location
+      dict set sram buffer [[[$iterm getNet] getFirstOutput] getInst]
+    } else {
+      set input [[dict get $sram buffer] findITerm A]
+      $input disconnect
+      $input connect $tap
+    }
+    dict set sram tap $tap
+    dict set sram sink $sink
+    dict set srams $name $sram
+  }
+  estimate_parasitics -placement
+  dict for {name sram} $srams {
+    if {[dict get $sram target] ne ""} {
+      dict set srams $name arrival [sram_arrival $name]
+    }
+  }
+}
+dict for {name sram} $srams {
+  if {[dict get $sram target] ne ""} {
+    puts [format "post_cts.tcl: %s clock by %s from %s, lead %.1f ps at the fast corner" \
+      $name [[dict get $sram buffer] getName] [[dict get $sram tap] getName] \
+      [expr {[dict get $sram target] + $lead - [dict get $sram arrival]}]]
+  }
+}
 
 # AXI CLOCK BALANCE
 # axi_clk reaches its few registers far earlier than core_clk reaches the
