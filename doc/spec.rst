@@ -322,7 +322,7 @@ Units and pipeline
      - ``dbf_sram_256x64``, ``dbf_clock_gate``, ``dbf_reset_sync``
      - one SRAM, one clock gate, one reset synchronizer
 
-``LANES`` (4 to 16, default 16) is the one sizing parameter: the lanes of each
+``LANES`` (4 to 16, set to 4) is the one sizing parameter: the lanes of each
 engine. At 16 lanes one slot filters a whole luma edge of a macroblock (16
 lines), or one chroma edge of both planes (8 lines each).
 
@@ -357,12 +357,153 @@ edge's filtered samples reach the next edge of the same stream three cycles
 later through three register stages: read select, filter and write select.
 A window is a shift register that moves one strip per edge of its stream, past
 fixed filter taps, so that a lane reads and writes fixed positions and each
-select is a choice of stream.
+select is a choice of stream. The filter's threshold compares run in the
+read stage and its final choice between filtered and unfiltered values in
+the write stage, so that each of the three stages fits the clock.
 
 Macroblock ``n``'s columns 13 to 15 are final only after macroblock ``n+1``'s
 left edge, so the horizontal engine works on ``n`` while the vertical engine
 works on ``n+1``. The strength unit runs at least one macroblock ahead of the
 vertical engine.
+
+Slot table
+~~~~~~~~~~
+
+At 16 lanes both engines issue in every cycle of the steady state. The
+table gives one macroblock pair while the vertical engine works on
+macroblock ``n`` (B base, E enhancement, L luma, C chroma, ``k`` the strip
+or edge index). It was traced on the datapath's unit bench before the
+collector and the row buffer were merged; the merge removed the copy stage,
+and the horizontal engine now starts a macroblock in the cycle after its
+last column is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Slot
+     - Input beat
+     - Vertical edge
+     - Horizontal edge
+     - Above-row read
+   * - 0
+     - BL
+     - base n Cb
+     - BL n k0
+     - BL n-2 k2
+     -
+   * - 1
+     - EL
+     - base n Cr
+     - EL n-1 k3
+     - EL n-2 k1
+     -
+   * - 2
+     - C
+     - enh n luma 0
+     - EC n-1 k0
+     - BC n-2 k0
+     -
+   * - 3
+     - BL
+     - enh n luma 1
+     - BL n k1
+     - BL n-2 k3
+     - BC n-1
+   * - 4
+     - EL
+     - enh n luma 2
+     - EL n k0
+     - EL n-2 k2
+     -
+   * - 5
+     - C
+     - enh n luma 3
+     - EC n-1 k1
+     - BC n-2 k1
+     -
+   * - 6
+     - BL
+     - enh n Cb
+     - BL n k2
+     - BL n-1 k0
+     -
+   * - 7
+     - EL
+     - enh n Cr
+     - EL n k1
+     - EL n-2 k3
+     - BL n
+   * - 8
+     - C
+     - base n+1 luma 0
+     - BC n k0
+     - EC n-2 k0
+     -
+   * - 9
+     - BL
+     - base n+1 luma 1
+     - BL n k3
+     - BL n-1 k1
+     - EC n-1
+   * - 10
+     - EL
+     - base n+1 luma 2
+     - EL n k2
+     - EL n-1 k0
+     -
+   * - 11
+     - C
+     - base n+1 luma 3
+     - BC n k1
+     - EC n-2 k1
+     - EL n
+
+At ``LANES`` below 16 each edge takes ``16 / LANES`` passes in successive
+rounds of the three slots, and the stream's window moves after the last
+pass.
+
+Window occupancy
+~~~~~~~~~~~~~~~~
+
+Per stream, in strips of 64 samples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Luma
+     - Chroma
+     - Why
+   * - vertical input
+     - 4
+     - 2 (the Cb and Cr beats)
+     - base strips wait 4 to 10 cycles for their slots, and all four are
+       full for one cycle; both chroma beats are live until the second
+       chroma edge
+   * - vertical ``P``
+     - 1
+     - 1
+     - the left strip of the next edge
+   * - tile buffer
+     - 4
+     - 2
+     - collects a macroblock's vertically final columns and is read by the
+       horizontal engine as rows; a column write waits until the row that
+       shares its tiles has been read
+   * - horizontal ``P``
+     - 1
+     - 1
+     - the upper strip of the next edge
+   * - above strip
+     - 1
+     - 1/2
+     - prefetched at least 5 cycles before it is needed
+
+That is 11 strips for each luma stream and 6.5 for each chroma stream, 35
+strips or 17,920 flops in all, plus the engines' stage registers. At 4
+lanes three more registers per side hold the earlier passes of ``P``
+until the edge's one output transfer.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -457,6 +598,15 @@ At ``LANES`` lanes a pair takes ``192 / LANES`` cycles. At 1.404 GHz and 12
 cycles the block filters 117 M pairs/s against 93.3 M for 96 channels of 4K30
 (240 x 135 macroblocks), which leaves 20% for frame starts and stalls.
 
+``LANES`` is 4, because a lane costs about 1,500 cells at 712 ps and the
+windows do not shrink with it (runs r01 and r03): 16 lanes gave 141,500
+cells at the first synthesis and 4 lanes 104,600, then 96,800 after the
+windows were cut. A pair then takes 48 cycles, or 29.3 M pairs/s, which
+serves 24 channels of 4K30 (23.3 M pairs/s) with the same 20% to spare.
+The bottom macroblock row sends 16 beats per pair, so there the output port
+sets the pace at 16 cycles per pair at 16 lanes; at 4 lanes the filter's 48
+cycles still dominate.
+
 Memories
 --------
 
@@ -532,6 +682,14 @@ while both synchronized resets are active, so a core reset alone keeps the
 committed set. The reset lengths and the effect of each reset alone are in
 the interface note.
 
+Every control flop resets synchronously, and every clock gate over reset
+flops opens while the reset is active, so one cycle of the synchronized
+reset clears the domain, its pipelines and its handshakes. The minimum of 4
+cycles of the domain's clock at the pin gives at least 3 cycles of reset
+inside, whatever the pin's phase against the clock, and the SRAM contents
+need no reset because every read is preceded by a write in the same
+frame.
+
 .. list-table::
    :header-rows: 1
 
@@ -547,6 +705,35 @@ the interface note.
      - 1
      - 1
      - both at 10 ns
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle sized for 60% utilization from the area of
+the synthesized netlist: 42,479 um2 with the SRAMs (25,281 um2) over 0.60
+gives 70,800 um2 of core, or 336.6 x 210.4 um at 1.6:1. With 1.08 um
+between die and core, on whole rows of 0.27 um, the die is 340 x 212 um and
+the core 337.84 x 209.84 um (777 rows), which the synthesized netlist fills
+to 59.9%.
+
+* South band, two rows of six mirrored pairs: the 24 luma and chroma row
+  macros, base layer west and enhancement east, luma rows on the north
+  side. The two macros of a pair face each other across a 10 um pin
+  channel, which holds their input registers and hold buffers.
+* North band, one row of six pairs: the 4 side-information and 8 ROI
+  macros, split to leave the middle of the north edge for clock, reset,
+  AXI and scan pins. Pins that do not fit there lie on M5 and M7 over the
+  band, above the macros' M1 to M4 obstructions.
+* Both bands stop about 35 um short of the west and east edges, so that
+  the 653 west pins (sample and parameter inputs) and the 542 east pins
+  (filtered output) have their registers at the edge.
+* The core reset synchronizer sits in a small fence at the middle of the
+  west edge. The sample input's ready has 712 - 463 - 21 = 228 ps from the
+  clock and the filtered output's valid 712 - 320 - 21 = 371 ps, so the gate
+  copy for the west ports is short and the east one has the die's width.
+* Power: followpins on M1 and M2, straps on M5, M6 and M7 at 5.4 um pitch
+  (M6 0.416 um and M7 0.544 um wide, about 20% and 25% of their tracks),
+  and M5 straps at 2.7 um over each SRAM down to its M4 supply bars.
 
 Test
 ----

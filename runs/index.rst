@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) at 712 ps with 21 ps setup uncertainty and 5% OCV; clocks
+are ideal before the tree. Cell counts include the 36 SRAMs; area is the
+synthesized cell area with the SRAMs (25,281 um2). A record of each run
+follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - Router DRC
+     - Area (um2)
+   * - r01 first synthesis, LANES 16
+     - first full RTL (not committed)
+     - synthesis
+     - 141,566
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 48,210
+   * - r02 first placement, LANES 4
+     - d4241da
+     - placement
+     - 104,622
+     - -228
+     - -42.1
+     - n/a
+     - n/a
+     - n/a
+     - 44,112
+   * - r03 smaller windows and store staging
+     - d4241da
+     - placement
+     - 91,195
+     - -178
+     - -37.5
+     - n/a
+     - n/a
+     - n/a
+     - 41,830
+   * - r04 first route
+     - 5d8f3ea
+     - detailed route
+     - 151,852 after repair
+     - -75 (global route)
+     - -13.7
+     - +9.2
+     - 0
+     - 23,576
+     - 49,888 placed
+   * - r05 estimate without tree latency, timing RTL
+     - 6c43d71
+     - placement
+     - 95,818
+     - -68
+     - -0.63
+     - n/a
+     - n/a
+     - n/a
+     - 42,360
+   * - r06 grid without duplicate V6 rows
+     - 5d8f3ea with the new grid
+     - detailed route
+     - 158,262 after repair
+     - -44 (global route)
+     - -8.2
+     - +5.1
+     - 0
+     - 0
+     - n/a
