@@ -121,7 +121,8 @@ STAGE_INPUTS = \
   2_1_floorplan:$(FLOW_FILE)/config.mk 2_1_floorplan:$(FLOW_FILE)/dont_use.tcl \
   2_1_floorplan:$(FLOW_FILE)/scan_swap.tcl 2_1_floorplan:$(FLOW_FILE)/pins.tcl \
   2_2_floorplan_macro:$(FLOW_FILE)/floorplan.tcl 2_4_floorplan_pdn:$(FLOW_FILE)/pdn.tcl \
-  3_1_place_gp_skip_io:$(FLOW_FILE)/scan_stitch.tcl 4_1_cts:$(FLOW_FILE)/cts.tcl 4_1_cts:$(FLOW_FILE)/post_cts.tcl
+  3_1_place_gp_skip_io:$(FLOW_FILE)/scan_stitch.tcl 4_1_cts:$(FLOW_FILE)/cts.tcl 4_1_cts:$(FLOW_FILE)/post_cts.tcl \
+  4_1_cts:$(FLOW_FILE)/scan_reorder.tcl
 
 .PHONY: flow-inputs
 flow-inputs: $(STACK_STAMP) $(MACRO_CORNER_LIBS) $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
@@ -180,9 +181,12 @@ early: $(PLACED_DEF)
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT)
 
 # Floorplan and scan targets
+# The clock tree step reorders the chains by clock leaf and keeps the placed
+# order in a list of its own, which is the one the placed DEF has.
+PLACED_CHAINS = $(firstword $(wildcard $(RESULTS)/scan_chains_placed.csv) $(RESULTS)/scan_chains.csv)
 check-floorplan: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
-	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --config $(PROJECT_ROOT)/flow/config.mk --chains $(RESULTS)/scan_chains.csv
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --config $(PROJECT_ROOT)/flow/config.mk --chains $(PLACED_CHAINS)
 
 # Track share of the power grid, from the routed design if there is one
 GRID_SHARE = $(LAYOUT_DIR)/grid_share.csv
@@ -277,3 +281,11 @@ signoff:
 	  done; \
 	  echo "signoff: failed:$${failed:- none}"; \
 	  test -z "$$failed"
+
+# LAYOUT PICTURE
+# doc/layout.png is drawn from the final GDS by scripts/layout_picture.py.
+PYTHON_EXE ?= /opt/eda/bin/python
+.PHONY: picture
+picture:
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_picture.py $(RESULTS)/6_final.gds \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyp $(PROJECT_ROOT)/doc/layout.png
