@@ -202,6 +202,7 @@ module burbot_dbf_tb;
     bit modeled;
     bit failed;
     bit abandoned;
+    bit aborted;                     // a parameter beat of the wrong type, so the values are not specified
     int generation_low;
     int generation_high;
     int candidates;
@@ -281,7 +282,7 @@ module burbot_dbf_tb;
   function automatic void run_model(sb_frame frame);
     logic [511:0] beats [int];
     string reason;
-    if (frame.modeled || !frame.seen_output || !frame.inputs_complete()) return;
+    if (frame.aborted || frame.modeled || !frame.seen_output || !frame.inputs_complete()) return;
     frame.modeled = 1'b1;
     frame.candidates = frame.generation_high - frame.generation_low + 1;
     if (frame.candidates > 4) frame.candidates = 4;
@@ -364,6 +365,20 @@ module burbot_dbf_tb;
         try_pairing();
       end
     end else begin
+      int position, regions;
+      logic [1:0] expected;
+
+      // A beat of the wrong type is discarded and the rest of the frame up to the next header with it
+      position = parameter_current.parameter_beats.size();
+      regions = parameter_current.parameter_total - 1 - 8 * parameter_current.width * parameter_current.height;
+      if (position <= regions) expected = 2'd1;
+      else expected = ((position - 1 - regions) % 4 == 0) ? 2'd2 : 2'd3;
+      if (beat[1:0] != expected) begin
+        parameter_current.aborted = 1'b1;
+        parameter_current = null;
+        return;
+      end
+
       parameter_current.parameter_beats.push_back(beat);
       if (parameter_current.parameter_beats.size() == parameter_current.parameter_total) begin
         sb_frame frame;
@@ -436,7 +451,9 @@ module burbot_dbf_tb;
       frame.first_output_cycle = core_cycle;
       frame.generation_high = set_history.size() - 1;
     end
-    if (frame.modeled) begin
+    if (frame.aborted) begin
+      frame.received.delete();
+    end else if (frame.modeled) begin
       check_beat(frame, key, data);
       if (frame.beats_received == frame.beats_total) finish_frame(frame);
     end else begin
@@ -550,6 +567,30 @@ module burbot_dbf_tb;
     flt_out_ready <= !output_hold && !traffic_random.chance(output_stall_percent);
   end
 
+  // STALL BURSTS
+  // Holds one port for up to a few hundred cycles at a time. Pins change at a falling edge.
+  bit burst_stalls = 1'b0;
+
+  initial begin
+    wait (settings_read);
+    forever begin
+      @(negedge core_clk);
+      if (burst_stalls) begin
+        int port, length;
+        repeat (traffic_random.range(20, 300)) @(negedge core_clk);
+        port = traffic_random.range(0, 2);
+        length = traffic_random.range(10, 400);
+        if (port == 0) output_hold = 1'b1;
+        else if (port == 1) sample_hold = 1'b1;
+        else parameter_hold = 1'b1;
+        repeat (length) @(negedge core_clk);
+        output_hold = 1'b0;
+        sample_hold = 1'b0;
+        parameter_hold = 1'b0;
+      end
+    end
+  end
+
   // AXI MASTER
   // One write and one read engine, each with a queue of requests. A request waiting at
   // reset release is offered in the first cycle after the reset ends.
@@ -570,6 +611,9 @@ module burbot_dbf_tb;
   int write_delay = 0;
   int read_delay = 0;
   int axi_delay_percent = 0;
+  int axi_skew_percent = 0;
+  int address_wait = 0;
+  int data_wait = 0;
   int writes_outstanding = 0;
   int reads_outstanding = 0;
 
@@ -589,13 +633,28 @@ module burbot_dbf_tb;
           s_axi_awaddr <= write_request_address.pop_front();
           s_axi_wdata <= write_request_data.pop_front();
           s_axi_wstrb <= 4'(traffic_random.next());
-          s_axi_awvalid <= 1'b1;
-          s_axi_wvalid <= 1'b1;
+          address_wait = 0;
+          data_wait = 0;
+          if (axi_skew_percent > 0 && traffic_random.chance(axi_skew_percent)) begin
+            if (traffic_random.chance(50)) address_wait = traffic_random.range(1, 4);
+            else data_wait = traffic_random.range(1, 4);
+          end
+          s_axi_awvalid <= (address_wait == 0);
+          s_axi_wvalid <= (data_wait == 0);
           write_address_done = 1'b0;
           write_data_done = 1'b0;
           write_state = 1;
         end
         1: begin
+          // Address or data offered late, so that the slave holds the other one
+          if (address_wait > 0) begin
+            address_wait--;
+            if (address_wait == 0) s_axi_awvalid <= 1'b1;
+          end
+          if (data_wait > 0) begin
+            data_wait--;
+            if (data_wait == 0) s_axi_wvalid <= 1'b1;
+          end
           if (s_axi_awvalid && s_axi_awready) begin
             s_axi_awvalid <= 1'b0;
             write_address_done = 1'b1;
@@ -751,6 +810,9 @@ module burbot_dbf_tb;
   task automatic write_read_together(logic [11:0] address, logic [31:0] data, int write_expected,
                                      logic [31:0] read_expected);
     int write_ticket, read_ticket;
+    int skew_percent;
+    skew_percent = axi_skew_percent;
+    axi_skew_percent = 0;
     @(negedge axi_clk);
     wait (write_state == 0 && read_state == 0);
     @(negedge axi_clk);
@@ -766,6 +828,7 @@ module burbot_dbf_tb;
     if (read_value[read_ticket] !== read_expected || read_response[read_ticket] != OKAY)
       fail($sformatf("same-cycle read 0x%03h: 0x%08h, expected 0x%08h", address, read_value[read_ticket],
                      read_expected));
+    axi_skew_percent = skew_percent;
   endtask
 
   // OFFSET SETS
@@ -929,22 +992,33 @@ module burbot_dbf_tb;
 
   // TESTS
   task automatic test_workload();
-    int first, last;
-    real pair_cycles;
+    localparam int WIDTH = 60;
+    localparam int HEIGHT = 5;
+    localparam int FRAME_BEATS = 12 * WIDTH * HEIGHT;
+    localparam int ROW_BEATS = 12 * WIDTH;
+    int first, last, next_frame;
+    real pair_cycles, frame_pair_cycles;
     settings.region_count_max = 2;
     commit_offsets_idle(random_offsets());
     track_sample_cycles = 1;
-    for (int f = 0; f < 3; f++) send_random(60, 3);
-    drain(40000);
+    for (int f = 0; f < 3; f++) send_random(WIDTH, HEIGHT);
+    drain(60000);
 
-    // The middle frame's middle half, from accepted sample beats
-    first = 60 * 3 * 12 + 60 * 3 * 3;
-    last = 60 * 3 * 12 + 60 * 3 * 9;
-    if (sample_accept_cycle.size() < 3 * 60 * 3 * 12) begin
-      fail("workload: too few sample beats recorded");
+    // Steady-state window over rows 1 to HEIGHT-2 of the middle frame, from accepted sample beats.
+    // The top and bottom rows are left out because the frame start and the two extra output beats
+    // per macroblock of the bottom row set the pace there, not the engines.
+    first = FRAME_BEATS + ROW_BEATS;
+    last = FRAME_BEATS + (HEIGHT - 1) * ROW_BEATS;
+    next_frame = 2 * FRAME_BEATS;
+    if (sample_accept_cycle.size() != 3 * FRAME_BEATS) begin
+      fail($sformatf("workload: %0d sample beats recorded, expected %0d", sample_accept_cycle.size(),
+                     3 * FRAME_BEATS));
     end else begin
       pair_cycles = real'(sample_accept_cycle[last] - sample_accept_cycle[first]) / (real'(last - first) / 12.0);
+      frame_pair_cycles = real'(sample_accept_cycle[next_frame] - sample_accept_cycle[FRAME_BEATS]) /
+                          real'(WIDTH * HEIGHT);
       $display("FIGURE pair_cycles %0.2f", pair_cycles);
+      $display("FIGURE frame_pair_cycles %0.2f", frame_pair_cycles);
       $display("FIGURE workload_start_ns %0.1f", real'(sample_accept_cycle[first] * period_ns));
       $display("FIGURE workload_end_ns %0.1f", real'(sample_accept_cycle[last] * period_ns));
     end
@@ -957,6 +1031,7 @@ module burbot_dbf_tb;
     parameter_gap_percent = 40;
     output_stall_percent = 35;
     axi_delay_percent = 40;
+    axi_skew_percent = 40;
     for (int f = 0; f < 14; f++) begin
       int width, height;
       width = (f % 4 == 0) ? 4 : frame_random.range(4, 20);
@@ -974,6 +1049,58 @@ module burbot_dbf_tb;
     output_stall_percent = 60;
     for (int f = 0; f < 3; f++) send_random(frame_random.range(4, 9), frame_random.range(1, 3));
     drain(30000);
+
+    // Long holds on each port in turn, so that every queue and window fills and empties mid-row
+    output_stall_percent = 10;
+    burst_stalls = 1'b1;
+    for (int f = 0; f < 6; f++) send_random(frame_random.range(5, 16), frame_random.range(2, 4));
+    drain(100000);
+    burst_stalls = 1'b0;
+
+    // Frame sizes at the limits: every column bit and ROI word of the widest row, or every row bit.
+    // Eight regions per layer and class offsets far apart make every ROI map word visible.
+    begin
+      dbf_frame frame;
+      dbf_offset_set_t set;
+      set.base_offset = offset_word(0, 0);
+      set.enh_offset = offset_word(0, 0);
+      set.class_offset[0] = offset_word(0, 0);
+      set.class_offset[1] = offset_word(-15, -15);
+      set.class_offset[2] = offset_word(8, 6);
+      set.class_offset[3] = offset_word(15, 15);
+      commit_offsets_idle(set);
+      settings.qp_low = 30;
+      frame = (seed % 2) ? new_frame(4, 135) : new_frame(240, 2);
+      frame.slice_alpha = 0;
+      frame.slice_beta = 0;
+      frame.region_layer.delete();
+      frame.region_class.delete();
+      frame.region_x0.delete();
+      frame.region_y0.delete();
+      frame.region_x1.delete();
+      frame.region_y1.delete();
+      frame.region_count[0] = 0;
+      frame.region_count[1] = 0;
+      // Each pair of regions has a band of its own along the long side, so that no region hides another
+      for (int r = 0; r < 16; r++) begin
+        int x0, y0, x1, y1;
+        if (frame.height > frame.width) begin
+          x0 = frame_random.range(0, frame.width - 1);
+          x1 = frame_random.range(x0, frame.width - 1);
+          y0 = 16 * (r / 2) + frame_random.range(0, 4);
+          y1 = y0 + frame_random.range(2, 11);
+        end else begin
+          x0 = 30 * (r / 2) + frame_random.range(0, 4);
+          x1 = x0 + frame_random.range(2, 25);
+          y0 = frame_random.range(0, frame.height - 1);
+          y1 = frame_random.range(y0, frame.height - 1);
+        end
+        add_region(frame, r % 2, 1 + r % 3, x0, y0, x1, y1);
+      end
+      frame.rasterize();
+      send_frame(frame);
+      drain(100000);
+    end
     expect_read(ADDR_FRAMES, 32'(frames_since_axi_reset));
   endtask
 
@@ -1123,6 +1250,7 @@ module burbot_dbf_tb;
     logic [31:0] data;
     int response;
     check_register_defaults();
+    axi_skew_percent = 40;
 
     // Every register written and read back, unused bits dropped, strobes ignored
     expect_write(ADDR_ID, 32'hFFFF_FFFF, OKAY);
@@ -1401,7 +1529,29 @@ module burbot_dbf_tb;
     sample_queue_number.push_back(8'(frames[7].number));
     send_frame(frames[7]);
     drain(30000);
-    if (frames_paired != 5) fail($sformatf("alignment: %0d frames filtered, expected 5", frames_paired));
+
+    // Wrong beat types inside a frame: a descriptor out of step, a descriptor among the regions and a
+    // header among the descriptors. Each frame still leaves whole, and the frame after them is checked.
+    for (int k = 0; k < 3; k++) begin
+      dbf_frame broken;
+      logic [127:0] beats [$];
+      int regions;
+      broken = new_frame(4 + k, 2);
+      add_region(broken, k % 2, 3, 1, 0, 2, 1);
+      broken.rasterize();
+      encode_parameters(broken, beats);
+      regions = broken.region_count[0] + broken.region_count[1];
+      case (k)
+        0: beats[1 + regions + 8 * 3][1:0] = 2'd3;
+        1: beats[regions][1:0] = 2'd2;
+        default: beats[1 + regions + 8 * 5 + 2] = header_beat(broken);
+      endcase
+      foreach (beats[i]) parameter_queue.push_back(beats[i]);
+      queue_samples(broken);
+    end
+    send_random(5, 2);
+    drain(30000);
+    if (frames_paired != 9) fail($sformatf("alignment: %0d frames filtered, expected 9", frames_paired));
   endtask
 
   // WATCHDOG
