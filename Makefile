@@ -199,7 +199,7 @@ grid-share:
 # Testbench on the RTL
 BENCH_OUT ?= $(BUILD)/signoff_bench
 bench-signoff:
-	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BENCH_OUT)
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BENCH_OUT)
 
 # Routing and timing results against signoff/pending
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/burbot_dbf/base

@@ -4,7 +4,7 @@ patience = 3
 related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
-synth = "build/flow/results/asap7/burbot_dbf/base/1_synth.v"
+synth = "build/synth/burbot_dbf.v"
 def = "build/flow/results/asap7/burbot_dbf/base/6_final.def"
 gds = "build/flow/results/asap7/burbot_dbf/base/6_final.gds"
 
@@ -39,11 +39,16 @@ from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through its two-stage synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers"
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "every write replaces a whole 32-bit register, so strobes are ignored; registers are word aligned; the offset registers use bits 4:0 and 12:8 and CTRL bit 0 only"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp"]
+reason = "the slave answers only OKAY or SLVERR, and every read is OKAY"
 
 [power]
 mode = "func"
