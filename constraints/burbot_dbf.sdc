@@ -144,10 +144,13 @@ if {$mode ne "shift"} {
   # Asynchronous pin: setup keeps a bound of one period, which with the
   # half-period input delay leaves the usual port budget to the first stage.
   set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-  # Asynchronous pin: the first stage may go metastable, so hold means nothing.
-  set_false_path -hold -from [get_ports core_rst_n]
   # Asynchronous pin: bounded to one period as core_rst_n.
   set_max_delay -ignore_clock_latency $axi_period -from [get_ports axi_rst_n]
+}
+if {$mode eq "func"} {
+  # Asynchronous pin: the first stage may go metastable, so hold means nothing.
+  # The flow keeps the hold check, because shift mode times the pin as data.
+  set_false_path -hold -from [get_ports core_rst_n]
   # Asynchronous pin: no hold check into its synchronizer, as core_rst_n.
   set_false_path -hold -from [get_ports axi_rst_n]
 }

@@ -38,6 +38,7 @@ export POST_FLOORPLAN_TCL = $(wildcard $(FLOW_SCRIPTS)/scan_swap.tcl)
 export PDN_TCL = $(or $(wildcard $(FLOW_SCRIPTS)/pdn.tcl),$(PLATFORM_DIR)/openRoad/pdn/grid_strategy-M1-M2-M5-M6.tcl)
 
 # PLACEMENT
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/test_nets.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(wildcard $(FLOW_SCRIPTS)/scan_stitch.tcl)
 
@@ -56,6 +57,9 @@ export BURBOT_SDC = $(SDC_FILE)
 # Hold is repaired with 5 ps beyond the constraints' own 8 ps uncertainty.
 # At 15 ps the repair placed 38,000 to 54,000 buffers, mostly on scan links.
 export HOLD_SLACK_MARGIN = 5
+# Setup is repaired 10 ps beyond the constraints, because sign-off's own
+# extraction read up to 3 ps worse than the flow's final report.
+export SETUP_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # ROUTING

@@ -177,7 +177,9 @@ def main():
             max(r[2] for r in fp_rows), max(r[3] for r in fp_rows) + 0.27)
     area = 0.0
     for master, *_ in fp_components.values():
-        if master.startswith(("FILLER", "DECAP")):
+        # Taps, fill and decap are physical only: the starting utilization is
+        # that of the netlist and the SRAMs over the core.
+        if master.startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
         width, height = size_of(master)
         area += width * height
