@@ -122,10 +122,10 @@ set_output_delay {*}$core -max $test [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # RESETS
-# Outside shift mode the pins are bounded by a maximum delay that ignores
+# In functional mode the pins are bounded by a maximum delay that ignores
 # clock latency, so their delay counts from the ideal edge. Counted from the
 # tree's mean arrival, the latency would be charged twice.
-if {$mode eq "shift"} {
+if {$mode in {shift flow}} {
   set core_reset_clock $core
   set axi_reset_clock $axi
 } else {
@@ -140,17 +140,16 @@ set_input_delay {*}$axi_reset_clock -min 0 [get_ports axi_rst_n]
 # Outside shift mode each reset pin is asynchronous and meets a two-flop
 # synchronizer without a clear. In shift mode the synchronizers are bypassed
 # and the pins are timed as data.
-if {$mode ne "shift"} {
+# The flow times the pins as ordinary inputs at the mean arrival, as shift
+# mode does, so that repair meets shift mode's hold check on them.
+if {$mode eq "func"} {
   # Asynchronous pin: setup keeps a bound of one period, which with the
   # half-period input delay leaves the usual port budget to the first stage.
   set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+  # Asynchronous pin: the first stage may go metastable, so hold means nothing.
+  set_false_path -hold -from [get_ports core_rst_n]
   # Asynchronous pin: bounded to one period as core_rst_n.
   set_max_delay -ignore_clock_latency $axi_period -from [get_ports axi_rst_n]
-}
-if {$mode eq "func"} {
-  # Asynchronous pin: the first stage may go metastable, so hold means nothing.
-  # The flow keeps the hold check, because shift mode times the pin as data.
-  set_false_path -hold -from [get_ports core_rst_n]
   # Asynchronous pin: no hold check into its synchronizer, as core_rst_n.
   set_false_path -hold -from [get_ports axi_rst_n]
 }

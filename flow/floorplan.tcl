@@ -246,8 +246,14 @@ proc port_reset_copy { block path ports } {
       }
     }
   }
+  # Synthesis may fold the reset into a port's own logic elsewhere; such a
+  # port keeps it, and the others still get the copy.
+  if { [llength $gates] == 0 } {
+    puts "floorplan: no reset pin at the gates of $ports, nothing to copy"
+    return
+  }
   if { [llength $gates] != [llength $ports] } {
-    error "floorplan: found [llength $gates] reset pins at the gates of $ports"
+    puts "floorplan: found [llength $gates] reset pins at the gates of $ports"
   }
   set reset [[lindex $gates 0] getNet]
   set source [dict get $outputs [$reset getName]]
