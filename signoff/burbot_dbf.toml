@@ -39,6 +39,11 @@ from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through its two-stage synchronizer"
 
+# REGISTER PAIRING
+[[retimed]]
+registers = ["u_wbuf.*", "u_above.*"]
+reason = "synthesis joins and re-encodes registers of the above-row prefetch queue, the store's read selects and the SRAM request registers, which a register-by-register comparison cannot pair; make eqcheck proves the routed netlist equal to the RTL with registers free"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
