@@ -289,3 +289,39 @@ PYTHON_EXE ?= /opt/eda/bin/python
 picture:
 	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_picture.py $(RESULTS)/6_final.gds \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyp $(PROJECT_ROOT)/doc/layout.png
+
+# ECO
+# Timing repair on the routed design, at both corners, into 7_eco.odb, .def,
+# .v and .gds. Where nothing fails, the input is written out unchanged.
+# ECO_SDC can name other constraints, such as a copy with a shorter clock,
+# to rehearse the repair.
+ECO_SDC ?= $(SDC)
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 3
+ECO_ROUNDS ?= 3
+ECO_INPUT = $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/5_route.odb)
+ECO_OUTPUT = $(RESULTS)/7_eco
+ECO_LOG = $(subst /results/,/logs/,$(RESULTS))/7_eco.log
+ECO_GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ECO_LAYER_TECH = $(subst /results/,/objects/,$(RESULTS))/klayout.lyt
+ECO_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+
+.PHONY: eco
+eco:
+	@test -e $(ECO_INPUT) || { echo "eco: no routed database in $(RESULTS)"; exit 1; }
+	@mkdir -p $(dir $(ECO_LOG))
+	@echo "eco: $(ECO_INPUT), constraints $(ECO_SDC), log $(ECO_LOG)"
+	@ECO_DATABASE=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) ECO_SDC=$(ECO_SDC) \
+	  ECO_SPEF=$(if $(findstring 6_final,$(ECO_INPUT)),$(wildcard $(RESULTS)/6_final.spef)) \
+	  ECO_SLOW_LIBS='$(CLOCK_SLOW_LIBS)' ECO_FAST_LIBS='$(CLOCK_FAST_LIBS)' \
+	  ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_THREADS=$(NUM_CORES) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
+	  $(PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/flow/eco.tcl > $(ECO_LOG) 2>&1 || { tail -20 $(ECO_LOG); exit 1; }
+	@grep '^eco.tcl:' $(ECO_LOG)
+	@echo "eco: merging $(ECO_OUTPUT).gds"
+	@test -e $(ECO_LAYER_TECH) || { echo "eco: no $(ECO_LAYER_TECH), run the flow's gds step first"; exit 1; }
+	@GDS_ALLOW_EMPTY='fakeram.*' $(PIN) klayout -zz -rd design_name=burbot_dbf -rd in_def=$(ECO_OUTPUT).def \
+	  -rd in_files='$(ECO_GDS_FILES)' -rd seal_file= -rd out_file=$(ECO_OUTPUT).gds \
+	  -rd tech_file=$(ECO_LAYER_TECH) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(dir $(ECO_LOG))7_eco_gds.log 2>&1 \
+	  || { tail -20 $(dir $(ECO_LOG))7_eco_gds.log; exit 1; }

@@ -1,0 +1,219 @@
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco.tcl: $name is not set"
+  }
+  return $::env($name)
+}
+
+proc optional {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return ""
+}
+
+# Internal times are in seconds.
+proc report_slack {when} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set setup_count [sta::endpoint_violation_count max]
+  set hold_count [sta::endpoint_violation_count min]
+  puts [format "eco.tcl: %s: setup WNS %.2f ps, TNS %.2f ps, %d endpoints failing" \
+    $when [expr {min($setup, 0.0)}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] $setup_count]
+  puts [format "eco.tcl: %s: hold WNS %.2f ps, TNS %.2f ps, %d endpoints failing" \
+    $when [expr {min($hold, 0.0)}] [expr {[sta::total_negative_slack_cmd min] * 1e12}] $hold_count]
+  puts [format "eco.tcl: %s: worst setup slack %.2f ps, worst hold slack %.2f ps" $when $setup $hold]
+  return [expr {$setup_count + $hold_count}]
+}
+
+# Master, location and pin connections of every instance, to find the nets
+# whose routes the repair and legalizing have broken.
+proc placement_snapshot {block} {
+  set snapshot [dict create]
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient] $pins]
+  }
+  return $snapshot
+}
+
+proc write_outputs {output} {
+  write_db $output.odb
+  write_def $output.def
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isFiller] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP_PRE ENDCAP_POST}
+          || [string match {TAPCELL*} [$master getName]] || [string match {DECAP*} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $output.v
+}
+
+# The router's report is empty when it ends clean. Anything else in it is
+# counted as a violation, so that a changed format is never read as clean.
+proc router_violations {report} {
+  if {![file exists $report]} {
+    error "eco.tcl: the router wrote no report $report"
+  }
+  set channel [open $report]
+  set text [string trim [read $channel]]
+  close $channel
+  set violations [regexp -all -line {^violation type} $text]
+  if {$violations == 0 && $text ne ""} {
+    set violations [llength [split $text "\n"]]
+  }
+  return $violations
+}
+
+# Fill is taken out so that buffers and resized cells find room, and put
+# back once the router is done.
+proc eco_round {block output round} {
+  remove_fillers
+  set before [placement_snapshot $block]
+  global_route -start_incremental
+
+  # REPAIR
+  # Each repair runs only where its own check fails, because the hold repair
+  # also pads endpoints that already meet, which widens the change.
+  if {[sta::endpoint_violation_count max] > 0} {
+    repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN] -skip_pin_swap
+  }
+  if {[sta::endpoint_violation_count min] > 0} {
+    repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -skip_pin_swap
+  }
+
+  # LEGALIZE
+  detailed_placement
+  check_placement -verbose
+
+  # NETS TO REROUTE
+  # Every net on a new, moved, resized or reconnected instance loses its
+  # wires, and the incremental global route gives those nets new guides.
+  set after [placement_snapshot $block]
+  set dirty [dict create]
+  dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+      continue
+    }
+    foreach {pin net} [lindex $state 4] {
+      dict set dirty $net 1
+    }
+    if {[dict exists $before $name]} {
+      foreach {pin net} [lindex [dict get $before $name] 4] {
+        dict set dirty $net 1
+      }
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      foreach {pin net} [lindex $state 4] {
+        dict set dirty $net 1
+      }
+    }
+  }
+  set destroyed 0
+  foreach name [dict keys $dirty] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco.tcl: round $round: [dict size $dirty] nets touched, wires removed from $destroyed"
+  global_route -end_incremental
+
+  # ROUTE
+  set drc_report $output.drc.rpt
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations [router_violations $drc_report]
+  if {$violations > 0} {
+    write_db $output.drc.odb
+    error "eco.tcl: round $round: the router left $violations violations, see $drc_report and $output.drc.odb"
+  }
+  if {![design_is_routed]} {
+    error "eco.tcl: round $round: nets are left unrouted"
+  }
+  puts "eco.tcl: round $round: the router left no violations"
+
+  # FILL AND SUPPLIES
+  filler_placement [setting ECO_FILL_CELLS]
+  global_connect
+
+  # EXTRACTION
+  extract_parasitics -ext_model_file [setting ECO_RCX_RULES]
+  write_spef $output.spef
+  read_spef $output.spef
+}
+
+set output [setting ECO_OUTPUT]
+file delete -force $output.spef $output.drc.rpt $output.drc.odb
+set_thread_count [setting ECO_THREADS]
+
+# LIBRARIES
+define_corners slow fast
+foreach lib [setting ECO_SLOW_LIBS] {
+  read_liberty -corner slow $lib
+}
+foreach lib [setting ECO_FAST_LIBS] {
+  read_liberty -corner fast $lib
+}
+
+# DESIGN AND CONSTRAINTS
+read_db [setting ECO_DATABASE]
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc [setting ECO_SDC]
+source [setting ECO_RC_TCL]
+set_dont_use [setting ECO_DONT_USE]
+define_process_corner -ext_model_index 0 X
+
+# PARASITICS
+# The flow's extraction is used where it belongs to this database. Without
+# it the routed wires are extracted here.
+set spef [optional ECO_SPEF]
+if {$spef ne "" && [file exists $spef]} {
+  puts "eco.tcl: parasitics from $spef"
+  read_spef $spef
+} else {
+  puts "eco.tcl: parasitics extracted from the routed wires"
+  extract_parasitics -ext_model_file [setting ECO_RCX_RULES]
+  write_spef $output.spef
+  read_spef $output.spef
+}
+
+set failing [report_slack before]
+if {$failing == 0} {
+  puts "eco.tcl: nothing to fix, $output.odb is the input database unchanged"
+  write_outputs $output
+  exit
+}
+
+# ROUNDS
+# Extraction after routing reads a little worse than the repair's own
+# estimate, so a path repaired to its margin can still fail by a fraction of
+# a picosecond. Another round takes those few.
+set rounds [setting ECO_ROUNDS]
+for {set round 1} {$round <= $rounds && $failing > 0} {incr round} {
+  eco_round $block $output $round
+  set failing [report_slack "round $round"]
+}
+write_outputs $output
+if {$failing > 0} {
+  error "eco.tcl: $failing endpoints still fail after $rounds rounds, $output.odb is written for inspection"
+}
+puts "eco.tcl: every endpoint meets setup and hold"
