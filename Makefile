@@ -122,7 +122,7 @@ STAGE_INPUTS = \
   2_1_floorplan:$(FLOW_FILE)/scan_swap.tcl 2_1_floorplan:$(FLOW_FILE)/pins.tcl \
   2_2_floorplan_macro:$(FLOW_FILE)/floorplan.tcl 2_4_floorplan_pdn:$(FLOW_FILE)/pdn.tcl \
   3_1_place_gp_skip_io:$(FLOW_FILE)/scan_stitch.tcl 4_1_cts:$(FLOW_FILE)/cts.tcl 4_1_cts:$(FLOW_FILE)/post_cts.tcl \
-  3_4_place_resized:$(FLOW_FILE)/test_nets.tcl 4_1_cts:$(FLOW_FILE)/scan_reorder.tcl
+  3_4_place_resized:$(FLOW_FILE)/test_nets.tcl
 
 .PHONY: flow-inputs
 flow-inputs: $(STACK_STAMP) $(MACRO_CORNER_LIBS) $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc

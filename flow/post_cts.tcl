@@ -233,12 +233,6 @@ for {set stage 0} {$stage < 40 && [llength $core_latencies]} {incr stage} {
   estimate_parasitics -placement
 }
 
-# SCAN ORDER BY CLOCK LEAF
-# Neighbours on a chain that sit on different leaves of the tree differ in
-# clock arrival by up to the skew bound, and each such link needs hold
-# buffers. The chains are reordered by leaf before timing repair.
-source [file join [file dirname [info script]] scan_reorder.tcl]
-
 # Port budgets count from the built tree's mean arrival, so the constraints
 # are read again now that the clocks are propagated.
 set ::clock_tree_built 1
