@@ -233,6 +233,13 @@ for {set stage 0} {$stage < 40 && [llength $core_latencies]} {incr stage} {
   estimate_parasitics -placement
 }
 
+# TEST MODE NET
+# Repair leaves the constant test_mode net alone, and its net to the clock
+# gates' test enables ended 0.53 ns slow at the slow corner. It is repaired
+# here with the pin released; the constraints read next hold it at 0 again.
+unset_case_analysis [get_ports test_mode]
+repair_design
+
 # Port budgets count from the built tree's mean arrival, so the constraints
 # are read again now that the clocks are propagated.
 set ::clock_tree_built 1
