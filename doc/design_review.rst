@@ -155,3 +155,53 @@ Second review
      - While commit is 1, writes to the set and to ``CTRL`` are answered
        SLVERR and change nothing; software polls commit before the next set.
      - ``registers``
+
+Review of later changes
+-----------------------
+
+The changes made after the first synthesis (``LANES`` of 4, synchronizers
+without asynchronous clear, the shadow set under both resets, frame
+numbers, SLVERR during a pending commit, bottom-row rows sent directly, and
+one tile buffer for the collector and the horizontal rows) were reviewed
+the same way, from the requirements and the specification alone. No
+serious fault was shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The interface note gave exact reset edges without saying that ready
+       and valid reset to 0, and a pin that changes within the first edge's
+       setup window moves the window by one edge.
+     - minor
+     - The note now states both.
+     - ``core_reset``, ``axi_reset``, ``both_resets``
+   * - L2
+     - An AXI reset while commit is 1 clears commit only on the third
+       ``axi_clk`` edge, so a frame start before that still copies the set;
+       a core reset can cut the frame-start event short and leave a frame
+       uncounted.
+     - minor
+     - The note gives the copy window and the FRAMES outcome.
+     - ``axi_reset`` (a reset in each cycle around a commit)
+   * - L3
+     - A read of ``CTRL`` or ``FRAMES`` in the cycle the core clears commit or
+       counts a frame had no stated outcome.
+     - minor
+     - The note states that the order is free.
+     - ``registers``
+   * - L4
+     - The slot table was traced before the collector and the horizontal
+       rows were merged and, read literally, would stall the merged buffer;
+       the timing in the text leaves 2 cycles of slack, and no trace exists
+       at 4 lanes.
+     - minor
+     - Open: the table is to be traced again at 4 lanes. The steady state is
+       measured instead.
+     - ``workload`` prints ``FIGURE pair_cycles`` 48.00 at 4 lanes

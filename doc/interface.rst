@@ -474,7 +474,14 @@ Collisions
   answered SLVERR, since commit was still 1 when it was decoded.
 * A reset while commit is 1: a core reset alone leaves ``CTRL.commit`` set,
   and the copy happens at the first frame start after the reset. An AXI reset
-  clears commit, so no copy happens and the core keeps its last set.
+  clears commit on the third ``axi_clk`` edge after the pin falls; a frame
+  start before that edge still copies the pending set, and a later one
+  does not. Either way every frame uses one whole set.
+* A read of ``CTRL`` or ``FRAMES`` in the cycle in which the core clears
+  commit or counts a frame: the order is free, and the read returns either
+  value.
+* A core reset that cuts short the two-cycle frame-start event may leave
+  that frame uncounted in ``FRAMES``.
 * A write of commit and a frame start in one cycle: the commit bit is set by
   the write and the frame start sees it one ``axi_clk`` cycle later, so that
   frame uses the old set and the copy happens at the next frame start.
@@ -500,7 +507,10 @@ logic and its port gates follow the synchronizer's output together. In
      - The frame in progress is abandoned. No transfer completes on the
        sample, parameter or filtered ports from the third rising edge after
        the pin falls up to and including the third rising edge after it
-       rises. Afterwards both inputs discard up to their next frame start.
+       rises; the ready and valid flops reset to 0, so the first transfer
+       can complete on the fourth edge after the rise. A pin that changes
+       within the setup window of the first edge moves either end by one
+       edge. Afterwards both inputs discard up to their next frame start.
        The shadow offset set is kept.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
