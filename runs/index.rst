@@ -80,3 +80,33 @@ follows the table.
      - 0
      - 0
      - n/a
+   * - r07 first whole sign-off
+     - 157426b
+     - GDS, sign-off
+     - 158,485 after repair
+     - -2.7 (sign-off)
+     - n/a
+     - -23.3 (sign-off)
+     - 0
+     - 0
+     - 42,479
+   * - r08 scan reorder, second sign-off
+     - bd38a09
+     - GDS, sign-off
+     - 127,247 after repair
+     - +12.9 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 0
+     - 0
+     - 42,479
+   * - r09 reorder out, third sign-off
+     - f7192b0
+     - GDS, sign-off
+     - 151,839 after repair
+     - +8.6 (sign-off)
+     - 0
+     - -0.95 (sign-off, FF)
+     - 0
+     - 0
+     - 42,479
