@@ -18,11 +18,11 @@ EQCHECK_ENV = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQCHECK_TOP=burbot_dbf \
 FLOW_LAST_DATABASE = $$(ls -t $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb 2>/dev/null | head -1)
 FLOW_NEWEST_DATABASE = $$(ls -t $(RESULTS)/[1-6]_*.odb 2>/dev/null | head -1)
 
-.PHONY: eqcheck eqcheck-synth
-eqcheck-synth: $(NETLIST)
+.PHONY: equivalence equivalence-synth
+equivalence-synth: $(NETLIST)
 	$(EQCHECK_ENV) $(PIN) sh $(TOOLS_DIR)/eqcheck.sh $(NETLIST) $(EQCHECK_STAGES) $(EQCHECK_DIR)/synth
 
-eqcheck:
+equivalence:
 	@database=$(FLOW_LAST_DATABASE); database=$${database:-$(FLOW_NEWEST_DATABASE)}; \
 	  test -n "$$database" || { echo "eqcheck: no database in $(RESULTS)"; exit 1; }; \
 	  mkdir -p $(EQCHECK_DIR); echo "eqcheck: last netlist from $$database"; \
