@@ -157,7 +157,7 @@ clean-flow:
 	rm -rf $(FLOW_WORK)
 
 # CHECKS
-include $(PROJECT_ROOT)/tools/eqcheck.mk
+include $(PROJECT_ROOT)/tools/equivalence.mk
 
 SIGNOFF_CONFIG = signoff/burbot_dbf.toml
 PENDING = $(PROJECT_ROOT)/signoff/pending
@@ -212,7 +212,7 @@ flow-gate:
 	python3 $(PROJECT_ROOT)/scripts/flow_gate.py --logs $(FLOW_LOGS) --facts $(GATE_FACTS) --pending $(PENDING)
 
 # Every step runs, and the target fails if any of them failed
-CI_STEPS = bench-signoff route flow-gate early check-floorplan eqcheck
+CI_STEPS = bench-signoff route flow-gate early check-floorplan equivalence
 ci:
 	@passed=0; failed=""; for step in $(CI_STEPS); do \
 	  echo "== $$step"; \

@@ -44,8 +44,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(wildcard $(FLOW_SCRIPTS)/scan_stitch.tc
 
 # CLOCK TREE
 # The skew limit also stops repair from spending skew on timing. SRAM clock
-# pins join the register tree after it is built, ahead of their input
-# registers by the lead (ps, fast corner).
+# pins join the register tree after it is built, this many ps ahead of
+# their input registers at the fast corner.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export CTS_ARGS = -max_skew 25
 export BURBOT_SRAM_CLOCK_LEAD = 45

@@ -42,7 +42,7 @@ reason = "asynchronous reset pins, each through its two-stage synchronizer"
 # REGISTER PAIRING
 [[retimed]]
 registers = ["u_wbuf.*", "u_above.*"]
-reason = "synthesis joins and re-encodes registers of the above-row prefetch queue, the store's read selects and the SRAM request registers, which a register-by-register comparison cannot pair; make eqcheck proves the routed netlist equal to the RTL with registers free"
+reason = "synthesis joins and re-encodes registers of the above-row prefetch queue, the store's read selects and the SRAM request registers, which a register-by-register comparison cannot pair; make equivalence proves the routed netlist equal to the RTL with registers free"
 
 # STRUCTURE
 [[allow]]
