@@ -102,3 +102,9 @@ max = 16
 figure = "pair_cycles_at_16_lanes"
 value = "bench_pair_cycles * bench_lanes / 16"
 max = 12.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+min = 72079.0
+max = 72081.0
