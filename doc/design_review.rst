@@ -202,6 +202,14 @@ serious fault was shown.
        the timing in the text leaves 2 cycles of slack, and no trace exists
        at 4 lanes.
      - minor
-     - Open: the table is to be traced again at 4 lanes. The steady state is
-       measured instead.
-     - ``workload`` prints ``FIGURE pair_cycles`` 48.00 at 4 lanes
+     - Traced again at 4 lanes from the ``workload`` run in the simulator at
+       commit a9af542, with the slot counter and unit strobes printed every
+       cycle. The specification's section Slot table now holds the 48-cycle
+       trace of one pair and replaces the 16-lane table, which started the
+       horizontal engine one slot round late. Both engines issue in every
+       cycle, and each vertical pass that writes the shared buffer issues in
+       the same cycle as the horizontal pass that frees its tiles, so
+       neither the engines nor the buffer have slack.
+     - ``workload`` prints ``FIGURE pair_cycles`` 48.00 at 4 lanes, and the
+       traced run shows both engines busy in all 8,640 cycles of its
+       steady-state window

@@ -369,99 +369,128 @@ vertical engine.
 Slot table
 ~~~~~~~~~~
 
-At 16 lanes both engines issue in every cycle of the steady state. The
-table gives one macroblock pair while the vertical engine works on
-macroblock ``n`` (B base, E enhancement, L luma, C chroma, ``k`` the strip
-or edge index). It was traced on the datapath's unit bench before the
-collector and the row buffer were merged; the merge removed the copy stage,
-and the horizontal engine now starts a macroblock in the cycle after its
-last column is written.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cycle
-     - Slot
-     - Input beat
-     - Vertical edge
-     - Horizontal edge
-     - Above-row read
-   * - 0
-     - BL
-     - base n Cb
-     - BL n k0
-     - BL n-2 k2
-     -
-   * - 1
-     - EL
-     - base n Cr
-     - EL n-1 k3
-     - EL n-2 k1
-     -
-   * - 2
-     - C
-     - enh n luma 0
-     - EC n-1 k0
-     - BC n-2 k0
-     -
-   * - 3
-     - BL
-     - enh n luma 1
-     - BL n k1
-     - BL n-2 k3
-     - BC n-1
-   * - 4
-     - EL
-     - enh n luma 2
-     - EL n k0
-     - EL n-2 k2
-     -
-   * - 5
-     - C
-     - enh n luma 3
-     - EC n-1 k1
-     - BC n-2 k1
-     -
-   * - 6
-     - BL
-     - enh n Cb
-     - BL n k2
-     - BL n-1 k0
-     -
-   * - 7
-     - EL
-     - enh n Cr
-     - EL n k1
-     - EL n-2 k3
-     - BL n
-   * - 8
-     - C
-     - base n+1 luma 0
-     - BC n k0
-     - EC n-2 k0
-     -
-   * - 9
-     - BL
-     - base n+1 luma 1
-     - BL n k3
-     - BL n-1 k1
-     - EC n-1
-   * - 10
-     - EL
-     - base n+1 luma 2
-     - EL n k2
-     - EL n-1 k0
-     -
-   * - 11
-     - C
-     - base n+1 luma 3
-     - BC n k1
-     - EC n-2 k1
-     - EL n
-
+One slot counter in the working buffer drives both engines. It repeats base
+luma, enhancement luma and chroma, one slot per cycle, and it never stalls.
 At ``LANES`` below 16 each edge takes ``16 / LANES`` passes in successive
-rounds of the three slots, and the stream's window moves after the last
-pass.
+rounds of its stream's slot, and the stream's window moves after the last
+pass. At 4 lanes every slot has 16 passes per macroblock pair: four luma
+edges of four passes in each luma slot, and two chroma edges of each layer
+in the chroma slot. A pair therefore takes 3 x 16 = 48 cycles.
+
+The table is a cycle trace of one pair in the steady state at 4 lanes. It
+comes from the bench's ``workload`` run (``+test=workload +seed=1``) in the
+simulator at commit a9af542, with a monitor bound into the design that
+printed the slot counter and the strobes of each unit in every cycle (the
+monitor is not part of the repository). The same run prints
+``FIGURE pair_cycles 48.00`` and ``FIGURE frame_pair_cycles 49.55``, the
+second over a whole frame with its start, top row and bottom row. Cycle 0 is
+core cycle 22,190 of the run, in which the vertical engine issues the first
+pass of macroblock ``n`` (column 30 of row 2 in the second frame).
+
+The notation is B and E for the layers, BL, EL, BC and EC for the streams,
+``k`` for the edge at column or row ``4k``, ``p`` for the pass (lanes ``4p``
+to ``4p + 3`` of the edge) and ``kind`` as in the interface note (Filtered
+beats). A sample beat is shown in the cycle in which the working buffer
+takes it, and an above-row access in the cycle in which its SRAMs see the
+request.
+
+=====  ====  ============  =============  ===============  ==============  ============
+Cycle  Slot  Sample beat   Vertical pass  Horizontal pass  Above-row SRAM  Output beat
+=====  ====  ============  =============  ===============  ==============  ============
+0      BL    B n Cr        BL n k0 p0     BL n-2 k3 p0     rd EC n-1       B n-2 kind 2
+1      EL    E n luma 0    EL n-1 k3 p2   EL n-2 k2 p2
+2      C     E n luma 1    BC n k0 p0     EC n-2 k1 p0
+3      BL    E n luma 2    BL n k0 p1     BL n-2 k3 p1
+4      EL                  EL n-1 k3 p3   EL n-2 k2 p3
+5      C     E n luma 3    BC n k0 p1     EC n-2 k1 p1
+6      BL    E n Cb        BL n k0 p2     BL n-2 k3 p2
+7      EL    E n Cr        EL n k0 p0     EL n-2 k3 p0                     E n-2 kind 2
+8      C                   BC n k0 p2     EC n-2 k1 p2
+9      BL                  BL n k0 p3     BL n-2 k3 p3
+10     EL    B n+1 luma 0  EL n k0 p1     EL n-2 k3 p1
+11     C                   BC n k0 p3     EC n-2 k1 p3
+12     BL                  BL n k1 p0     BL n-1 k0 p0     wr BL n-2       B n-2 kind 3
+13     EL                  EL n k0 p2     EL n-2 k3 p2
+14     C                   BC n k1 p0     BC n-1 k0 p0     wr EC n-2       E n-2 kind 4
+15     BL                  BL n k1 p1     BL n-1 k0 p1                     E n-2 kind 5
+16     EL                  EL n k0 p3     EL n-2 k3 p3
+17     C                   BC n k1 p1     BC n-1 k0 p1
+18     BL                  BL n k1 p2     BL n-1 k0 p2
+19     EL                  EL n k1 p0     EL n-1 k0 p0     wr EL n-2       E n-2 kind 3
+20     C                   BC n k1 p2     BC n-1 k0 p2
+21     BL                  BL n k1 p3     BL n-1 k0 p3
+22     EL    B n+1 luma 1  EL n k1 p1     EL n-1 k0 p1     rd BL n
+23     C                   BC n k1 p3     BC n-1 k0 p3
+24     BL                  BL n k2 p0     BL n-1 k1 p0     rd BC n         B n-1 kind 0
+25     EL                  EL n k1 p2     EL n-1 k0 p2
+26     C                   EC n k0 p0     BC n-1 k1 p0
+27     BL                  BL n k2 p1     BL n-1 k1 p1
+28     EL                  EL n k1 p3     EL n-1 k0 p3
+29     C                   EC n k0 p1     BC n-1 k1 p1     rd EL n
+30     BL                  BL n k2 p2     BL n-1 k1 p2
+31     EL                  EL n k2 p0     EL n-1 k1 p0                     E n-1 kind 0
+32     C                   EC n k0 p2     BC n-1 k1 p2
+33     BL                  BL n k2 p3     BL n-1 k1 p3
+34     EL    B n+1 luma 2  EL n k2 p1     EL n-1 k1 p1
+35     C                   EC n k0 p3     BC n-1 k1 p3
+36     BL                  BL n k3 p0     BL n-1 k2 p0                     B n-1 kind 1
+37     EL                  EL n k2 p2     EL n-1 k1 p2
+38     C                   EC n k1 p0     EC n-1 k0 p0     wr BC n-1       B n-1 kind 4
+39     BL                  BL n k3 p1     BL n-1 k2 p1                     B n-1 kind 5
+40     EL                  EL n k2 p3     EL n-1 k1 p3
+41     C                   EC n k1 p1     EC n-1 k0 p1
+42     BL                  BL n k3 p2     BL n-1 k2 p2
+43     EL                  EL n k3 p0     EL n-1 k2 p0                     E n-1 kind 1
+44     C                   EC n k1 p2     EC n-1 k0 p2
+45     BL                  BL n k3 p3     BL n-1 k2 p3
+46     EL    B n+1 luma 3  EL n k3 p1     EL n-1 k2 p1
+47     C     B n+1 Cb      EC n k1 p3     EC n-1 k0 p3
+=====  ====  ============  =============  ===============  ==============  ============
+
+The trace shows where the 48 cycles go:
+
+* Both engines issue in every cycle, so the slot ring is the bottleneck and
+  neither engine has slack. Over the bench's steady-state window (rows 1 to
+  3 of the second frame, 180 pairs in 8,640 cycles) the run has an issue on
+  both sides in every cycle, and the 48-cycle pattern repeats unchanged
+  across row ends. Only the above-row reads of the top row drop out.
+* The horizontal engine works one macroblock behind the vertical engine, in
+  lockstep with it. In each stream it starts macroblock ``n-1`` in the cycle
+  after that macroblock's last column group is written, which is the
+  stream's next slot after the last pass of ``n``'s edge 0 (base luma at
+  cycle 12 after cycle 9). From then on each vertical pass that writes a
+  column group of ``n`` issues in the same cycle as the horizontal pass of
+  ``n-1`` that frees those tiles, which the buffer allows through its
+  same-cycle release. The shared buffer therefore has no slack either.
+* The sample input waits for room. A base luma beat enters in the cycle
+  after the last pass of the edge that empties its input strip (cycles 10,
+  22, 34 and 46), and the chroma and enhancement beats follow in order,
+  each as soon as its strip is empty, 12 beats in 48 cycles. The vertical
+  engine never waits for samples in the window. The tightest margin is the
+  base Cr beat, which enters two cycles before the first chroma pass of its
+  macroblock.
+* A filtered beat leaves three cycles after the last pass of its edge, and a
+  chroma edge 1 gives its Cb and Cr beats in successive cycles, 12 beats in
+  48 cycles.
+* Each above-row SRAM group (the luma or chroma rows of one layer) sees one
+  read and one write per pair. Every read is requested 38 cycles before the
+  first horizontal pass that uses it.
+* The strength unit takes the descriptors of ``n+2`` at cycles 35 (base)
+  and 42 (enhancement). After each take the sequencer assembles the next
+  descriptor from four parameter beats (cycles 36 to 39 and 43 to 46), and
+  the side-information SRAMs see their reads and writes at cycles 36, 37, 43
+  and 44.
+
+The table that stood here was traced at 16 lanes on the datapath's unit
+bench, before the collector and the row buffer were merged. Its slot
+numbers do not hold at 4 lanes, where every edge takes four rounds of its
+slot. It also started the horizontal engine on ``n-1`` at cycle 6, which the
+merged buffer cannot follow, because the vertical engine's edge 1 of ``n``
+at cycle 3 writes over the tiles that this pass reads. With ``LANES`` set to
+16 in a copy of ``dbf_pkg`` and nothing else changed, the same run prints
+``FIGURE pair_cycles 12.00``. Both engines, the sample input and the output
+are then busy in every cycle, and the horizontal engine starts ``n-1`` at
+cycle 3, in the same cycle as the vertical engine's edge 1 of ``n``.
 
 Window occupancy
 ~~~~~~~~~~~~~~~~
@@ -478,9 +507,10 @@ Per stream, in strips of 64 samples:
    * - vertical input
      - 4
      - 2 (the Cb and Cr beats)
-     - base strips wait 4 to 10 cycles for their slots, and all four are
-       full for one cycle; both chroma beats are live until the second
-       chroma edge
+     - Base strips wait 38 cycles for their first pass at 4 lanes, and all
+       four are full for 11 cycles of each pair (4 to 10 cycles and one
+       cycle at 16 lanes). Both chroma beats are live until the second
+       chroma edge.
    * - vertical ``P``
      - 1
      - 1
@@ -498,7 +528,8 @@ Per stream, in strips of 64 samples:
    * - above strip
      - 1
      - 1/2
-     - prefetched at least 5 cycles before it is needed
+     - requested 38 cycles before its first pass at 4 lanes (10 at 16
+       lanes)
 
 That is 11 strips for each luma stream and 6.5 for each chroma stream, 35
 strips or 17,920 flops in all, plus the engines' stage registers. At 4
@@ -575,33 +606,43 @@ Throughput
    * - Resource per macroblock pair
      - Need
      - Cycles at 16 lanes
+     - Busy cycles at 4 lanes, traced
    * - vertical engine
      - 128 luma and 64 chroma line filters
      - 12
+     - 48 of 48
    * - horizontal engine
      - the same
      - 12
+     - 48 of 48
    * - sample input
      - 768 bytes, 12 beats
      - 12
+     - 12 of 48
    * - filtered output
      - 12 beats (16 in the bottom row)
      - 12
+     - 12 of 48
    * - parameter input
      - 8 beats
      - 8
+     - 8 of 48
    * - each above-row SRAM
      - one read and one write of its layer
      - 2 of 12
+     - 2 of 48
 
-At ``LANES`` lanes a pair takes ``192 / LANES`` cycles. At 1.404 GHz and 12
+At ``LANES`` lanes a pair takes ``192 / LANES`` cycles. The last column is
+counted from the trace of the workload run over the bench's steady-state
+window (see Slot table), which leaves out the bottom row. At 1.404 GHz and 12
 cycles the block filters 117 M pairs/s against 93.3 M for 96 channels of 4K30
 (240 x 135 macroblocks), which leaves 20% for frame starts and stalls.
 
 ``LANES`` is 4, because a lane costs about 1,500 cells at 712 ps and the
 windows do not shrink with it (runs r01 and r03): 16 lanes gave 141,500
 cells at the first synthesis and 4 lanes 104,600, then 96,800 after the
-windows were cut. A pair then takes 48 cycles, or 29.3 M pairs/s, which
+windows were cut. A pair then takes 48 cycles (``FIGURE pair_cycles 48.00``
+in the workload run at commit a9af542), or 29.3 M pairs/s, which
 serves 24 channels of 4K30 (23.3 M pairs/s) with the same 20% to spare.
 The bottom macroblock row sends 16 beats per pair, so there the output port
 sets the pace at 16 cycles per pair at 16 lanes; at 4 lanes the filter's 48
