@@ -15,7 +15,7 @@ EQCHECK_ENV = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQCHECK_TOP=burbot_dbf \
 
 # The last netlist of the flow is the routed one, else the newest stage
 # database. Stages left from an older run are not chosen over a newer one.
-FLOW_LAST_DATABASE = $$(ls -t $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb 2>/dev/null | head -1)
+FLOW_LAST_DATABASE = $$(ls -t $(RESULTS)/7_eco.odb $(RESULTS)/5_route.odb 2>/dev/null | head -1)
 FLOW_NEWEST_DATABASE = $$(ls -t $(RESULTS)/[1-6]_*.odb 2>/dev/null | head -1)
 
 .PHONY: equivalence equivalence-synth

@@ -32,7 +32,7 @@ SCAN_PORTS = 32
 .PHONY: scan-shift
 scan-shift: cell-models
 	@mkdir -p $(SCAN_DIR)
-	@database=$$(ls -t $(SCAN_RESULTS)/6_final.odb $(SCAN_RESULTS)/5_route.odb 2>/dev/null | head -1); \
+	@database=$$(ls -t $(SCAN_RESULTS)/7_eco.odb $(SCAN_RESULTS)/5_route.odb 2>/dev/null | head -1); \
 	  test -n "$$database" || { echo "scan-shift: no routed database in $(SCAN_RESULTS)"; exit 1; }; \
 	  echo "scan-shift: netlist of $$database"; \
 	  if [ ! -e $(SCAN_DIR)/routed.v ] || [ $$database -nt $(SCAN_DIR)/routed.v ] \
