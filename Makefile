@@ -1,7 +1,9 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(PROJECT_ROOT)/tools/tools.mk
 
-NUM_CORES ?= 4
+# Every recorded layout is made at this thread count, since the router's
+# results repeat exactly only at a fixed count.
+NUM_CORES ?= 8
 FLOW_ARGS ?=
 CPUS ?=
 PIN = $(if $(CPUS),taskset -c $(CPUS))
@@ -122,7 +124,7 @@ STAGE_INPUTS = \
   2_1_floorplan:$(FLOW_FILE)/scan_swap.tcl 2_1_floorplan:$(FLOW_FILE)/pins.tcl \
   2_2_floorplan_macro:$(FLOW_FILE)/floorplan.tcl 2_4_floorplan_pdn:$(FLOW_FILE)/pdn.tcl \
   3_1_place_gp_skip_io:$(FLOW_FILE)/scan_stitch.tcl 4_1_cts:$(FLOW_FILE)/cts.tcl 4_1_cts:$(FLOW_FILE)/post_cts.tcl \
-  3_4_place_resized:$(FLOW_FILE)/test_nets.tcl
+  4_1_cts:$(FLOW_FILE)/scan_reorder.tcl 4_1_cts:$(FLOW_FILE)/test_mode_tree.tcl
 
 .PHONY: flow-inputs
 flow-inputs: $(STACK_STAMP) $(MACRO_CORNER_LIBS) $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
@@ -147,8 +149,11 @@ cts: flow-inputs
 route: flow-inputs
 	$(ORFS) route
 
+# The scripted ECO stage is the last stage of the layout: sign-off and the
+# hand-off read its database, which is the flow's own where nothing fails.
 final: flow-inputs
 	$(ORFS) finish
+	$(MAKE) --no-print-directory eco-stage
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -232,7 +237,7 @@ include $(PROJECT_ROOT)/tools/scan.mk
 .PHONY: slvt-share clock-report signoff
 
 # SLVT share of the final layout
-SLVT_DEF ?= $(CHECK_RESULTS)/6_final.def
+SLVT_DEF ?= $(CHECK_RESULTS)/7_eco.def
 SLVT_LIMIT ?= 25
 slvt-share:
 	@test -e $(SLVT_DEF) || { echo "slvt-share: no $(SLVT_DEF)"; exit 1; }
@@ -249,10 +254,10 @@ CLOCK_FAST_LIBS = $(subst _SS_,_FF_,$(SS_LIBS)) $(MACRO_VIEWS)/fakeram_256x64_fa
 clock-report:
 	@for lib in $(CLOCK_SLOW_LIBS) $(CLOCK_FAST_LIBS); do test -e $$lib || { echo "clock-report: no $$lib"; exit 1; }; done
 	@mkdir -p $(CLOCK_DIR) $(dir $(CLOCK_RECORD))
-	@database=$$(ls -t $(CHECK_RESULTS)/6_final.odb $(CHECK_RESULTS)/5_route.odb 2>/dev/null | head -1); \
+	@database=$$(ls -t $(CHECK_RESULTS)/7_eco.odb $(CHECK_RESULTS)/5_route.odb 2>/dev/null | head -1); \
 	  test -n "$$database" || { echo "clock-report: no routed database in $(CHECK_RESULTS)"; exit 1; }; \
 	  stage=$$(basename $$database .odb); spef=; \
-	  if [ $$stage = 6_final ] && [ -e $(CHECK_RESULTS)/6_final.spef ]; then spef=$(CHECK_RESULTS)/6_final.spef; fi; \
+	  if [ $$stage = 7_eco ] && [ -e $(CHECK_RESULTS)/7_eco.spef ]; then spef=$(CHECK_RESULTS)/7_eco.spef; fi; \
 	  echo "clock-report: $$database, parasitics $${spef:-estimated}"; \
 	  for corner in slow fast; do \
 	    if [ $$corner = slow ]; then libs='$(CLOCK_SLOW_LIBS)'; else libs='$(CLOCK_FAST_LIBS)'; fi; \
@@ -268,11 +273,13 @@ clock-report:
 # The flow is rebuilt to GDS, the sign-off command runs as installed, and
 # then every own check runs whatever failed before it.
 SIGNOFF_OUT ?= $(BUILD)/signoff/burbot_dbf
-OWN_CHECKS = scan-shift xcheck slvt-share check-floorplan grid-share clock-report
+OWN_CHECKS = scan-shift xcheck slvt-share check-floorplan grid-share clock-report handoff-check
 signoff:
 	@failed=""; \
 	  echo "== final"; \
 	  $(MAKE) --no-print-directory final || failed="$$failed final"; \
+	  echo "== handoff"; \
+	  $(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	  echo "== signoff run"; \
 	  (cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)) || failed="$$failed signoff-run"; \
 	  for check in $(OWN_CHECKS); do \
@@ -287,19 +294,20 @@ signoff:
 PYTHON_EXE ?= /opt/eda/bin/python
 .PHONY: picture
 picture:
-	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_picture.py $(RESULTS)/6_final.gds \
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_picture.py $(RESULTS)/7_eco.gds \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyp $(PROJECT_ROOT)/doc/layout.png
 
 # ECO
 # Timing repair on the routed design, at both corners, into 7_eco.odb, .def,
-# .v and .gds. Where nothing fails, the input is written out unchanged.
+# .v, .spef and .gds. Where every check meets its margin, the input is written
+# out unchanged. eco-stage runs it when its inputs' content has changed.
 # ECO_SDC can name other constraints, such as a copy with a shorter clock,
 # to rehearse the repair.
 ECO_SDC ?= $(SDC)
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 3
 ECO_ROUNDS ?= 3
-ECO_INPUT = $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/5_route.odb)
+ECO_INPUT = $(RESULTS)/6_final.odb
 ECO_OUTPUT = $(RESULTS)/7_eco
 ECO_LOG = $(subst /results/,/logs/,$(RESULTS))/7_eco.log
 ECO_GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -312,7 +320,7 @@ eco:
 	@mkdir -p $(dir $(ECO_LOG))
 	@echo "eco: $(ECO_INPUT), constraints $(ECO_SDC), log $(ECO_LOG)"
 	@ECO_DATABASE=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) ECO_SDC=$(ECO_SDC) \
-	  ECO_SPEF=$(if $(findstring 6_final,$(ECO_INPUT)),$(wildcard $(RESULTS)/6_final.spef)) \
+	  ECO_SPEF=$(RESULTS)/6_final.spef \
 	  ECO_SLOW_LIBS='$(CLOCK_SLOW_LIBS)' ECO_FAST_LIBS='$(CLOCK_FAST_LIBS)' \
 	  ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_THREADS=$(NUM_CORES) \
@@ -325,3 +333,97 @@ eco:
 	  -rd in_files='$(ECO_GDS_FILES)' -rd seal_file= -rd out_file=$(ECO_OUTPUT).gds \
 	  -rd tech_file=$(ECO_LAYER_TECH) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(dir $(ECO_LOG))7_eco_gds.log 2>&1 \
 	  || { tail -20 $(dir $(ECO_LOG))7_eco_gds.log; exit 1; }
+
+ECO_STAMP = $(ECO_OUTPUT).inputs
+.PHONY: eco-stage
+eco-stage:
+	@hash="$$(cat $(ECO_INPUT) $(RESULTS)/6_final.spef $(PROJECT_ROOT)/flow/eco.tcl $(ECO_SDC) | sha256sum | cut -c1-64) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS)"; \
+	  if [ -e $(ECO_OUTPUT).gds ] && [ "$$(cat $(ECO_STAMP) 2>/dev/null)" = "$$hash" ]; then \
+	    echo "eco: $(ECO_OUTPUT) is current"; \
+	  else \
+	    rm -f $(ECO_STAMP) $(ECO_OUTPUT).gds && $(MAKE) --no-print-directory eco && echo "$$hash" > $(ECO_STAMP); \
+	  fi
+
+# HAND-OFF
+# Views for chip integration, from the last database of the flow: the merged
+# GDS and DEF, an abstract, Liberty models and SPEF at both corners, netlists
+# with and without supplies, and the integration constraints.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_DATABASE ?= $(RESULTS)/7_eco.odb
+HANDOFF_GDS ?= $(basename $(HANDOFF_DATABASE)).gds
+HANDOFF_DEF ?= $(basename $(HANDOFF_DATABASE)).def
+# The flow's SPEF is copied where the database has one of its own name, and
+# the slow corner's session extracts the database otherwise. The platform's
+# rules hold one model, so the fast corner takes the same parasitics.
+HANDOFF_SPEF ?= $(wildcard $(basename $(HANDOFF_DATABASE)).spef)
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+# Models are written from a copy of the constraints without driving cells,
+# so that no arc takes in a cell of the slow library ahead of a port.
+HANDOFF_MODEL_SDC = $(HANDOFF_WORK)/burbot_dbf_undriven.sdc
+HANDOFF_VIEWS = burbot_dbf.lef burbot_dbf_ss.lib burbot_dbf_ff.lib
+VIEWS_DIR = $(PROJECT_ROOT)/views
+
+.PHONY: handoff handoff-check handoff-views
+handoff:
+	@for file in $(HANDOFF_DATABASE) $(HANDOFF_GDS) $(HANDOFF_DEF) $(HANDOFF_SPEF) $(CLOCK_SLOW_LIBS) $(CLOCK_FAST_LIBS); do \
+	  test -e $$file || { echo "handoff: no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: $(HANDOFF_DATABASE) into $(HANDOFF_DIR), parasitics $(or $(HANDOFF_SPEF),extracted)"
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/burbot_dbf.gds
+	cp $(HANDOFF_DEF) $(HANDOFF_DIR)/burbot_dbf.def
+	sed '/^[[:space:]]*set_driving_cell/d' $(SDC) > $(HANDOFF_MODEL_SDC)
+	@! grep -n set_driving_cell $(HANDOFF_MODEL_SDC) || { echo "handoff: a driving cell is left in $(HANDOFF_MODEL_SDC)"; exit 1; }
+	@echo "handoff: abstract, netlists and integration constraints"
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_SDC=$(HANDOFF_MODEL_SDC) \
+	  HANDOFF_LIBS='$(CLOCK_SLOW_LIBS)' \
+	  $(PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/scripts/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
+	@grep '^handoff_views:' $(HANDOFF_WORK)/views.log || true
+	@for corner in ss ff; do \
+	  if [ $$corner = ss ]; then libs='$(CLOCK_SLOW_LIBS)'; spef='$(HANDOFF_SPEF)'; \
+	  else libs='$(CLOCK_FAST_LIBS)'; spef=$(HANDOFF_DIR)/burbot_dbf_ss.spef; fi; \
+	  echo "handoff: $$corner model and parasitics"; \
+	  HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_SDC=$(HANDOFF_MODEL_SDC) \
+	    HANDOFF_SPEF_SOURCE=$$spef HANDOFF_SPEF=$(HANDOFF_DIR)/burbot_dbf_$$corner.spef \
+	    HANDOFF_RC_TCL=$(PLATFORM_DIR)/setRC.tcl HANDOFF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    HANDOFF_LIBERTY=$(HANDOFF_DIR)/burbot_dbf_$$corner.lib \
+	    $(PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/scripts/handoff_model.tcl > $(HANDOFF_WORK)/model_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/model_$$corner.log; exit 1; }; \
+	  grep '^handoff_model:' $(HANDOFF_WORK)/model_$$corner.log; \
+	done
+	@cd $(HANDOFF_DIR) && ls -l burbot_dbf*
+
+# Abstract and models into views/, to be committed
+handoff-views:
+	@for view in $(HANDOFF_VIEWS); do test -e $(HANDOFF_DIR)/$$view || { echo "handoff-views: no $(HANDOFF_DIR)/$$view"; exit 1; }; done
+	mkdir -p $(VIEWS_DIR)
+	cd $(HANDOFF_DIR) && cp $(HANDOFF_VIEWS) $(VIEWS_DIR)/
+
+# Liberty models against the layout's own timing at sample ports of each
+# interface, at both corners. LIBERTY_CHECK_MODELS can name another folder
+# of models.
+LIBERTY_CHECK_MODELS ?= $(HANDOFF_DIR)
+LIBERTY_CHECK_INPUTS ?= smp_in_data[0] smp_in_data[511] smp_in_valid prm_in_data[0] prm_in_valid flt_out_ready \
+  s_axi_awaddr[2] s_axi_wdata[0] s_axi_arvalid
+LIBERTY_CHECK_OUTPUTS ?= smp_in_ready prm_in_ready flt_out_data[0] flt_out_data[511] flt_out_valid \
+  s_axi_awready s_axi_rdata[0] s_axi_rvalid
+# The load (fF) is the constraints' own. The tolerance (ps) covers reading
+# the model's load tables between their points.
+LIBERTY_CHECK_LOAD ?= 5
+LIBERTY_CHECK_TOLERANCE ?= 2
+handoff-check:
+	@failed=""; for corner in ss ff; do \
+	  if [ $$corner = ss ]; then libs='$(CLOCK_SLOW_LIBS)'; else libs='$(CLOCK_FAST_LIBS)'; fi; \
+	  log=$(HANDOFF_WORK)/liberty_check_$$corner.log; \
+	  CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_DATABASE=$(HANDOFF_DATABASE) CHECK_SDC=$(HANDOFF_MODEL_SDC) \
+	    CHECK_SPEF=$(HANDOFF_DIR)/burbot_dbf_$$corner.spef CHECK_INPUTS='$(LIBERTY_CHECK_INPUTS)' \
+	    CHECK_OUTPUTS='$(LIBERTY_CHECK_OUTPUTS)' CHECK_LOAD=$(LIBERTY_CHECK_LOAD) \
+	    $(PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/scripts/liberty_check.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; failed="$$failed $$corner"; continue; }; \
+	  python3 $(PROJECT_ROOT)/scripts/liberty_check.py --liberty $(LIBERTY_CHECK_MODELS)/burbot_dbf_$$corner.lib \
+	    --timing $$log --inputs '$(LIBERTY_CHECK_INPUTS)' --outputs '$(LIBERTY_CHECK_OUTPUTS)' \
+	    --tolerance $(LIBERTY_CHECK_TOLERANCE) || failed="$$failed $$corner"; \
+	done; \
+	echo "handoff-check: failed corners:$${failed:- none}"; \
+	test -z "$$failed"

@@ -38,7 +38,6 @@ export POST_FLOORPLAN_TCL = $(wildcard $(FLOW_SCRIPTS)/scan_swap.tcl)
 export PDN_TCL = $(or $(wildcard $(FLOW_SCRIPTS)/pdn.tcl),$(PLATFORM_DIR)/openRoad/pdn/grid_strategy-M1-M2-M5-M6.tcl)
 
 # PLACEMENT
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/test_nets.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(wildcard $(FLOW_SCRIPTS)/scan_stitch.tcl)
 

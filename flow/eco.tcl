@@ -85,10 +85,10 @@ proc eco_round {block output round} {
   # REPAIR
   # Each repair runs only where its own check fails, because the hold repair
   # also pads endpoints that already meet, which widens the change.
-  if {[sta::endpoint_violation_count max] > 0} {
+  if {[sta::worst_slack_cmd max] * 1e12 < [setting ECO_SETUP_MARGIN]} {
     repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN] -skip_pin_swap
   }
-  if {[sta::endpoint_violation_count min] > 0} {
+  if {[sta::worst_slack_cmd min] * 1e12 < [setting ECO_HOLD_MARGIN]} {
     repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -skip_pin_swap
   }
 
@@ -157,7 +157,22 @@ proc eco_round {block output round} {
   # EXTRACTION
   extract_parasitics -ext_model_file [setting ECO_RCX_RULES]
   write_spef $output.spef
-  read_spef $output.spef
+  read_parasitics $output.spef
+}
+
+# The kit has one set of extraction rules, and each corner reads the same
+# file. Read once, the fast corner kept the slow corner's wire delays.
+proc read_parasitics {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# An ECO round starts where the worst slack of a check is below its margin,
+# since sign-off's own extraction has read hold up to 1.3 ps worse than the
+# flow's.
+proc needs_repair {} {
+  expr {[sta::worst_slack_cmd max] * 1e12 < [setting ECO_SETUP_MARGIN]
+    || [sta::worst_slack_cmd min] * 1e12 < [setting ECO_HOLD_MARGIN]}
 }
 
 set output [setting ECO_OUTPUT]
@@ -177,7 +192,6 @@ foreach lib [setting ECO_FAST_LIBS] {
 read_db [setting ECO_DATABASE]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc [setting ECO_SDC]
 source [setting ECO_RC_TCL]
 set_dont_use [setting ECO_DONT_USE]
 define_process_corner -ext_model_index 0 X
@@ -188,17 +202,26 @@ define_process_corner -ext_model_index 0 X
 set spef [optional ECO_SPEF]
 if {$spef ne "" && [file exists $spef]} {
   puts "eco.tcl: parasitics from $spef"
-  read_spef $spef
+  file copy -force $spef $output.spef
+  read_parasitics $output.spef
 } else {
   puts "eco.tcl: parasitics extracted from the routed wires"
   extract_parasitics -ext_model_file [setting ECO_RCX_RULES]
   write_spef $output.spef
-  read_spef $output.spef
+  read_parasitics $output.spef
 }
 
+# Port budgets count from the mean clock arrival, which the constraints take
+# when they are read, so they are read once the wires are known, as sign-off
+# does. Read before the wires, they hid a hold miss of 2.2 ps at an input
+# port that sign-off found. The ports' loads come with them, and the
+# parasitics are read again after.
+read_sdc [setting ECO_SDC]
+read_parasitics $output.spef
+
 set failing [report_slack before]
-if {$failing == 0} {
-  puts "eco.tcl: nothing to fix, $output.odb is the input database unchanged"
+if {![needs_repair]} {
+  puts "eco.tcl: every check meets its margin, $output.odb is the input database unchanged"
   write_outputs $output
   exit
 }
@@ -208,7 +231,7 @@ if {$failing == 0} {
 # estimate, so a path repaired to its margin can still fail by a fraction of
 # a picosecond. Another round takes those few.
 set rounds [setting ECO_ROUNDS]
-for {set round 1} {$round <= $rounds && $failing > 0} {incr round} {
+for {set round 1} {$round <= $rounds && ($round == 1 || $failing > 0)} {incr round} {
   eco_round $block $output $round
   set failing [report_slack "round $round"]
 }

@@ -33,13 +33,16 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # SRAM GRID
-# The SRAM supply pins are horizontal M4 bars across the whole macro. Wide
-# M5 straps over each macro reach them and tie into the M6 straps above.
+# The SRAM supply pins are horizontal M4 bars across the whole macro, 0.096 um
+# high, so each crossing with an M5 strap holds one row of cuts. The M5
+# straps over each macro are 1.2 um wide to double those cuts, which took the
+# worst SRAM from 21.1 to 17.1 mV of drop on VSS; with 0.6 um straps the
+# SRAMs were the worst points of both rails.
 # The core grid already places the M6-M7 arrays over the macros. An M6-M7
 # connect here only adds single-row arrays along the strap edges, 2 nm from
 # those cuts, which breaks V6 cut spacing, so the SRAM grid has none.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
   -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width 0.6 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid sram -layer M5 -width 1.2 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

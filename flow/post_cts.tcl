@@ -47,7 +47,7 @@ proc free_tree_taps {block port} {
       set master [[$inst getMaster] getName]
       if {[string match BUF* $master]} {
         set flip 0
-      } elseif {[string match INV* $master]} {
+      } elseif {[string match INV* $master] || [string match CKINV* $master]} {
         set flip 1
       } else {
         continue
@@ -72,8 +72,11 @@ proc free_tree_taps {block port} {
 # BURBOT_SRAM_CLOCK_LEAD at the fast corner, which meets most of its hold
 # without buffers and gives the read path the time. The SRAM clock pin loads
 # the tree as much as fifty flops, so it is never hung on a tree net
-# directly, which would delay every register below the tap. Two further
-# passes move each buffer's input by what its own delay and wires added.
+# directly, which would delay every register below the tap. A small buffer
+# beside the tap drives the wire to the SRAM's own buffer, since a wire of up
+# to 90 um hung on the tree took its skew from 17 to 64 ps at the slow
+# corner. Two further passes move the small buffer to another tap by what
+# the buffers and wires added.
 set lead $::env(BURBOT_SRAM_CLOCK_LEAD)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -99,7 +102,7 @@ foreach item $::sram_clock_pins {
     set y [$box yCenter]
   }
   dict set srams $name [dict create iterm $iterm original $original x $x y $y \
-    target [expr {[llength $latencies] ? [mean $latencies] - $lead : ""}] delay 20.0]
+    target [expr {[llength $latencies] ? [mean $latencies] - $lead : ""}] delay 35.0]
 }
 
 proc choose_tap {sram} {
@@ -160,16 +163,22 @@ foreach pass {first second third} {
       dict set sram delay [expr {$arrival - [dict get $tap_arrival [dict get $sram sink]]}]
     }
     lassign [choose_tap $sram] tap sink
+    set sink_box [[$block findInst $sink] getBBox]
     if {$pass eq "first"} {
       $iterm connect $tap
       set location [list [expr {[dict get $sram x] / double($units)}] [expr {[dict get $sram y] / double($units)}]]
       insert_buffer -net [get_nets [$tap getName]] -load_pins [pin_of [get_cells $name] clk] \
         -buffer_cell BUFx4_ASAP7_75t_L -buffer_name sram_clock -net_name sram_clock -location $location
-      dict set sram buffer [[[$iterm getNet] getFirstOutput] getInst]
+      set driver [[[$iterm getNet] getFirstOutput] getInst]
+      set location [list [expr {[$sink_box xCenter] / double($units)}] [expr {[$sink_box yCenter] / double($units)}]]
+      insert_buffer -net [get_nets [$tap getName]] -load_pins [pin_of [get_cells [$driver getName]] A] \
+        -buffer_cell BUFx2_ASAP7_75t_L -buffer_name sram_tap -net_name sram_tap -location $location
+      dict set sram buffer [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
     } else {
       set input [[dict get $sram buffer] findITerm A]
       $input disconnect
       $input connect $tap
+      [dict get $sram buffer] setLocation [$sink_box xMin] [$sink_box yMin]
     }
     dict set sram tap $tap
     dict set sram sink $sink
@@ -234,11 +243,13 @@ for {set stage 0} {$stage < 40 && [llength $core_latencies]} {incr stage} {
 }
 
 # TEST MODE NET
-# Repair leaves the constant test_mode net alone, and its net to the clock
-# gates' test enables ended 0.53 ns slow at the slow corner. It is repaired
-# here with the pin released; the constraints read next hold it at 0 again.
-unset_case_analysis [get_ports test_mode]
-repair_design
+source [file join [file dirname [info script]] test_mode_tree.tcl]
+
+# SCAN ORDER BY CLOCK LEAF
+# Neighbours on a chain that sit on different leaves of the tree differ in
+# clock arrival by up to the skew bound, and each such link needs hold
+# buffers. The chains are reordered by leaf before timing repair.
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # Port budgets count from the built tree's mean arrival, so the constraints
 # are read again now that the clocks are propagated.
@@ -248,6 +259,13 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing_helper
+
+# CLOCK WIRES
+# Leaf nets of the tree reach the registers on M2 and M3, where the router's
+# wires read up to 16 ps more skew than the tree step's estimate. Every clock
+# net is routed at twice the width and spacing.
+create_ndr -name clock_double -width *2 -spacing *2
+assign_ndr -ndr clock_double -all_clocks
 
 # LEGALIZE
 detailed_placement

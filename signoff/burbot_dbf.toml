@@ -5,8 +5,8 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "build/synth/burbot_dbf.v"
-def = "build/flow/results/asap7/burbot_dbf/base/6_final.def"
-gds = "build/flow/results/asap7/burbot_dbf/base/6_final.gds"
+def = "build/flow/results/asap7/burbot_dbf/base/7_eco.def"
+gds = "build/flow/results/asap7/burbot_dbf/base/7_eco.gds"
 
 [platform]
 lef = ["build/platform/asap7_7m/lef/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
@@ -41,8 +41,8 @@ reason = "asynchronous reset pins, each through its two-stage synchronizer"
 
 # REGISTER PAIRING
 [[retimed]]
-registers = ["u_wbuf.*", "u_above.*"]
-reason = "synthesis joins and re-encodes registers of the above-row prefetch queue, the store's read selects and the SRAM request registers, which a register-by-register comparison cannot pair; make equivalence proves the routed netlist equal to the RTL with registers free"
+registers = ["u_wbuf.above_top"]
+reason = "synthesis keeps above_top under its own names, but the register comparison numbers the two queue entries of each stream in the reverse order and so pairs each head with the tail; no register of u_wbuf or u_above is joined or recoded, and make equivalence proves the routed netlist equal to the RTL with registers free"
 
 # STRUCTURE
 [[allow]]
@@ -63,3 +63,16 @@ mode = "func"
 module = "dbf_wbuf"
 text = ["end else if (smp_beat[1] == 1'b0) begin"]
 reason = "the sequencer's sample beat index runs 0 to 5, so the arm for beat indexes 6 and 7 is never taken"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/burbot_dbf.lef"
+built = "build/handoff/burbot_dbf.lef"
+
+[[rebuilt]]
+committed = "views/burbot_dbf_ss.lib"
+built = "build/handoff/burbot_dbf_ss.lib"
+
+[[rebuilt]]
+committed = "views/burbot_dbf_ff.lib"
+built = "build/handoff/burbot_dbf_ff.lib"
