@@ -290,12 +290,15 @@ signoff:
 	  test -z "$$failed"
 
 # LAYOUT PICTURE
-# doc/layout.png is drawn from the final GDS by scripts/layout_picture.py.
+# doc/layout.png is drawn from the final DEF by scripts/layout_picture.py, with
+# the standard cells coloured by unit, the SRAMs outlined and the pins marked.
 PYTHON_EXE ?= /opt/eda/bin/python
+PICTURE_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 .PHONY: picture
 picture:
-	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_picture.py $(RESULTS)/7_eco.gds \
-	  $(PLATFORM_DIR)/KLayout/asap7.lyp $(PROJECT_ROOT)/doc/layout.png
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_picture.py $(RESULTS)/7_eco.def \
+	  $(PROJECT_ROOT)/doc/layout.png $(PICTURE_LEFS)
 
 # ECO
 # Timing repair on the routed design, at both corners, into 7_eco.odb, .def,
