@@ -273,6 +273,8 @@ clock-report:
 # The flow is rebuilt to GDS, the sign-off command runs as installed, and
 # then every own check runs whatever failed before it.
 SIGNOFF_OUT ?= $(BUILD)/signoff/burbot_dbf
+# --record renews runs/signoff.csv, --release judges the release bars
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = scan-shift xcheck slvt-share check-floorplan grid-share clock-report handoff-check
 signoff:
 	@failed=""; \
@@ -281,7 +283,7 @@ signoff:
 	  echo "== handoff"; \
 	  $(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	  echo "== signoff run"; \
-	  (cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)) || failed="$$failed signoff-run"; \
+	  (cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)) || failed="$$failed signoff-run"; \
 	  for check in $(OWN_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
