@@ -1073,14 +1073,7 @@ module burbot_dbf_tb;
       frame = (seed % 2) ? new_frame(4, 135) : new_frame(240, 2);
       frame.slice_alpha = 0;
       frame.slice_beta = 0;
-      frame.region_layer.delete();
-      frame.region_class.delete();
-      frame.region_x0.delete();
-      frame.region_y0.delete();
-      frame.region_x1.delete();
-      frame.region_y1.delete();
-      frame.region_count[0] = 0;
-      frame.region_count[1] = 0;
+      clear_regions(frame);
       // Each pair of regions has a band of its own along the long side, so that no region hides another
       for (int r = 0; r < 16; r++) begin
         int x0, y0, x1, y1;
@@ -1105,6 +1098,7 @@ module burbot_dbf_tb;
   endtask
 
   task automatic test_filter();
+    localparam int ROI_FETCH_PAUSE = 96;
     dbf_frame frame;
     dbf_offset_set_t set;
 
@@ -1214,14 +1208,7 @@ module burbot_dbf_tb;
 
     // ROI classes: overlapping regions and classes at 32-macroblock word boundaries
     frame = new_frame(40, 2);
-    frame.region_layer.delete();
-    frame.region_class.delete();
-    frame.region_x0.delete();
-    frame.region_y0.delete();
-    frame.region_x1.delete();
-    frame.region_y1.delete();
-    frame.region_count[0] = 0;
-    frame.region_count[1] = 0;
+    clear_regions(frame);
     add_region(frame, 0, 1, 0, 0, 39, 1);
     add_region(frame, 0, 2, 30, 0, 33, 1);
     add_region(frame, 0, 3, 31, 0, 31, 0);
@@ -1242,6 +1229,30 @@ module burbot_dbf_tb;
     send_frame(frame);
     for (int f = 0; f < 4; f++) send_random(frame_random.range(30, 70), 1);
     drain(40000);
+
+    // Class word fetch meeting a map write
+    // The enhancement layer fetches its third class word while the map of this large frame is still
+    // being written. With the start aligned to the slot and axi_clk phases, the sample pause after
+    // eight pairs puts that fetch in the cycle in which word 47 goes to the bank that also holds
+    // word 3. The pause was traced on the RTL. The frame before leaves class 0 in word 3, where
+    // this frame has class 3.
+    output_stall_percent = 0;
+    frame = new_frame(4, 32);
+    clear_regions(frame);
+    frame.rasterize();
+    send_frame(frame);
+    drain(20000);
+    frame = new_frame(240, 7);
+    clear_regions(frame);
+    add_region(frame, 1, 3, 96, 0, 127, 0);
+    frame.rasterize();
+    while (core_cycle % 6 != 0) @(posedge core_clk);
+    send_frame(frame);
+    wait_samples_left(12 * (240 * 7 - 8), 10000);
+    sample_hold = 1'b1;
+    wait_core_cycles(ROI_FETCH_PAUSE);
+    sample_hold = 1'b0;
+    drain(100000);
   endtask
 
   task automatic test_registers();

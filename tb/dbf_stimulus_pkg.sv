@@ -132,6 +132,17 @@ package dbf_stimulus_pkg;
     frame.region_count[layer]++;
   endfunction
 
+  function automatic void clear_regions(dbf_frame frame);
+    frame.region_layer.delete();
+    frame.region_class.delete();
+    frame.region_x0.delete();
+    frame.region_y0.delete();
+    frame.region_x1.delete();
+    frame.region_y1.delete();
+    frame.region_count[0] = 0;
+    frame.region_count[1] = 0;
+  endfunction
+
   function automatic void random_regions(dbf_frame frame, dbf_random random, int count_max);
     frame.region_count[0] = 0;
     frame.region_count[1] = 0;
