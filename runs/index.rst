@@ -110,3 +110,23 @@ follows the table.
      - 0
      - 0
      - 42,479
+   * - r10 surviving mutants, test for the ROI word fetch
+     - 56f3a61, bench of the working tree
+     - RTL sign-off groups (bench, coverage, mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r11 closure: reorder fixed, test_mode tree, SRAM taps and grid, ECO stage
+     - a0d19a7
+     - GDS, ECO stage, sign-off
+     - 128,156 after repair
+     - +9.3 (ECO stage)
+     - 0
+     - +8.4 (ECO stage)
+     - 0
+     - 0
+     - 42,479
