@@ -209,10 +209,13 @@ bench-signoff:
 # Routing and timing results against signoff/pending
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/burbot_dbf/base
 GATE_FACTS = $(LAYOUT_DIR)/flow_gate.facts
-flow-gate:
+flow-gate: $(MACRO_CORNER_LIBS)
 	@mkdir -p $(LAYOUT_DIR)
 	@test -e $(RESULTS)/5_route.odb || { echo "flow-gate: no routed database in $(RESULTS)"; exit 1; }
-	GATE_DATABASE=$(RESULTS)/5_route.odb $(PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/scripts/flow_gate.tcl > $(GATE_FACTS) 2>&1 \
+	GATE_DATABASE=$(RESULTS)/5_route.odb GATE_SDC=$(SDC) GATE_SPEF=$(LAYOUT_DIR)/flow_gate.spef \
+	  GATE_SLOW_LIBS='$(CLOCK_SLOW_LIBS)' GATE_FAST_LIBS='$(CLOCK_FAST_LIBS)' \
+	  GATE_RC_TCL=$(PLATFORM_DIR)/setRC.tcl GATE_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/scripts/flow_gate.tcl > $(GATE_FACTS) 2>&1 \
 	  || { tail -20 $(GATE_FACTS); exit 1; }
 	python3 $(PROJECT_ROOT)/scripts/flow_gate.py --logs $(FLOW_LOGS) --facts $(GATE_FACTS) --pending $(PENDING)
 

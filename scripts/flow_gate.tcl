@@ -1,3 +1,12 @@
+# LIBRARIES
+define_corners slow fast
+foreach lib $::env(GATE_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(GATE_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+
 read_db $::env(GATE_DATABASE)
 set block [[[ord::get_db] getChip] getBlock]
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
@@ -99,3 +108,19 @@ foreach net [$block getNets] {
   }
 }
 puts "GATE unrouted $unrouted $first_unrouted"
+
+# SLACK
+# The routed wires are extracted and each corner reads them, and the
+# constraints come after them so that the port budgets count from the
+# extracted mean clock arrival, as in sign-off.
+source $::env(GATE_RC_TCL)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(GATE_RCX_RULES)
+write_spef $::env(GATE_SPEF)
+read_spef -corner slow $::env(GATE_SPEF)
+read_spef -corner fast $::env(GATE_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(GATE_SDC)
+read_spef -corner slow $::env(GATE_SPEF)
+read_spef -corner fast $::env(GATE_SPEF)
+puts [format "GATE slack %.2f %.2f" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
