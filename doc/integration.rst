@@ -7,7 +7,9 @@ These notes give what the SoC must provide around it and what it gets. Port
 behaviour is in the Burbot-DBF interface note.
 
 Every measured figure below comes from run r11, the closure run on the layout
-built from commit a0d19a7, unless a row names another run.
+built from commit a0d19a7, unless a row names another run. The clean
+``make signoff`` of commit 8b71e7a rebuilt the same layout (an identical
+routed DEF) and signed it off.
 
 Capacity
 --------

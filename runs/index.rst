@@ -130,3 +130,13 @@ follows the table.
      - 0
      - 0
      - 42,479
+   * - r12 release 1.0, clean make signoff with the release bars
+     - 417d3e5
+     - GDS, ECO stage, sign-off (SIGNOFF PASS)
+     - 128,156 after repair
+     - +8.0 (sign-off)
+     - 0
+     - +8.0 (sign-off, FF)
+     - 0
+     - 0
+     - 42,479
