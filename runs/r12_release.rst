@@ -50,3 +50,14 @@ ends with ``signoff: failed: clock-report``.
 
 Not run here: ``make ci``, whose steps this run covers except the early
 sign-off on the placed design and the flow gate.
+
+Own checks seen to fail
+-----------------------
+
+The two checks added for this release were each run once on a bad input.
+``make handoff-check`` with ``LIBERTY_CHECK_MODELS`` pointing at a copy of
+the SS model whose first ``smp_in_data[0]`` setup value was moved by 5 ps
+failed on that arc (model -111.61 ps, layout -116.61 ps), and the FF model
+checked against SS timing failed on 67 of 68 arcs. ``scripts/flow_gate.py``
+failed the setup item on a facts file with a slack of -3.2 ps, and both
+slack items on a facts file without the slack line.
