@@ -656,6 +656,22 @@ All 36 memories are ``fakeram_256x64`` (16.72 x 42.0 um), behind
 to the macro, so read data is valid three cycles after the request, and the
 user registers it again. The macro has no write mask.
 
+The macro's clock passes a clock gate in the wrapper, so that the macro sees
+a rising edge only in a cycle in which it reads or writes. The macro view
+charges its clock pin on every edge, enabled or not, and in the ``workload``
+run the above-row macros are enabled in under 4% of cycles and the ROI
+macros in under 0.1%. The gate's enable is the wrapper's chip-enable
+register, the same register that drives the macro's ``ce_in``. It is
+launched by the edge before the one that the gate passes, and the gate's
+latch is transparent only while the clock is low, so the enable settles one
+register delay after that earlier edge and is steady long before the latch
+closes at the rising edge. The gate's clock pin is tapped from the ungated
+tree so that the macro's clock pin still leads the wrapper's input registers,
+which the read path needs. In ``test_mode`` the gate is open, as every other
+clock gate is. The address, write-enable and direct write-data registers of
+the wrapper load through a second gate, on the request itself, since the
+macro reads them only in the cycle that the chip-enable register marks.
+
 .. list-table::
    :header-rows: 1
 

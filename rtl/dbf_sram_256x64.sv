@@ -12,20 +12,34 @@ module dbf_sram_256x64 #(
   output logic [63:0] rdata
 );
 
+  logic        request_clk;
   logic        ce_q;
   logic        we_q;
   logic [7:0]  addr_q;
   logic [63:0] wdata_q;
   logic        read_return;
   logic [63:0] macro_out;
+  logic        macro_clk;
   logic        rdata_clk;
 
   // REQUEST REGISTERS
+  // Address, write enable and direct write data load only with a request,
+  // since the macro reads them only in the cycle that ce_q marks.
+  dbf_clock_gate u_request_gate (
+    .clk     (clk),
+    .en      (ce),
+    .test_en (test_mode),
+    .gclk    (request_clk)
+  );
+
   always_ff @(posedge clk) begin
     ce_q <= ce;
+    read_return <= ce_q & ~we_q;
+  end
+
+  always_ff @(posedge request_clk) begin
     we_q <= we;
     addr_q <= addr;
-    read_return <= ce_q & ~we_q;
   end
 
   // WRITE DATA
@@ -45,10 +59,22 @@ module dbf_sram_256x64 #(
       wdata_q <= wdata;
     end
   end else begin : g_direct
-    always_ff @(posedge clk) begin
+    always_ff @(posedge request_clk) begin
       wdata_q <= wdata;
     end
   end
+
+  // MACRO CLOCK
+  // The macro is charged for every clock edge, enabled or not, so it sees an
+  // edge only in a cycle that reads or writes. The enable is the request
+  // register itself, which settles one register delay after the previous
+  // edge, long before the gate's latch closes.
+  dbf_clock_gate u_macro_gate (
+    .clk     (clk),
+    .en      (ce_q),
+    .test_en (test_mode),
+    .gclk    (macro_clk)
+  );
 
   // MACRO
   fakeram_256x64 u_macro (
@@ -56,7 +82,7 @@ module dbf_sram_256x64 #(
     .addr_in (addr_q),
     .we_in   (we_q),
     .wd_in   (wdata_q),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce_q)
   );
 
