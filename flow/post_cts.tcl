@@ -66,26 +66,31 @@ proc free_tree_taps {block port} {
 }
 
 # SRAM CLOCK TAPS
-# Each SRAM is clocked by a buffer of its own, fed from a net of the ungated
-# core_clk tree beside one of that tree's buffers near the clock pin. The tap
-# is picked so that the pin leads the SRAM's own input registers by
-# BURBOT_SRAM_CLOCK_LEAD at the fast corner, which meets most of its hold
-# without buffers and gives the read path the time. The SRAM clock pin loads
-# the tree as much as fifty flops, so it is never hung on a tree net
-# directly, which would delay every register below the tap. A small buffer
-# beside the tap drives the wire to the SRAM's own buffer, since a wire of up
-# to 90 um hung on the tree took its skew from 17 to 64 ps at the slow
-# corner. Two further passes move the small buffer to another tap by what
-# the buffers and wires added.
+# Each SRAM's clock gate is clocked by a buffer of its own beside a buffer of
+# the ungated core_clk tree near the gate, on that buffer's input net. The
+# tap is picked so that the SRAM's clock pin, behind the gate, leads the
+# SRAM's own input registers by BURBOT_SRAM_CLOCK_LEAD at the fast corner,
+# which meets most of its hold without buffers and gives the read path the
+# time. The buffer drives the wire to the gate, since a wire of up to 90 um
+# hung on the tree took its skew from 17 to 64 ps at the slow corner. Two
+# further passes move the buffer to another tap by what the buffer, the wire
+# and the gate added.
 set lead $::env(BURBOT_SRAM_CLOCK_LEAD)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set taps [free_tree_taps $block core_clk]
 set tap_arrival [dict create]
 set srams {}
+
+# The gate drives the SRAM's clock pin, which loads it as much as fifty
+# flops. At the gate's own size that costs 40 ps at the fast corner, more
+# than the taps near the north band can lead by.
+set gate_master [[ord::get_db] findMaster ICGx5p33DC_ASAP7_75t_L]
 foreach item $::sram_clock_pins {
-  lassign $item iterm original
-  set name [[$iterm getInst] getName]
+  [[lindex $item 0] getInst] swapMaster $gate_master
+}
+foreach item $::sram_clock_pins {
+  lassign $item iterm original name
   set cell [get_cells $name]
   set inputs [get_pins -of_objects $cell -filter "direction == input"]
   set latencies {}
@@ -102,7 +107,7 @@ foreach item $::sram_clock_pins {
     set y [$box yCenter]
   }
   dict set srams $name [dict create iterm $iterm original $original x $x y $y \
-    target [expr {[llength $latencies] ? [mean $latencies] - $lead : ""}] delay 35.0]
+    target [expr {[llength $latencies] ? [mean $latencies] - $lead : ""}] delay 45.0]
 }
 
 proc choose_tap {sram} {
@@ -110,7 +115,7 @@ proc choose_tap {sram} {
   set best ""
   set best_cost ""
   set best_error ""
-  foreach radius {30 60 90} {
+  foreach radius {30 60 90 150} {
     foreach item $taps {
       lassign $item net sink
       set box [$sink getBBox]
@@ -166,14 +171,10 @@ foreach pass {first second third} {
     set sink_box [[$block findInst $sink] getBBox]
     if {$pass eq "first"} {
       $iterm connect $tap
-      set location [list [expr {[dict get $sram x] / double($units)}] [expr {[dict get $sram y] / double($units)}]]
-      insert_buffer -net [get_nets [$tap getName]] -load_pins [pin_of [get_cells $name] clk] \
-        -buffer_cell BUFx4_ASAP7_75t_L -buffer_name sram_clock -net_name sram_clock -location $location
-      set driver [[[$iterm getNet] getFirstOutput] getInst]
       set location [list [expr {[$sink_box xCenter] / double($units)}] [expr {[$sink_box yCenter] / double($units)}]]
-      insert_buffer -net [get_nets [$tap getName]] -load_pins [pin_of [get_cells [$driver getName]] A] \
-        -buffer_cell BUFx2_ASAP7_75t_L -buffer_name sram_tap -net_name sram_tap -location $location
-      dict set sram buffer [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+      insert_buffer -net [get_nets [$tap getName]] -load_pins [pin_of [get_cells [[$iterm getInst] getName]] CLK] \
+        -buffer_cell BUFx4_ASAP7_75t_L -buffer_name sram_clock -net_name sram_clock -location $location
+      dict set sram buffer [[[$iterm getNet] getFirstOutput] getInst]
     } else {
       set input [[dict get $sram buffer] findITerm A]
       $input disconnect
@@ -191,13 +192,17 @@ foreach pass {first second third} {
     }
   }
 }
+set leads {}
 dict for {name sram} $srams {
   if {[dict get $sram target] ne ""} {
+    set achieved [expr {[dict get $sram target] + $lead - [dict get $sram arrival]}]
+    lappend leads $achieved
     puts [format "post_cts.tcl: %s clock by %s from %s, lead %.1f ps at the fast corner" \
-      $name [[dict get $sram buffer] getName] [[dict get $sram tap] getName] \
-      [expr {[dict get $sram target] + $lead - [dict get $sram arrival]}]]
+      $name [[dict get $sram buffer] getName] [[dict get $sram tap] getName] $achieved]
   }
 }
+puts [format "post_cts.tcl: SRAM clock leads %.1f to %.1f ps at the fast corner, aim %.1f ps" \
+  [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $lead]
 
 # AXI CLOCK BALANCE
 # axi_clk reaches its few registers far earlier than core_clk reaches the

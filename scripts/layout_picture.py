@@ -150,7 +150,7 @@ if die is None or not names or not pins or not net_cells:
 # CELL CLASSES
 boxes = np.array(boxes, dtype=np.float64)
 count = len(names)
-physical = re.compile(r"^(FILLER|TAP|PHY_EDGE_ROW|sram_tap)")
+physical = re.compile(r"^(FILLER|TAP|PHY_EDGE_ROW)")
 clock_or_buffer = re.compile(r"^(clkbuf|rebuffer|hold|input|output|load_slew|wire|remap|test_mode_buffer|sram_clock|axi_clk_delay)\d*")
 macro = np.array([master.startswith("fakeram") for master in masters])
 label = np.full(count, -1, dtype=np.int64)
