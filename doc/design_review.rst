@@ -213,3 +213,56 @@ serious fault was shown.
      - ``workload`` prints ``FIGURE pair_cycles`` 48.00 at 4 lanes, and the
        traced run shows both engines busy in all 8,640 cycles of its
        steady-state window
+
+Review of the SRAM clock gates
+------------------------------
+
+The clock gates added in front of each SRAM and its request registers for
+power were reviewed the same way, from the requirements, the specification
+and the change, with a trial layout of the macro gate alone. Back-to-back
+accesses, a write followed by a read of the same address, the staged write
+data, the read-data register, reset, ``test_mode`` in shift and capture,
+the enable's setup and hold at the gate, and zero-delay gate-level
+simulation were worked through without a fault. A random comparison of the
+new and the old wrapper over 200,000 cycles of each kind differed only in
+the cycle in which ``test_mode`` rises, where the old wrapper's output is
+unknown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The gate at its own size (ICGx2) adds about 40 ps at the fast corner
+       into the macro's clock pin, more than the taps near the north band
+       lead by. In the trial layout 8 of the 36 SRAM clock pins trailed
+       their input registers by up to 25 ps instead of leading them by 45,
+       and hold repair added 1,531 buffers.
+     - minor
+     - After the tree the flow resizes the gate to drive the macro pin,
+       clocks it by one buffer beside its tap instead of two, and searches
+       taps up to 150 um away. It prints the range of leads.
+     - Flow log of the tree step (``SRAM clock leads``), and the SRAM lead
+       in the clock report
+   * - G2
+     - An enable stuck at 1 changes no output, only power, so no bench run
+       and no functional check sees a gate that never closes.
+     - minor
+     - None in the bench, because the gate is for power only. Each SRAM
+       clocked in every cycle adds about 3.8 mW to the ``workload`` run's
+       power, so the power limit of the specification catches such a fault
+       only where the stuck gates add more than its margin.
+     - Sign-off power on the ``workload`` run
+   * - G3
+     - The request gate's enable is the request itself, a combinational
+       signal that reaches up to 8 gates across the macro field, while the
+       gates' clocks arrive up to 130 ps ahead of the registers. Its timing
+       was not known at review.
+     - minor
+     - Timed by sign-off's gating checks at the slow and fast corners.
+     - Sign-off slack (gating setup and hold)
