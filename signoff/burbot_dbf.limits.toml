@@ -108,3 +108,10 @@ max = 12.0
 figure = "die_area_um2"
 min = 72079.0
 max = 72081.0
+
+# POWER
+# Release 1.0 took 255.1 mW on the workload at TT, 136 mW of it in the
+# clock pins of SRAMs that are enabled in under 4% of cycles.
+[[goal]]
+figure = "power_mw"
+max = 135.0
