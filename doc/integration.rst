@@ -6,10 +6,12 @@ um on the seven-metal ASAP7 stack (M1 to M7), with 36 SRAM macros inside.
 These notes give what the SoC must provide around it and what it gets. Port
 behaviour is in the Burbot-DBF interface note.
 
-Every measured figure below comes from run r11, the closure run on the layout
-built from commit a0d19a7, unless a row names another run. The clean
-``make signoff`` of commit 8b71e7a rebuilt the same layout (an identical
-routed DEF) and signed it off.
+Every measured figure below comes from run r13, the clean ``make signoff``
+of commit 2929feb, unless a row names another run. It built the layout from
+the RTL and flow of commit 5f2a98f and signed it off. The abstract and
+Liberty models in ``views/`` are identical to the ones that it built. Of
+the project's own checks in the same run, only the clock report failed, on
+the ``core_clk`` skew (see Clocks).
 
 Capacity
 --------
@@ -28,7 +30,7 @@ layers, not 96.
    * - lanes per engine
      - 4
      - ``FIGURE lanes``, the bench's workload on the synthesized netlist,
-       run for sign-off's activity in run r11
+       run for sign-off's activity in run r13
    * - cycles per macroblock pair, steady state
      - 48.00
      - ``FIGURE pair_cycles``, the same run
@@ -64,7 +66,7 @@ kept in the repository. The rest is rebuilt from the checkout.
    * - merged GDS
      - ``burbot_dbf.gds``
      - no
-     - standard cells and SRAMs merged, no shape above M7 (run r11)
+     - standard cells and SRAMs merged, no shape above M7 (run r13)
    * - DEF
      - ``burbot_dbf.def``
      - no
@@ -104,7 +106,7 @@ Each Liberty model is written in its own session from the constraints
 without driving cells, so that no arc takes in a library cell ahead of a
 port. The integration constraints keep the clocks, uncertainty, port delays,
 case analysis and exceptions, and leave out the drivers, loads and derates,
-which are the SoC's own (run r11 left out 616 ``set_load`` and 4
+which are the SoC's own (run r13 left out 616 ``set_load`` and 4
 ``set_timing_derate`` lines).
 
 ``make handoff-check`` times the layout itself at 17 ports (9 inputs and 8
@@ -113,7 +115,7 @@ compares every setup, hold and clock-to-output arc with the Liberty model.
 The tolerance is 2 ps, which covers reading the model's load tables between
 their points.
 
-.. list-table:: Liberty models against the layout, run r11 (layout of a0d19a7)
+.. list-table:: Liberty models against the layout, run r13 (layout of 5f2a98f)
    :header-rows: 1
 
    * - Corner
@@ -123,13 +125,13 @@ their points.
      - Result
    * - SS
      - 68
-     - 0.77 ps
-     - ``prm_in_ready``, late clock to output, fall
+     - 0.76 ps
+     - ``prm_in_ready``, late clock to output, rise
      - pass
    * - FF
      - 68
      - 0.39 ps
-     - ``prm_in_ready``, late clock to output, fall
+     - ``flt_out_valid``, late clock to output, fall
      - pass
 
 Pins and routing over the block
@@ -137,9 +139,9 @@ Pins and routing over the block
 
 Pins sit at the die edge on three sides, each interface on the side that
 faces its partner. The south edge has no pins. Counted from the routed DEF
-of run r11:
+of run r13:
 
-.. list-table:: Signal pins by edge and layer, run r11 (layout of a0d19a7)
+.. list-table:: Signal pins by edge and layer, run r13 (layout of 5f2a98f)
    :header-rows: 1
 
    * - Edge
@@ -151,12 +153,12 @@ of run r11:
      - M4
      - 653
      - sample input 523, parameter input 130
-     - y = 4.3 to 207.8 um
+     - y = 3.0 to 209.9 um
    * - east
      - M4
      - 542
      - filtered output
-     - y = 6.1 to 206.4 um
+     - y = 4.4 to 207.9 um
    * - north
      - M5
      - 176
@@ -212,7 +214,7 @@ The block's ``axi_clk`` tree is built to the insertion delay of the
 balance its own clock tree to the insertion delay below, which the Liberty
 models also carry in their arcs from the clock pins.
 
-.. list-table:: Clock insertion delay, run r11 (layout of a0d19a7)
+.. list-table:: Clock insertion delay, run r13 (layout of 5f2a98f)
    :header-rows: 1
 
    * - Corner
@@ -226,35 +228,35 @@ models also carry in their arcs from the clock pins.
    * - SS
      - ``core_clk``
      - 38,875
-     - 279.1
-     - 300.0
-     - 321.0
-     - 41.8
-     - 17.9 (bound 35.6)
+     - 293.3
+     - 317.0
+     - 348.3
+     - 55.0
+     - 19.7 (bound 35.6)
    * - SS
      - ``axi_clk``
      - 150
-     - 307.9
-     - 309.7
-     - 310.9
-     - 3.0
-     - 1.8 (bound 71.2)
+     - 324.0
+     - 324.8
+     - 325.4
+     - 1.4
+     - 0.8 (bound 71.2)
    * - FF
      - ``core_clk``
      - 38,875
-     - 169.3
-     - 189.1
-     - 206.9
-     - 37.6
-     - 13.6 (bound 35.6)
+     - 197.2
+     - 212.4
+     - 239.9
+     - 42.7
+     - 11.4 (bound 35.6)
    * - FF
      - ``axi_clk``
      - 150
-     - 182.6
-     - 183.9
-     - 184.8
-     - 2.2
-     - 1.2 (bound 71.2)
+     - 192.1
+     - 192.9
+     - 193.5
+     - 1.4
+     - 0.8 (bound 71.2)
 
 The last column is the largest distance of a port register's clock arrival
 from the mean, against sign-off's bound of 5% of the period. The 1,196
@@ -262,6 +264,15 @@ from the mean, against sign-off's bound of 5% of the period. The 1,196
 corners. The ``core_clk`` register skew is over the block's own target of
 30 ps at both corners. The SRAMs are clocked ahead of their input registers
 on purpose and are left out of these figures.
+
+Each SRAM's clock passes a clock gate in its wrapper that opens only in
+cycles with a request, so the SRAM sees a rising edge only when it reads or
+writes. The gate is clocked by a buffer hung on the ungated ``core_clk``
+tree, and the SRAM's clock pin still leads the wrapper's input registers.
+The clock tree step of run r13 placed the leads between 34.3 and 50.6 ps at
+FF (on estimated wires). On the routed layout the SRAM clock pins arrive on
+average 62.2 ps (SS) and 47.7 ps (FF) ahead of the mean register arrival in
+the table.
 
 Port budgets
 ------------
@@ -338,7 +349,7 @@ clock at 10 ns.
 The Liberty models give the same ports as arcs from the clock pins. At the
 ports that ``make handoff-check`` samples, the worst of rise and fall is:
 
-.. list-table:: Liberty models at the sampled ports, run r11 (layout of a0d19a7)
+.. list-table:: Liberty models at the sampled ports, run r13 (layout of 5f2a98f)
    :header-rows: 1
 
    * - Port
@@ -347,50 +358,50 @@ ports that ``make handoff-check`` samples, the worst of rise and fall is:
      - Setup FF (ps)
      - Hold FF (ps)
    * - ``smp_in_data[0]``
-     - -84.7
-     - 163.7
-     - -91.8
-     - 137.5
+     - -117.8
+     - 196.8
+     - -111.8
+     - 160.1
    * - ``smp_in_data[511]``
-     - -87.5
-     - 164.4
-     - -89.5
-     - 136.4
+     - -115.3
+     - 194.3
+     - -108.8
+     - 156.8
    * - ``smp_in_valid``
-     - -75.1
-     - 158.7
-     - -88.7
-     - 135.2
+     - -105.6
+     - 189.2
+     - -106.8
+     - 155.0
    * - ``prm_in_data[0]``
-     - -69.0
-     - 152.1
-     - -84.5
-     - 131.1
+     - -81.3
+     - 173.9
+     - -96.2
+     - 145.6
    * - ``prm_in_valid``
-     - -35.6
-     - 124.7
-     - -68.9
-     - 116.5
+     - -87.3
+     - 175.0
+     - -96.5
+     - 145.8
    * - ``flt_out_ready``
-     - 36.8
-     - 176.3
-     - 5.0
-     - 125.8
+     - 23.3
+     - 212.2
+     - -28.3
+     - 160.2
    * - ``s_axi_awaddr[2]``
-     - -139.3
-     - 225.0
-     - -97.3
-     - 146.1
+     - -155.8
+     - 244.3
+     - -108.0
+     - 158.0
    * - ``s_axi_wdata[0]``
-     - -155.1
-     - 236.5
-     - -103.6
-     - 150.3
+     - -162.5
+     - 249.6
+     - -110.9
+     - 160.3
    * - ``s_axi_arvalid``
-     - -55.4
-     - 224.2
-     - -53.7
-     - 145.7
+     - -58.3
+     - 243.1
+     - -60.0
+     - 156.3
 
 .. list-table::
    :header-rows: 1
@@ -399,29 +410,29 @@ ports that ``make handoff-check`` samples, the worst of rise and fall is:
      - Clock to output SS, max / min (ps)
      - Clock to output FF, max / min (ps)
    * - ``smp_in_ready``
-     - 432.1 / 371.8
-     - 267.1 / 236.3
+     - 450.2 / 393.7
+     - 288.9 / 257.4
    * - ``prm_in_ready``
-     - 583.0 / 375.9
-     - 359.8 / 242.1
+     - 570.7 / 431.3
+     - 346.6 / 266.8
    * - ``flt_out_data[0]``
-     - 389.9 / 368.2
-     - 232.7 / 223.4
+     - 440.0 / 413.7
+     - 278.1 / 265.4
    * - ``flt_out_data[511]``
-     - 390.8 / 365.9
-     - 230.3 / 219.7
+     - 425.4 / 401.6
+     - 267.5 / 255.3
    * - ``flt_out_valid``
-     - 538.4 / 428.2
-     - 340.2 / 252.0
+     - 572.1 / 467.7
+     - 366.7 / 302.3
    * - ``s_axi_awready``
-     - 556.3 / 435.3
-     - 310.2 / 245.4
+     - 569.8 / 441.7
+     - 317.2 / 249.1
    * - ``s_axi_rdata[0]``
-     - 452.0 / 426.7
-     - 251.0 / 243.1
+     - 463.3 / 441.8
+     - 260.0 / 253.0
    * - ``s_axi_rvalid``
-     - 558.4 / 415.3
-     - 310.7 / 235.2
+     - 556.0 / 427.9
+     - 310.3 / 242.6
 
 Resets
 ------
@@ -462,7 +473,7 @@ Power
 -----
 
 The grid has followpins on M1 and M2 and straps on M5, M6 and M7. Straps
-take at most 30% of the M6 and M7 tracks, and run r11 uses 25.4% of M6 and
+take at most 30% of the M6 and M7 tracks, and run r13 uses 25.4% of M6 and
 26.9% of M7.
 
 .. list-table:: Power grid
@@ -489,9 +500,11 @@ x = 27.08 + 50k um).
 
 Static IR drop was analyzed at the kit's typical corner (0.7 V), with the
 activity of the bench's workload (seed 1, 44,692 ``core_clk`` cycles at
-712 ps) on the synthesized netlist, mapped onto the routed layout.
+712 ps) on the synthesized netlist, mapped onto the routed layout. The SRAMs
+enter it only through the kit's abstract view, which has a typical corner
+alone, so the power and drop figures below are estimates.
 
-.. list-table:: Static IR drop, run r11 (layout of a0d19a7)
+.. list-table:: Static IR drop, run r13 (layout of 5f2a98f)
    :header-rows: 1
 
    * - Rail
@@ -500,39 +513,41 @@ activity of the bench's workload (seed 1, 44,692 ``core_clk`` cycles at
      - Worst point
      - Limit
    * - ``VDD``
-     - 17.4 mV (2.49%)
-     - 11.1 mV
-     - instance ``_116013_`` at (149.47, 210.33) um
+     - 9.84 mV (1.41%)
+     - 6.15 mV
+     - instance ``clkbuf_9_0__f_core_clk`` at (286.15, 101.79) um
      - 3%
    * - ``VSS``
-     - 18.1 mV (2.58%)
-     - 11.7 mV
-     - instance ``output1724`` at (99.60, 210.60) um
+     - 9.38 mV (1.34%)
+     - 6.33 mV
+     - instance ``clkbuf_9_0__f_core_clk`` at (286.15, 102.06) um
      - 3%
 
-Both worst points lie at the north edge, about 35 um north of the last bump
-row. The supplies are ideal at the bumps, so the SoC's own drop up to the
-bumps adds to these figures, and the chip's IR budget must be shared out
-between the levels.
+Both worst points lie at one ``core_clk`` tree buffer, midway between the
+bump rows at y = 75 and 125 um. The supplies are ideal at the bumps, so the
+SoC's own drop up to the bumps adds to these figures, and the chip's IR
+budget must be shared out between the levels.
 
 The specification assumes 1.5 mW per SRAM with all 36 active. Sign-off
 counts each SRAM at the power of the kit's typical view for the workload
-plus the 1.5 mW of the limits, so the drops above carry about 3.6 times the
-SRAM power that the specification assumes.
+plus the 1.5 mW of the limits. The view charges an SRAM's clock pin for
+every edge that reaches it, and the SRAM clock gates pass only the edges of
+cycles with a request, so the drops above carry about 1.16 times the SRAM
+power that the specification assumes.
 
-.. list-table:: Power in the drop analysis, run r11 (layout of a0d19a7)
+.. list-table:: Power in the drop analysis, run r13 (layout of 5f2a98f)
    :header-rows: 1
 
    * - Part
      - Power
    * - standard cells
-     - 60.1 mW
+     - 59.6 mW
    * - 36 SRAMs, the kit's typical view
-     - 141.0 mW (3.91 to 3.94 mW each)
+     - 8.6 mW (0.13 to 0.28 mW each)
    * - 36 SRAMs, the limits' 1.5 mW each
      - 54.0 mW
    * - total
-     - 255.1 mW
+     - 122.3 mW
    * - SRAMs as the specification assumes them
      - 54.0 mW (1.5 mW each)
 
@@ -545,7 +560,7 @@ the 38,875 ``core_clk`` flops. The limit is 1,500 flops per chain. Chains
 are stitched by location after placement and reordered by clock leaf after
 the clock tree.
 
-.. list-table:: Scan chain lengths in flops, run r11 (layout of a0d19a7)
+.. list-table:: Scan chain lengths in flops, run r13 (layout of 5f2a98f)
    :header-rows: 1
 
    * - Chain
@@ -559,67 +574,67 @@ the clock tree.
    * - 0
      - 150
      - 8
-     - 1,256
-     - 16
-     - 1,251
-     - 24
-     - 1,259
-   * - 1
-     - 1,259
-     - 9
      - 1,252
-     - 17
+     - 16
+     - 1,255
+     - 24
+     - 1,247
+   * - 1
      - 1,248
+     - 9
+     - 1,254
+     - 17
+     - 1,254
      - 25
-     - 1,244
+     - 1,248
    * - 2
-     - 1,253
+     - 1,259
      - 10
-     - 1,256
+     - 1,255
      - 18
-     - 1,246
+     - 1,251
      - 26
      - 1,255
    * - 3
-     - 1,252
+     - 1,262
      - 11
-     - 1,259
+     - 1,246
      - 19
-     - 1,253
-     - 27
-     - 1,268
-   * - 4
-     - 1,263
-     - 12
-     - 1,261
-     - 20
-     - 1,245
-     - 28
-     - 1,253
-   * - 5
      - 1,258
-     - 13
-     - 1,250
-     - 21
-     - 1,257
-     - 29
-     - 1,257
-   * - 6
-     - 1,249
-     - 14
-     - 1,256
-     - 22
+     - 27
      - 1,251
-     - 30
-     - 1,264
-   * - 7
-     - 1,250
-     - 15
-     - 1,254
-     - 23
+   * - 4
+     - 1,261
+     - 12
+     - 1,251
+     - 20
+     - 1,260
+     - 28
      - 1,252
+   * - 5
+     - 1,249
+     - 13
+     - 1,258
+     - 21
+     - 1,255
+     - 29
+     - 1,256
+   * - 6
+     - 1,255
+     - 14
+     - 1,252
+     - 22
+     - 1,258
+     - 30
+     - 1,262
+   * - 7
+     - 1,256
+     - 15
+     - 1,252
+     - 23
+     - 1,251
      - 31
-     - 1,244
+     - 1,252
 
 .. list-table:: Modes
    :header-rows: 1
