@@ -140,3 +140,33 @@ follows the table.
      - 0
      - 0
      - 42,479
+   * - r13 trial T1, SRAM clock gate, tree cells left to the tree builder
+     - cbd7c31 with the macro gate of 29d3097
+     - GDS, ECO stage (failed, 101 hold endpoints)
+     - 97,143 synthesized
+     - +1.0 (ECO stage)
+     - 0
+     - -5.8 (ECO stage, FF)
+     - 0
+     - 0
+     - 42,523
+   * - r13 trial T2, tree held to SLVT cells
+     - the same
+     - GDS, ECO stage, partial sign-off (clocks failed on slew)
+     - 97,143 synthesized
+     - +15.7 (sign-off)
+     - 0
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0
+     - 42,523
+   * - r13 release 1.1 record, clean make signoff
+     - 2929feb (RTL and flow of 5f2a98f)
+     - GDS, ECO stage, sign-off (SIGNOFF PASS)
+     - 96,912 synthesized, 120,452 placed
+     - +13.9 (sign-off)
+     - 0
+     - +5.7 (sign-off, FF)
+     - 0
+     - 0
+     - 42,514
