@@ -8,7 +8,7 @@ behaviour is in the Burbot-DBF interface note.
 
 Every measured figure below comes from run r13, the clean ``make signoff``
 of commit 2929feb, unless a row names another run. It built the layout from
-the RTL and flow of commit 5f2a98f and signed it off. The abstract and
+the RTL and flow of commit 5f2a98f, and the sign-off command passed it. The abstract and
 Liberty models in ``views/`` are identical to the ones that it built. Of
 the project's own checks in the same run, only the clock report failed, on
 the ``core_clk`` skew (see Clocks).
