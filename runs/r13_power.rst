@@ -149,9 +149,10 @@ estimates.
 Enable timing at the gates
 --------------------------
 
-Timed in the router's session on the routed database of 5f2a98f with its
-extracted parasitics, the same constraints as sign-off and both corners
-loaded, over the 36 gates of each kind:
+``make gate-enables`` times the enable of each of the 36 gates of each kind
+on the routed database of 5f2a98f with its extracted parasitics and the
+sign-off constraints, one corner a session, setup at SS and hold at FF.
+Every gate is listed in ``runs/r13_gate_enables.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +165,7 @@ loaded, over the 36 gates of each kind:
      - 107.7 to 186.4 ps
    * - request gate (enable ``ce``)
      - 64.2 to 298.7 ps
-     - 62.7 to 158.8 ps
+     - 62.6 to 158.7 ps
 
 Sign-off's own ``slack`` check, which includes the gating checks, passed at
 every corner in both modes. The 72 new test enables joined the
@@ -200,5 +201,6 @@ Open and not run
 * No mutant of the new gates' enables was drawn by sign-off's mutant
   selection, so no proof of the stuck-open case was made. The design review
   (G2) lists that such a gate changes only power.
-* The enable slacks above come from the router's timer, not from a
-  sign-off report of each gate.
+* The enable slacks of each gate come from the router's timer, not from a
+  sign-off report of each gate. Sign-off's slack check covers them as a
+  whole.
