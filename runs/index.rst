@@ -170,3 +170,13 @@ follows the table.
      - 0
      - 0
      - 42,514
+   * - r14 release 1.1, clean make signoff with the release bars
+     - ab5ed63 (RTL and flow of 5f2a98f)
+     - GDS, ECO stage, sign-off (SIGNOFF PASS)
+     - 96,912 synthesized, 120,452 placed
+     - +13.9 (sign-off)
+     - 0
+     - +5.7 (sign-off, FF)
+     - 0
+     - 0
+     - 42,514
