@@ -124,7 +124,8 @@ STAGE_INPUTS = \
   2_1_floorplan:$(FLOW_FILE)/scan_swap.tcl 2_1_floorplan:$(FLOW_FILE)/pins.tcl \
   2_2_floorplan_macro:$(FLOW_FILE)/floorplan.tcl 2_4_floorplan_pdn:$(FLOW_FILE)/pdn.tcl \
   3_1_place_gp_skip_io:$(FLOW_FILE)/scan_stitch.tcl 4_1_cts:$(FLOW_FILE)/cts.tcl 4_1_cts:$(FLOW_FILE)/post_cts.tcl \
-  4_1_cts:$(FLOW_FILE)/scan_reorder.tcl 4_1_cts:$(FLOW_FILE)/test_mode_tree.tcl
+  4_1_cts:$(FLOW_FILE)/scan_reorder.tcl 4_1_cts:$(FLOW_FILE)/test_mode_tree.tcl \
+  4_1_cts:$(PROJECT_ROOT)/tools/tools.mk
 
 .PHONY: flow-inputs
 flow-inputs: $(STACK_STAMP) $(MACRO_CORNER_LIBS) $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc

@@ -42,17 +42,15 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(wildcard $(FLOW_SCRIPTS)/scan_stitch.tcl)
 
 # CLOCK TREE
-# The skew limit also stops repair from spending skew on timing. SRAM clock
-# pins join the register tree after it is built, this many ps ahead of
-# their input registers at the fast corner.
+# The clock pins of the SRAMs' gates join the register tree after it is
+# built, this many ps ahead of the SRAMs' input registers at the fast corner.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 # The tree builder picks the library of its cells by itself, and moved from
 # SLVT to RVT between two netlists that differ by 36 clock gates, which took
 # the insertion delay from 289 to 457 ps at the slow corner. It is held to
-# the SLVT buffers. Leaves that aimed at 37.5 ps at the slow corner reached
-# 63 ps at the typical one once routed, over sign-off's 60 ps, so the aim at
-# the register clock pins is set lower.
-export CTS_ARGS = -max_skew 25 -library asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120 -max_sink_slew 40
+# the SLVT buffers. Options that only the installed router takes come from
+# tools/ (ROUTER_CTS_ARGS).
+export CTS_ARGS = -library asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120 $(ROUTER_CTS_ARGS)
 export BURBOT_SRAM_CLOCK_LEAD = 45
 
 # Repair waits for the constraints to be read against the built tree.
