@@ -1,9 +1,7 @@
 // Deblocking filter for base and ROI enhancement layers.
 module burbot_dbf
   import dbf_pkg::*;
-#(
-  parameter int LANES = LANES_DEFAULT
-) (
+(
   // CLOCKS AND RESETS
   input  logic         core_clk,
   input  logic         axi_clk,
@@ -57,6 +55,11 @@ module burbot_dbf
   input  logic [31:0]  scan_in,
   output logic [31:0]  scan_out
 );
+
+  // Lanes of each edge engine, from the package. The engines and the window
+  // buffer take the same default with no parameter override, as hardened
+  // engines require.
+  localparam int LANES = LANES_DEFAULT;
 
   // RESETS
   logic core_rst;
@@ -322,9 +325,7 @@ module burbot_dbf
   logic [7:0]            arow_wr_addr;
   logic [511:0]          arow_wr_data;
 
-  dbf_wbuf #(
-    .LANES (LANES)
-  ) u_wbuf (
+  dbf_wbuf u_wbuf (
     .clk            (core_clk),
     .rst            (core_rst),
     .test_mode      (test_mode),
@@ -387,12 +388,13 @@ module burbot_dbf
   );
 
   // EDGE ENGINES
-  dbf_vedge #(
-    .LANES (LANES)
-  ) u_vedge (
+  dbf_vedge u_vedge (
     .clk         (core_clk),
     .rst         (core_rst),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[0 +: ENGINE_SCAN_CHAINS]),
+    .scan_out    (),
     .edge_valid  (vrd_valid),
     .edge_chroma (vrd_chroma),
     .edge_pass   (vrd_pass),
@@ -406,12 +408,13 @@ module burbot_dbf
     .result_q    (vres_q)
   );
 
-  dbf_hedge #(
-    .LANES (LANES)
-  ) u_hedge (
+  dbf_hedge u_hedge (
     .clk         (core_clk),
     .rst         (core_rst),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[ENGINE_SCAN_CHAINS +: ENGINE_SCAN_CHAINS]),
+    .scan_out    (),
     .edge_valid  (hrd_valid),
     .edge_chroma (hrd_chroma),
     .edge_pass   (hrd_pass),

@@ -8,6 +8,14 @@ module dbf_vedge
   input  logic                   rst,
   input  logic                   test_mode,
 
+  // SCAN
+  // One chain for each group of four lanes, stitched in layout. Each chain
+  // of a hardened engine starts at a scan input of the top, so the RTL
+  // passes those inputs straight in; its outputs are tied low here.
+  input  logic                   scan_en,
+  input  logic [ENGINE_SCAN_CHAINS-1:0] scan_in,
+  output logic [ENGINE_SCAN_CHAINS-1:0] scan_out,
+
   // READ STAGE
   input  logic                   edge_valid,
   input  logic                   edge_chroma,
@@ -25,6 +33,8 @@ module dbf_vedge
 );
 
   localparam int PASSES = 16 / LANES;
+
+  assign scan_out = '0;
 
   // READ STAGE
   logic                   read_valid;
