@@ -37,7 +37,16 @@ if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""}
 }
 
 # SOURCES
-read_rtl -top $top -unit_per_file {*}[setting SYNTH_RTL]
+# Design defines (NAME=VALUE) and modules kept as black boxes, which a top
+# over hardened blocks gives; both are empty for a flat part.
+set rtl_options {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) { lappend rtl_options -define $define }
+}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) { lappend rtl_options -blackbox $module }
+}
+read_rtl -top $top -unit_per_file {*}$rtl_options {*}[setting SYNTH_RTL]
 link_design $top
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 
