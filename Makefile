@@ -455,3 +455,8 @@ handoff-check:
 	done; \
 	echo "handoff-check: failed corners:$${failed:- none}"; \
 	test -z "$$failed"
+
+# 96-CHANNEL PART
+# Its levels (the two hardened engines and the top) build under build/x16
+# from the make includes in flow/x16, whose variables all start with X16_.
+include $(sort $(wildcard $(PROJECT_ROOT)/flow/x16/*.mk))
