@@ -32,9 +32,17 @@ for file in $EQCHECK_RTL; do
 done
 
 # REFERENCE
+# Design defines and black boxes (hardened blocks, compared at their pins)
+# are optional and empty for a flat part.
 removed=""
 for port in $EQCHECK_REMOVED_PORTS; do
   removed="$removed --remove-port $port"
+done
+for define in ${EQCHECK_DEFINES:-}; do
+  removed="$removed -D $define"
+done
+for box in ${EQCHECK_BLACKBOXES:-}; do
+  removed="$removed --blackbox $box"
 done
 # shellcheck disable=SC2086
 $GATESYN ref --top "$EQCHECK_TOP" $(for lib in $EQCHECK_LIBS; do printf ' --lib %s' "$(realpath -e "$lib")"; done) \
