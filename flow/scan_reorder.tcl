@@ -1,5 +1,8 @@
 set block [ord::get_db_block]
 set chain_count 32
+if { [info exists ::env(BURBOT_SCAN_CHAINS)] } {
+  set chain_count $::env(BURBOT_SCAN_CHAINS)
+}
 set chain_limit 1500
 
 if { [info exists ::env(RESULTS_DIR)] } {

@@ -1,7 +1,12 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# A hardened block of the 96-channel part has chains of its own, fewer
+# than the part's 32, and names their count in BURBOT_SCAN_CHAINS.
 set chain_count 32
+if { [info exists ::env(BURBOT_SCAN_CHAINS)] } {
+  set chain_count $::env(BURBOT_SCAN_CHAINS)
+}
 set chain_limit 1500
 
 if { [info exists ::env(RESULTS_DIR)] } {

@@ -1,0 +1,89 @@
+include = ["signoff/dbf_hedge.limits.toml"]
+design = "designs/dbf_hedge.json"
+patience = 2
+
+[files]
+synth = "build/x16/hedge/synth/dbf_hedge.v"
+def = "build/x16/hedge/flow/results/asap7/dbf_hedge/base/7_eco.def"
+gds = "build/x16/hedge/flow/results/asap7/dbf_hedge/base/7_eco.gds"
+
+[platform]
+lef = ["build/platform/asap7_7m/lef/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dbf_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dbf_engine.sdc"]
+
+# MACROS
+# The engine holds no SRAM; the top's bench, which tests the engine where it
+# stands, needs the SRAM's model.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched in layout; the RTL ties scan_out low"
+
+# BOUNDARY BUDGETS
+# Provisional, from the mean clock arrival at the engine's registers. The
+# read stage takes what the top's read select leaves of the cycle, and the
+# result stage what its write select needs.
+[[timing.port]]
+name = "edge_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "result_*"
+modes = ["func"]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# CLOCK, RESET AND TEST PORTS IN FUNCTIONAL MODE
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# SCAN SHIFT
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/x16/dbf_hedge.lef"
+built = "build/x16/hedge/handoff/dbf_hedge.lef"
+
+[[rebuilt]]
+committed = "views/x16/dbf_hedge_ss.lib"
+built = "build/x16/hedge/handoff/dbf_hedge_ss.lib"
+
+[[rebuilt]]
+committed = "views/x16/dbf_hedge_ff.lib"
+built = "build/x16/hedge/handoff/dbf_hedge_ff.lib"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["edge_pass[0]", "edge_pass[1]"]
+reason = "at 16 lanes every edge is filtered in one pass, so the lane group of the edge record selects nothing; the port stays so that the engine has the same interface at every lane count"
