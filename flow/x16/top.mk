@@ -1,0 +1,277 @@
+# 96-CHANNEL PART, TOP LEVEL
+# The top (module burbot_dbf at 16 lanes) holds the 36 SRAMs and everything
+# but the two edge engines, which it places as hardened blocks. It builds in
+# build/x16/top on the cores and threads below.
+X16_TOP_CPUS ?= 8-11
+X16_TOP_CORES ?= 4
+X16_TOP_PIN = $(if $(X16_TOP_CPUS),taskset -c $(X16_TOP_CPUS))
+X16_TOP_BUILD = $(BUILD)/x16/top
+X16_TOP_FLOW = $(PROJECT_ROOT)/flow/x16
+
+# ENGINE VIEWS
+# The top starts on each engine's early abstract (outline and pins from its
+# floorplan) and is redone on the final views once they exist. Early views
+# carry no timing, so a budget model from the engine's port budgets stands
+# in for the Liberty until then.
+X16_TOP_ENGINES = vedge hedge
+X16_TOP_VIEWS ?= $(if $(wildcard $(PROJECT_ROOT)/views/x16/dbf_vedge_ss.lib),final,early)
+X16_TOP_ENGINE_LEFS = $(if $(filter final,$(X16_TOP_VIEWS)), \
+  $(foreach engine,$(X16_TOP_ENGINES),$(PROJECT_ROOT)/views/x16/dbf_$(engine).lef), \
+  $(foreach engine,$(X16_TOP_ENGINES),$(BUILD)/x16/$(engine)/early/dbf_$(engine).lef))
+X16_TOP_BUDGET_DIR = $(X16_TOP_BUILD)/budget
+X16_TOP_ENGINE_SLOW_LIBS = $(if $(filter final,$(X16_TOP_VIEWS)), \
+  $(foreach engine,$(X16_TOP_ENGINES),$(PROJECT_ROOT)/views/x16/dbf_$(engine)_ss.lib), \
+  $(foreach engine,$(X16_TOP_ENGINES),$(X16_TOP_BUDGET_DIR)/dbf_$(engine)_slow.lib))
+X16_TOP_ENGINE_FAST_LIBS = $(if $(filter final,$(X16_TOP_VIEWS)), \
+  $(foreach engine,$(X16_TOP_ENGINES),$(PROJECT_ROOT)/views/x16/dbf_$(engine)_ff.lib), \
+  $(foreach engine,$(X16_TOP_ENGINES),$(X16_TOP_BUDGET_DIR)/dbf_$(engine)_fast.lib))
+X16_TOP_ENGINE_GDS = $(if $(filter final,$(X16_TOP_VIEWS)), \
+  $(foreach engine,$(X16_TOP_ENGINES),$(BUILD)/x16/$(engine)/flow/results/asap7/dbf_$(engine)/base/7_eco.gds))
+X16_TOP_INSERTION = $(foreach engine,$(X16_TOP_ENGINES),$(wildcard $(BUILD)/x16/$(engine)/insertion.txt))
+
+# Budget models for early views: the read budget (400 ps) and the result
+# budget (380 ps) of the engine's constraints, taken at the pins with the
+# engine's insertion delay, or 150 ps where the engine has not given it.
+X16_TOP_BUDGET_INSERTION ?= 150
+define X16_TOP_BUDGET_RULE
+$(X16_TOP_BUDGET_DIR)/dbf_$(1)_slow.lib $(X16_TOP_BUDGET_DIR)/dbf_$(1)_fast.lib &: $(BUILD)/x16/$(1)/early/dbf_$(1).lef \
+    $(X16_TOP_FLOW)/top_budget_lib.py $(wildcard $(BUILD)/x16/$(1)/insertion.txt)
+	@mkdir -p $(X16_TOP_BUDGET_DIR)
+	python3 $(X16_TOP_FLOW)/top_budget_lib.py --lef $$< --cell dbf_$(1) \
+	  --insertion-file $(BUILD)/x16/$(1)/insertion.txt --insertion-ps $(X16_TOP_BUDGET_INSERTION) \
+	  --read-ps 400 --result-ps 380 --period-ps 712 --uncertainty-ps 21 \
+	  --slow $(X16_TOP_BUDGET_DIR)/dbf_$(1)_slow.lib --fast $(X16_TOP_BUDGET_DIR)/dbf_$(1)_fast.lib
+endef
+$(foreach engine,$(X16_TOP_ENGINES),$(eval $(call X16_TOP_BUDGET_RULE,$(engine))))
+
+# SYNTHESIS
+# The engines are black boxes; X16_TOP_SYNTH_ENGINE_LIBS may name their
+# Liberty, so that synthesis times the paths through their pins.
+X16_TOP_SYNTH_DIR = $(X16_TOP_BUILD)/synth
+X16_TOP_NETLIST = $(X16_TOP_SYNTH_DIR)/burbot_dbf.v
+X16_TOP_DEFINES = DBF_LANES=16
+X16_TOP_BLACKBOXES = dbf_vedge dbf_hedge
+X16_TOP_SYNTH_ENGINE_LIBS ?=
+X16_TOP_SYNTH_STAMP = $(X16_TOP_SYNTH_DIR)/inputs.sha256
+
+$(X16_TOP_SYNTH_STAMP): FORCE
+	@mkdir -p $(X16_TOP_SYNTH_DIR)
+	@{ echo '$(RTL_FILES) $(DONT_USE) $(KEEP_MODULES) $(X16_TOP_DEFINES) $(X16_TOP_BLACKBOXES)'; \
+	  cat $(RTL_FILES) $(SDC) $(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/tools/tools.mk $(STACK_STAMP) $(X16_TOP_SYNTH_ENGINE_LIBS); } \
+	  | sha256sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(X16_TOP_NETLIST): $(X16_TOP_SYNTH_STAMP)
+	mkdir -p $(X16_TOP_SYNTH_DIR)/reports
+	rm -rf $(X16_TOP_SYNTH_DIR)/stages
+	SYNTH_TOP=burbot_dbf SYNTH_RTL='$(RTL_FILES)' SYNTH_SDC=$(SDC) \
+	SYNTH_DEFINES='$(X16_TOP_DEFINES)' SYNTH_BLACKBOXES='$(X16_TOP_BLACKBOXES)' \
+	SYNTH_LIBS='$(SS_LIBS) $(MACRO_LIBS) $(X16_TOP_SYNTH_ENGINE_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' \
+	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	SYNTH_LEFS='$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef' \
+	SYNTH_OUTPUT=$(X16_TOP_NETLIST).partial SYNTH_REPORTS=$(X16_TOP_SYNTH_DIR)/reports SYNTH_STAGES=$(X16_TOP_SYNTH_DIR)/stages \
+	SYNTH_THREADS=$(X16_TOP_CORES) SYNTH_KEEP_MODULES='$(KEEP_MODULES)' \
+	$(X16_TOP_PIN) $(SYNTH_COMMAND) > $(X16_TOP_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(X16_TOP_SYNTH_DIR)/synth.log; exit 1; }
+	mv $(X16_TOP_NETLIST).partial $(X16_TOP_NETLIST)
+
+.PHONY: x16-top-synth
+x16-top-synth: $(STACK_STAMP) $(X16_TOP_NETLIST)
+
+# LAYOUT
+X16_TOP_WORK = $(X16_TOP_BUILD)/flow
+X16_TOP_RESULTS = $(X16_TOP_WORK)/results/asap7/burbot_dbf/base
+X16_TOP_LOGS = $(X16_TOP_WORK)/logs/asap7/burbot_dbf/base
+X16_TOP_REPORTS = $(X16_TOP_WORK)/reports/asap7/burbot_dbf/base
+X16_TOP_ORFS = $(X16_TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(X16_TOP_WORK) PROJECT_ROOT=$(PROJECT_ROOT) \
+  DESIGN_CONFIG=$(X16_TOP_FLOW)/top/config.mk OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(X16_TOP_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' X16_TOP_NETLIST=$(X16_TOP_NETLIST) \
+  X16_TOP_ENGINE_LEFS='$(strip $(X16_TOP_ENGINE_LEFS))' X16_TOP_ENGINE_SLOW_LIBS='$(strip $(X16_TOP_ENGINE_SLOW_LIBS))' \
+  X16_TOP_ENGINE_FAST_LIBS='$(strip $(X16_TOP_ENGINE_FAST_LIBS))' X16_TOP_ENGINE_GDS='$(strip $(X16_TOP_ENGINE_GDS))' \
+  -o $(X16_TOP_RESULTS)/1_2_yosys.v -o $(X16_TOP_RESULTS)/1_2_yosys.sdc $(FLOW_ARGS)
+
+$(X16_TOP_RESULTS)/1_2_yosys.v: $(X16_TOP_NETLIST)
+	mkdir -p $(X16_TOP_RESULTS)
+	cmp -s $< $@ || cp $< $@
+
+$(X16_TOP_RESULTS)/1_2_yosys.sdc: $(SDC)
+	mkdir -p $(X16_TOP_RESULTS)
+	cmp -s $< $@ || cp $< $@
+
+# STAGE HASHES
+# As for the 24-channel part: each stage's inputs are hashed beside its
+# database, and a stage whose hash differs is deleted and redone with every
+# later stage. The engine views count at the floorplan, their insertion
+# delays at the clock tree.
+X16_TOP_STAGE_INPUTS = \
+  1_synth:$(X16_TOP_RESULTS)/1_2_yosys.v 1_synth:$(X16_TOP_RESULTS)/1_2_yosys.sdc 1_synth:$(STACK_STAMP) \
+  $(foreach file,$(X16_TOP_FLOW)/top/config.mk $(FLOW_FILE)/dont_use.tcl $(FLOW_FILE)/scan_swap.tcl $(X16_TOP_FLOW)/top_post_floorplan.tcl $(X16_TOP_INSERTION) \
+    $(FLOW_FILE)/pins.tcl $(X16_TOP_ENGINE_LEFS) $(X16_TOP_ENGINE_SLOW_LIBS) $(X16_TOP_ENGINE_FAST_LIBS),2_1_floorplan:$(file)) \
+  2_2_floorplan_macro:$(FLOW_FILE)/floorplan.tcl 2_2_floorplan_macro:$(X16_TOP_FLOW)/top_floorplan.tcl \
+  2_4_floorplan_pdn:$(X16_TOP_FLOW)/top_pdn.tcl \
+  3_1_place_gp_skip_io:$(X16_TOP_FLOW)/top_scan_stitch.tcl \
+  $(foreach file,$(FLOW_FILE)/cts.tcl $(X16_TOP_FLOW)/top_test_mode_tree.tcl \
+    $(X16_TOP_FLOW)/top_cts.tcl $(X16_TOP_FLOW)/top_post_cts.tcl $(X16_TOP_FLOW)/top_engine_clock.tcl \
+    $(X16_TOP_FLOW)/top_scan_reorder.tcl $(PROJECT_ROOT)/tools/tools.mk $(X16_TOP_INSERTION),4_1_cts:$(file))
+
+.PHONY: x16-top-inputs x16-top-floorplan x16-top-place x16-top-cts x16-top-grt x16-top-route x16-top-final
+x16-top-inputs: $(STACK_STAMP) $(MACRO_CORNER_LIBS) $(X16_TOP_ENGINE_SLOW_LIBS) $(X16_TOP_ENGINE_FAST_LIBS) \
+  $(X16_TOP_RESULTS)/1_2_yosys.v $(X16_TOP_RESULTS)/1_2_yosys.sdc
+	@for file in $(X16_TOP_ENGINE_LEFS); do test -e $$file || { echo "x16-top: no engine view $$file"; exit 1; }; done
+	@echo "x16-top: $(X16_TOP_VIEWS) engine views: $(strip $(X16_TOP_ENGINE_LEFS))"
+	@for stage in $$(echo '$(X16_TOP_STAGE_INPUTS)' | tr ' ' '\n' | grep . | cut -d: -f1 | uniq); do \
+	  files=$$(echo '$(X16_TOP_STAGE_INPUTS)' | tr ' ' '\n' | grep "^$$stage:" | cut -d: -f2-); \
+	  hash=$$(cat $$files | sha256sum | cut -c1-64); database=$(X16_TOP_RESULTS)/$$stage.odb; \
+	  if [ -e $$database ] && [ "$$(cat $$database.inputs 2>/dev/null)" != "$$hash" ]; then \
+	    echo "inputs of $$stage changed, redoing from it"; rm -f $$database; \
+	  fi; \
+	  echo $$hash > $(X16_TOP_RESULTS)/$$stage.odb.inputs; \
+	done
+
+x16-top-floorplan: x16-top-inputs
+	$(X16_TOP_ORFS) floorplan
+
+x16-top-place: x16-top-inputs
+	$(X16_TOP_ORFS) place
+
+x16-top-cts: x16-top-inputs
+	$(X16_TOP_ORFS) cts
+
+x16-top-grt: x16-top-inputs
+	$(X16_TOP_ORFS) $(X16_TOP_RESULTS)/5_1_grt.odb
+
+x16-top-route: x16-top-inputs
+	$(X16_TOP_ORFS) route
+
+x16-top-final: x16-top-inputs
+	$(X16_TOP_ORFS) finish
+	$(MAKE) --no-print-directory x16-top-eco-stage
+
+# DEF OF A STAGE
+X16_TOP_LAYOUT = $(X16_TOP_BUILD)/layout
+$(X16_TOP_LAYOUT)/%.def: $(X16_TOP_RESULTS)/%.odb
+	@mkdir -p $(X16_TOP_LAYOUT)
+	EXPORT_DATABASE=$< EXPORT_DEF=$@.partial $(X16_TOP_PIN) $(EXPORT_COMMAND) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.partial $@
+
+# PLACED TIMING AND IR
+# Timing of a stage's database at both corners, with the constraints read
+# against the tree once it is built, and worst paths by class; the static
+# drop of the grid at an estimate of each net's current, from the bump rows.
+X16_TOP_TIMING_STAGE ?= 3_place
+X16_TOP_CHECK_DIR = $(X16_TOP_BUILD)/checks
+X16_TOP_SLOW_LIBS = $(CLOCK_SLOW_LIBS) $(X16_TOP_ENGINE_SLOW_LIBS)
+X16_TOP_FAST_LIBS = $(CLOCK_FAST_LIBS) $(X16_TOP_ENGINE_FAST_LIBS)
+.PHONY: x16-top-timing x16-top-ir
+x16-top-timing: $(X16_TOP_ENGINE_SLOW_LIBS) $(X16_TOP_ENGINE_FAST_LIBS)
+	@mkdir -p $(X16_TOP_CHECK_DIR)
+	TIMING_DATABASE=$(X16_TOP_RESULTS)/$(X16_TOP_TIMING_STAGE).odb TIMING_SDC=$(SDC) \
+	  TIMING_SLOW_LIBS='$(X16_TOP_SLOW_LIBS)' TIMING_FAST_LIBS='$(X16_TOP_FAST_LIBS)' \
+	  TIMING_RC_TCL=$(PLATFORM_DIR)/setRC.tcl TIMING_THREADS=$(X16_TOP_CORES) \
+	  $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(X16_TOP_FLOW)/top_timing.tcl > $(X16_TOP_CHECK_DIR)/timing_$(X16_TOP_TIMING_STAGE).log 2>&1 \
+	  || { tail -20 $(X16_TOP_CHECK_DIR)/timing_$(X16_TOP_TIMING_STAGE).log; exit 1; }
+	@grep '^top_timing:' $(X16_TOP_CHECK_DIR)/timing_$(X16_TOP_TIMING_STAGE).log
+
+# HOLD BUFFERS BY ENDPOINT CLASS
+X16_TOP_HOLD_STAGE ?= 4_1_cts
+.PHONY: x16-top-holds
+x16-top-holds:
+	@mkdir -p $(X16_TOP_CHECK_DIR)
+	@HOLD_DATABASE=$(X16_TOP_RESULTS)/$(X16_TOP_HOLD_STAGE).odb \
+	  $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(X16_TOP_FLOW)/top_hold_count.tcl > $(X16_TOP_CHECK_DIR)/holds_$(X16_TOP_HOLD_STAGE).log 2>&1 \
+	  || { tail -20 $(X16_TOP_CHECK_DIR)/holds_$(X16_TOP_HOLD_STAGE).log; exit 1; }
+	@grep '^top_hold_count:' $(X16_TOP_CHECK_DIR)/holds_$(X16_TOP_HOLD_STAGE).log
+
+# CONGESTION OF A PLACED STAGE
+# A global route of a placed database in a session of its own, for its
+# overflow by layer before the flow routes it.
+X16_TOP_CONGESTION_DATABASE ?= $(X16_TOP_RESULTS)/3_place.odb
+.PHONY: x16-top-congestion
+x16-top-congestion:
+	@mkdir -p $(X16_TOP_CHECK_DIR)
+	CONGESTION_DATABASE=$(X16_TOP_CONGESTION_DATABASE) CONGESTION_THREADS=$(X16_TOP_CORES) \
+	  CONGESTION_FASTROUTE_TCL=$(PLATFORM_DIR)/fastroute.tcl CONGESTION_REPORT=$(X16_TOP_CHECK_DIR)/congestion.rpt \
+	  $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(X16_TOP_FLOW)/top_congestion.tcl > $(X16_TOP_CHECK_DIR)/congestion.log 2>&1 \
+	  || { tail -20 $(X16_TOP_CHECK_DIR)/congestion.log; exit 1; }
+	@grep -A12 'Final congestion report' $(X16_TOP_CHECK_DIR)/congestion.log || tail -30 $(X16_TOP_CHECK_DIR)/congestion.log
+
+# POWER SOURCES
+# The bumps that the SoC is assumed to land on the top's M7 straps, on a
+# 50 um grid from (31, 13) um, written from the floorplan's grid into the
+# sign-off configuration's power sources.
+X16_TOP_POWER_SOURCES = $(PROJECT_ROOT)/signoff/power_sources_x16.toml
+.PHONY: x16-top-power-sources
+x16-top-power-sources: $(X16_TOP_LAYOUT)/2_floorplan.def
+	python3 $(PROJECT_ROOT)/scripts/power_sources.py --def $< --x-origin 31 --y-origin 13 \
+	  --made-from "the floorplan DEF of the 96-channel top (make x16-top-power-sources)" --out $(X16_TOP_POWER_SOURCES)
+
+# STATIC IR DROP
+# The router's grid analysis at TT from the power sources, with the cells
+# at an activity that gives the top's power estimate and each macro at its
+# own estimate: SRAMs at the limits' 1.5 mW plus four times the 24-channel
+# part's clock pin share, engines at four times that part's engine power.
+X16_TOP_IR_STAGE ?= 3_place
+X16_TOP_IR_DATABASE ?= $(X16_TOP_RESULTS)/$(X16_TOP_IR_STAGE).odb
+X16_TOP_IR_LOGIC_MW ?= 166
+X16_TOP_IR_SRAM_MW ?= 1.93
+X16_TOP_IR_VEDGE_MW ?= 28
+X16_TOP_IR_HEDGE_MW ?= 30
+X16_TOP_IR_PDN_TCL ?=
+X16_TOP_IR_M5_WIDTH ?=
+X16_TOP_TT_LIBS = $(subst _SS_,_TT_,$(SS_LIBS)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(X16_TOP_ENGINE_SLOW_LIBS)
+x16-top-ir:
+	@mkdir -p $(X16_TOP_CHECK_DIR)/ir_$(X16_TOP_IR_STAGE)
+	IR_DATABASE=$(X16_TOP_IR_DATABASE) IR_SDC=$(SDC) IR_LIBS='$(X16_TOP_TT_LIBS)' \
+	  IR_RC_TCL=$(PLATFORM_DIR)/setRC.tcl IR_THREADS=$(X16_TOP_CORES) IR_SOURCES=$(X16_TOP_POWER_SOURCES) \
+	  IR_SUPPLY=0.7 IR_LOGIC_MW=$(X16_TOP_IR_LOGIC_MW) IR_MW_FAKERAM_256X64=$(X16_TOP_IR_SRAM_MW) \
+	  IR_MW_DBF_VEDGE=$(X16_TOP_IR_VEDGE_MW) IR_MW_DBF_HEDGE=$(X16_TOP_IR_HEDGE_MW) IR_DIR=$(X16_TOP_CHECK_DIR)/ir_$(X16_TOP_IR_STAGE) \
+	  IR_PDN_TCL=$(X16_TOP_IR_PDN_TCL) $(if $(X16_TOP_IR_M5_WIDTH),X16_M5_WIDTH=$(X16_TOP_IR_M5_WIDTH)) \
+	  $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(X16_TOP_FLOW)/top_ir.tcl > $(X16_TOP_CHECK_DIR)/ir_$(X16_TOP_IR_STAGE).log 2>&1 \
+	  || { tail -20 $(X16_TOP_CHECK_DIR)/ir_$(X16_TOP_IR_STAGE).log; exit 1; }
+	@grep '^top_ir:' $(X16_TOP_CHECK_DIR)/ir_$(X16_TOP_IR_STAGE).log
+
+# ECO STAGE
+# The released ECO script on the top's routed database, with the engines'
+# models at both corners; the GDS merge takes the engines' GDS.
+X16_TOP_ECO_INPUT = $(X16_TOP_RESULTS)/6_final.odb
+X16_TOP_ECO_OUTPUT = $(X16_TOP_RESULTS)/7_eco
+X16_TOP_ECO_LOG = $(X16_TOP_LOGS)/7_eco.log
+X16_TOP_ECO_LAYER_TECH = $(subst /results/,/objects/,$(X16_TOP_RESULTS))/klayout.lyt
+X16_TOP_ECO_STAMP = $(X16_TOP_ECO_OUTPUT).inputs
+.PHONY: x16-top-eco x16-top-eco-stage
+x16-top-eco:
+	@test -e $(X16_TOP_ECO_INPUT) || { echo "x16-top-eco: no routed database in $(X16_TOP_RESULTS)"; exit 1; }
+	@mkdir -p $(X16_TOP_LOGS)
+	@ECO_DATABASE=$(X16_TOP_ECO_INPUT) ECO_OUTPUT=$(X16_TOP_ECO_OUTPUT) ECO_SDC=$(ECO_SDC) \
+	  ECO_SPEF=$(X16_TOP_RESULTS)/6_final.spef \
+	  ECO_SLOW_LIBS='$(X16_TOP_SLOW_LIBS)' ECO_FAST_LIBS='$(X16_TOP_FAST_LIBS)' \
+	  ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_THREADS=$(X16_TOP_CORES) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
+	  $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/flow/eco.tcl > $(X16_TOP_ECO_LOG) 2>&1 || { tail -20 $(X16_TOP_ECO_LOG); exit 1; }
+	@grep '^eco.tcl:' $(X16_TOP_ECO_LOG)
+	@test -e $(X16_TOP_ECO_LAYER_TECH) || { echo "x16-top-eco: no $(X16_TOP_ECO_LAYER_TECH), run the flow's gds step first"; exit 1; }
+	@for file in $(X16_TOP_ENGINE_GDS); do test -e $$file || { echo "x16-top-eco: no engine GDS $$file"; exit 1; }; done
+	@GDS_ALLOW_EMPTY='fakeram.*' $(X16_TOP_PIN) klayout -zz -rd design_name=burbot_dbf -rd in_def=$(X16_TOP_ECO_OUTPUT).def \
+	  -rd in_files='$(ECO_GDS_FILES) $(X16_TOP_ENGINE_GDS)' -rd seal_file= -rd out_file=$(X16_TOP_ECO_OUTPUT).gds \
+	  -rd tech_file=$(X16_TOP_ECO_LAYER_TECH) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(X16_TOP_LOGS)/7_eco_gds.log 2>&1 \
+	  || { tail -20 $(X16_TOP_LOGS)/7_eco_gds.log; exit 1; }
+
+x16-top-eco-stage:
+	@hash="$$(cat $(X16_TOP_ECO_INPUT) $(X16_TOP_RESULTS)/6_final.spef $(PROJECT_ROOT)/flow/eco.tcl $(ECO_SDC) $(X16_TOP_ENGINE_GDS) | sha256sum | cut -c1-64) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS)"; \
+	  if [ -e $(X16_TOP_ECO_OUTPUT).gds ] && [ "$$(cat $(X16_TOP_ECO_STAMP) 2>/dev/null)" = "$$hash" ]; then \
+	    echo "x16-top-eco: $(X16_TOP_ECO_OUTPUT) is current"; \
+	  else \
+	    rm -f $(X16_TOP_ECO_STAMP) $(X16_TOP_ECO_OUTPUT).gds && $(MAKE) --no-print-directory x16-top-eco && echo "$$hash" > $(X16_TOP_ECO_STAMP); \
+	  fi
+
+# HAND-OFF
+# The released hand-off recipe, into build/x16/top/handoff, with the
+# engines' models loaded beside the cells.
+X16_TOP_HANDOFF = $(X16_TOP_BUILD)/handoff
+.PHONY: x16-top-handoff
+x16-top-handoff:
+	@test '$(X16_TOP_VIEWS)' = final || { echo "x16-top-handoff: the top is built on early engine views"; exit 1; }
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(X16_TOP_HANDOFF) HANDOFF_DATABASE=$(X16_TOP_ECO_OUTPUT).odb \
+	  CLOCK_SLOW_LIBS='$(X16_TOP_SLOW_LIBS)' CLOCK_FAST_LIBS='$(X16_TOP_FAST_LIBS)' CPUS=$(X16_TOP_CPUS)
