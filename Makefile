@@ -220,8 +220,10 @@ flow-gate: $(MACRO_CORNER_LIBS)
 	  || { tail -20 $(GATE_FACTS); exit 1; }
 	python3 $(PROJECT_ROOT)/scripts/flow_gate.py --logs $(FLOW_LOGS) --facts $(GATE_FACTS) --pending $(PENDING)
 
-# Every step runs, and the target fails if any of them failed
-CI_STEPS = bench-signoff route flow-gate early check-floorplan equivalence
+# Every step runs, and the target fails if any of them failed. The released
+# part is built to its final stage, so that its routed DEF can be held to
+# Release 1.1's; the 96-channel part's steps come from flow/x16/ci.mk.
+CI_STEPS = bench-signoff final flow-gate early check-floorplan equivalence $(X16_CI_STEPS)
 ci:
 	@passed=0; failed=""; for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
