@@ -792,6 +792,74 @@ to 59.9%.
   (M6 0.416 um and M7 0.544 um wide, about 20% and 25% of their tracks),
   and M5 straps at 2.7 um over each SRAM down to its M4 supply bars.
 
+96-channel part
+---------------
+
+The 96-channel part is the same RTL at 16 lanes per engine, built with the
+design define ``DBF_LANES`` set to 16 in the design description of each of its
+levels. ``dbf_pkg`` keeps 4 lanes without the define, so the 24-channel part
+elaborates as before. A pair then takes 12 cycles, which serves 96 channels
+of 4K30 on the same clocks, modes, port names and port budgets.
+
+At about 144,000 cells the part is over the 110,000 cells that sign-off
+handles in one level, so the two edge engines are hardened blocks and the
+top keeps everything else with the 36 SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instance
+     - Cells at first synthesis
+     - Area (um2)
+   * - top ``burbot_dbf_x16``
+     - ``burbot_dbf``
+     - (top)
+     - 82,261 with the 36 SRAMs
+     - 40,585 with the SRAMs (25,281)
+   * - vertical engine ``dbf_vedge``
+     - ``dbf_vedge``
+     - ``u_vedge``
+     - 31,114
+     - 3,832
+   * - horizontal engine ``dbf_hedge``
+     - ``dbf_hedge``
+     - ``u_hedge``
+     - 31,024
+     - 3,804
+
+Each engine carries one scan chain per group of four lanes (4 at 16 lanes),
+whose inputs the RTL takes straight from the top's ``scan_in[3:0]`` (vertical
+engine) and ``scan_in[7:4]`` (horizontal engine). Top chains 0 to 7 therefore
+start inside an engine and continue through top flops from the engine's
+``scan_out`` pin.
+
+Throughput
+~~~~~~~~~~
+
+At 16 lanes the engines, the sample input and the filtered output are each
+busy 12 of 12 cycles in the steady state, so no unit may insert a bubble.
+The bench's ``workload`` run at 16 lanes prints ``FIGURE pair_cycles 12.00``
+over rows 1 to 3 of its 60 x 5 frames and ``FIGURE frame_pair_cycles
+13.82`` over a whole frame (``runs/x16_bench.rst``, bench of commit
+1dee21d). The 120 pairs of the top and bottom rows take 1,986 of the
+frame's 4,146 cycles, 546 more than at 12 cycles each: the frame start and
+the bottom row's 16 output beats per pair. Scaled with the frame's width,
+as an upper bound, a 240 x 135 frame takes 12 x 32,400 + 4 x 546 = 390,984
+cycles, or 12.07 cycles per pair, against the 15.0 that 96 channels of
+4K30 allow (1.404 GHz over 93.3 M pairs/s).
+
+Outline
+~~~~~~~
+
+The outline is fixed from the first synthesis of all three levels: 40,585 +
+3,832 + 3,804 = 48,221 um2 of cells and SRAMs over 0.60 gives 80,368 um2 of
+core, or 358.6 x 224.1 um at 1.6:1. With 1.08 um between die and core the
+die is 362 x 226 um and the core 359.84 x 223.84 um (80,547 um2, 829 rows),
+which the three netlists fill to 59.9%. Each engine's footprint holds its
+own cells at 60%, and the top starts at 60% around the engines and SRAMs.
+
 Test
 ----
 
