@@ -26,12 +26,39 @@ SIDE_LAYERS = {"left": {"M4", "M6"}, "right": {"M4", "M6"}, "top": {"M3", "M5", 
 SIDE_COUNTS = {"left": 653, "right": 542, "top": 176}
 SYNCHRONIZER = ["*rst_sync*", "*reset_sync*"]
 
+# HARDENED ENGINES
+# An engine of the 96-channel part has no SRAMs, holds its cells at the
+# target over its footprint, takes the outline that the top plans for it,
+# has its lane pins on all four edges and its control pins on the north
+# edge, and routes signals up to M5 below the supply straps of M6.
+ENGINE_LANE_PINS = ["edge_p*", "edge_q*", "result_p*", "result_q*"]
+ENGINE_CONTROL_PINS = ["clk", "rst", "test_mode", "scan_en", "scan_in*", "scan_out*", "edge_valid",
+                       "edge_chroma", "edge_pass*", "edge_bs*", "edge_tc0*", "edge_alpha*", "edge_beta*"]
+LEVELS = {
+    "burbot_dbf": {"srams": SRAM_COUNT, "utilization": "core", "outline": "aspect", "sides": SIDES, "side_layers": SIDE_LAYERS,
+                   "side_counts": SIDE_COUNTS, "chains": CHAIN_COUNT, "signal_layer": TOP_LAYER,
+                   "grid_layer": TOP_LAYER, "pin_layers": 7},
+    "engine": {"srams": 0, "utilization": "footprint", "outline": "config",
+               "sides": {"left": ENGINE_LANE_PINS, "right": ENGINE_LANE_PINS,
+                         "top": ENGINE_LANE_PINS + ENGINE_CONTROL_PINS, "bottom": ENGINE_LANE_PINS},
+               "side_layers": {"left": {"M4"}, "right": {"M4"}, "top": {"M5"}, "bottom": {"M5"}},
+               "side_counts": {"left": 640, "right": 640, "top": 445, "bottom": 384}, "chains": 4,
+               "signal_layer": "M5", "grid_layer": "M6", "pin_layers": 5},
+}
+ENGINE_DESIGNS = ("dbf_vedge", "dbf_hedge")
+
 results = []
+not_applicable = []
 
 
 def report(name, passed, detail):
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+
+
+def skip(name, reason):
+    not_applicable.append(name)
+    print(f"N/A {name}: {reason}")
 
 
 def read_lefs(paths):
@@ -158,11 +185,35 @@ def main():
                         help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--chains", required=True, help="chain list written by the stitch")
+    parser.add_argument("--blocks", help="the stitcher's list of the chains that pass through hardened blocks")
+    parser.add_argument("--block", action="append", default=[], metavar="INSTANCE=CSV",
+                        help="chain list of a hardened block's own run")
     args = parser.parse_args()
 
     layers, masters = read_lefs(args.lef)
     units, die, rows, components, pins, blockages, nets, wire_layers = read_def(args.def_path)
     settings = read_settings(args.config)
+    design = settings.get("DESIGN_NAME", "")
+    if design in ENGINE_DESIGNS:
+        level = LEVELS["engine"]
+    elif design in LEVELS:
+        level = LEVELS[design]
+    else:
+        print(f"FAIL design: no expectations for DESIGN_NAME '{design}' of {args.config}")
+        return 1
+    chain_count = int(settings.get("BURBOT_SCAN_CHAINS", level["chains"]))
+    block_paths = dict(item.partition("=")[::2] for item in args.block)
+    block_map = {}
+    if args.blocks:
+        with open(args.blocks) as block_file:
+            for row in csv.DictReader(block_file):
+                block_map[int(row["chain"])] = (row["engine"], int(row["engine_chain"]))
+    block_lengths = {}
+    for instance, path in block_paths.items():
+        with open(path) as block_file:
+            for row in csv.DictReader(block_file):
+                key = (instance, int(row["chain"]))
+                block_lengths[key] = block_lengths.get(key, 0) + 1
 
     def size_of(master):
         if master not in masters:
@@ -176,26 +227,63 @@ def main():
     core = (min(r[0] for r in fp_rows), min(r[1] for r in fp_rows),
             max(r[2] for r in fp_rows), max(r[3] for r in fp_rows) + 0.27)
     area = 0.0
+    block_area = 0.0
+    block_count = 0
     for master, *_ in fp_components.values():
         # Taps, fill and decap are physical only: the starting utilization is
         # that of the netlist and the SRAMs over the core.
         if master.startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
         width, height = size_of(master)
+        # A hardened block holds its own cells at the target, so the level
+        # around it is judged on the core that the blocks leave.
+        if master != SRAM and masters[master]["class"] == "BLOCK":
+            block_area += width * height
+            block_count += 1
+            continue
         area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    utilization = 100.0 * area / core_area
     target, tolerance = UTILIZATION
-    report("utilization", abs(utilization - target) <= tolerance,
-           f"{utilization:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core "
-           f"(target {target:.0f} +- {tolerance:.0f})")
+    if level["utilization"] == "core" and block_count:
+        utilization = 100.0 * area / (core_area - block_area)
+        report("utilization", abs(utilization - target) <= tolerance,
+               f"{utilization:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core less "
+               f"{block_count} hardened blocks of {block_area:.0f} um2, {100.0 * (area + block_area) / core_area:.1f}% "
+               f"with them (target {target:.0f} +- {tolerance:.0f})")
+    elif level["utilization"] == "core":
+        utilization = 100.0 * area / core_area
+        report("utilization", abs(utilization - target) <= tolerance,
+               f"{utilization:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core "
+               f"(target {target:.0f} +- {tolerance:.0f})")
+    else:
+        # An engine's footprint, not its core, holds its cells at the target
+        footprint = (die[2] - die[0]) * (die[3] - die[1])
+        utilization = 100.0 * area / footprint
+        report("utilization", abs(utilization - target) <= tolerance,
+               f"{utilization:.1f}% of a {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um footprint, "
+               f"{100.0 * area / core_area:.1f}% of its core (target {target:.0f} +- {tolerance:.0f})")
 
     die_width = die[2] - die[0]
     die_height = die[3] - die[1]
     ratio = die_width / die_height
-    report("aspect ratio", abs(ratio / ASPECT[0] - 1) <= ASPECT[1],
-           f"{die_width:.2f} x {die_height:.2f} um is {ratio:.3f}:1 (target {ASPECT[0]}:1 within "
-           f"{100 * ASPECT[1]:.0f}%)")
+    if level["outline"] == "aspect":
+        report("aspect ratio", abs(ratio / ASPECT[0] - 1) <= ASPECT[1],
+               f"{die_width:.2f} x {die_height:.2f} um is {ratio:.3f}:1 (target {ASPECT[0]}:1 within "
+               f"{100 * ASPECT[1]:.0f}%)")
+    else:
+        # The outline is the top's: the die and core must be the config's exactly
+        try:
+            planned_die = [float(value) for value in settings["DIE_AREA"].split()]
+            planned_core = [float(value) for value in settings["CORE_AREA"].split()]
+        except (KeyError, ValueError):
+            planned_die = planned_core = []
+        matches = len(planned_die) == 4 and len(planned_core) == 4 and \
+            all(abs(a - b) < 0.005 for a, b in zip(die, planned_die)) and \
+            all(abs(a - b) < 0.005 for a, b in zip(core, planned_core))
+        report("outline", matches,
+               f"die {die_width:.2f} x {die_height:.2f} um ({ratio:.3f}:1), core "
+               f"{core[0]:.2f} {core[1]:.2f} {core[2]:.2f} {core[3]:.2f}, against DIE_AREA "
+               f"{settings.get('DIE_AREA')} and CORE_AREA {settings.get('CORE_AREA')}")
 
     # MACROS
     boxes = {}
@@ -209,11 +297,36 @@ def main():
     grid = units / 1000.0
     misplaced = [name for name, box in boxes.items()
                  if box[5] not in ("FIXED", "FIRM", "PLACED") or box[6] % grid or box[7] % grid]
-    report("macros placed", len(boxes) == SRAM_COUNT and not misplaced,
-           f"{len(boxes)} of {SRAM_COUNT} {SRAM}, {len(misplaced)} unplaced or off the 1 nm grid")
-    margin = min([min(box[0] - die[0], die[2] - box[2]) for box in boxes.values()] or [0.0])
-    report("band margins", margin >= EDGE_MARGIN_MIN,
-           f"nearest macro {margin:.2f} um from the west or east edge (at least {EDGE_MARGIN_MIN})")
+    report("macros placed", len(boxes) == level["srams"] and not misplaced,
+           f"{len(boxes)} of {level['srams']} {SRAM}, {len(misplaced)} unplaced or off the 1 nm grid")
+
+    # Hardened blocks (the engines in the 96-channel top) must be placed on
+    # the grid inside the core, clear of the SRAMs and of each other.
+    blocks = {}
+    for name, (master, status, x, y, orient) in components.items():
+        if master == SRAM or masters.get(master, {}).get("class") != "BLOCK":
+            continue
+        width, height = size_of(master)
+        if orient in ("E", "W", "FE", "FW", "R90", "R270", "MXR90", "MYR90"):
+            width, height = height, width
+        blocks[name] = (x / units, y / units, x / units + width, y / units + height, status, x, y)
+    if blocks:
+        bad = [name for name, box in blocks.items()
+               if box[4] not in ("FIXED", "FIRM", "PLACED") or box[5] % grid or box[6] % grid
+               or box[0] < core[0] - 0.005 or box[1] < core[1] - 0.005 or box[2] > core[2] + 0.005
+               or box[3] > core[3] + 0.005
+               or any(overlaps(box, sram) for sram in boxes.values())
+               or any(other != name and overlaps(box, obox) for other, obox in blocks.items())]
+        report("blocks placed", not bad,
+               f"{len(blocks)} hardened blocks ({', '.join(sorted(blocks))}), {len(bad)} unplaced, off the grid, "
+               f"outside the core or overlapping a macro" + (f" (first {bad[0]})" if bad else ""))
+
+    if not boxes and level["srams"] == 0:
+        skip("band margins", f"{design} has no SRAMs")
+    else:
+        margin = min([min(box[0] - die[0], die[2] - box[2]) for box in boxes.values()] or [0.0])
+        report("band margins", margin >= EDGE_MARGIN_MIN,
+               f"nearest macro {margin:.2f} um from the west or east edge (at least {EDGE_MARGIN_MIN})")
 
     # The pins of fakeram_256x64 sit on its west edge in N, so an FN macro
     # faces east. Every FN macro needs an N partner across one channel.
@@ -234,9 +347,12 @@ def main():
             channels.append(boxes[partners[0]][0] - box[2])
             partnered.add(partners[0])
     unpaired += [name for name, box in boxes.items() if box[4] == "N" and name not in partnered]
-    report("macro orientation", not unpaired,
-           f"{len(channels)} mirrored pairs, pin channels {min(channels or [0]):.2f} to "
-           f"{max(channels or [0]):.2f} um, {len(unpaired)} macros without a facing partner")
+    if not boxes and level["srams"] == 0:
+        skip("macro orientation", f"{design} has no SRAMs")
+    else:
+        report("macro orientation", not unpaired,
+               f"{len(channels)} mirrored pairs, pin channels {min(channels or [0]):.2f} to "
+               f"{max(channels or [0]):.2f} um, {len(unpaired)} macros without a facing partner")
 
     # KEEP-OUTS
     ring = {name: (box[0] - KEEP_OUT, box[1] - KEEP_OUT, box[2] + KEEP_OUT, box[3] + KEEP_OUT)
@@ -252,28 +368,36 @@ def main():
     blocked = [name for name, box in boxes.items()
                if not any(b[0] <= box[0] + 0.01 and b[1] <= box[1] + 0.01 and b[2] >= box[2] - 0.01
                           and b[3] >= box[3] - 0.01 for b in blockages)]
-    report("macro keep-outs", intruders == 0 and not blocked,
-           f"{intruders} cells within {KEEP_OUT} um of a macro, {len(blocked)} macros without "
-           f"a placement blockage")
+    if not boxes and level["srams"] == 0:
+        skip("macro keep-outs", f"{design} has no SRAMs")
+    else:
+        report("macro keep-outs", intruders == 0 and not blocked,
+               f"{intruders} cells within {KEEP_OUT} um of a macro, {len(blocked)} macros without "
+               f"a placement blockage")
 
     # PINS
+    # A pin may match the patterns of several edges (an engine's lane pins),
+    # and is counted on the one that it stands on.
+    sides = level["sides"]
     misplaced = []
-    counts = {side: 0 for side in SIDES}
+    counts = {side: 0 for side in sides}
     for name, (net, layer, place) in pins.items():
-        side = next((side for side, patterns in SIDES.items()
-                     if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)), None)
-        if side is None or place is None:
+        allowed = [side for side, patterns in sides.items()
+                   if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+        if not allowed or place is None:
             misplaced.append(name)
             continue
         x, y = place
         actual = {"left": abs(x - die[0]) < 1.0, "right": abs(x - die[2]) < 1.0,
-                  "top": abs(y - die[3]) < 1.0}
-        if not actual[side] or layer not in SIDE_LAYERS[side]:
+                  "top": abs(y - die[3]) < 1.0, "bottom": abs(y - die[1]) < 1.0}
+        fitting = [side for side in allowed if actual[side] and layer in level["side_layers"][side]]
+        if not fitting:
             misplaced.append(name)
-        counts[side] += 1
-    report("pin sides", not misplaced and counts == SIDE_COUNTS,
+        counts[(fitting or allowed)[0]] += 1
+    report("pin sides", not misplaced and counts == level["side_counts"],
            f"west {counts['left']}, east {counts['right']}, north {counts['top']}, "
-           f"{len(misplaced)} off their edge or layer" + (f" (first {misplaced[0]})" if misplaced else ""))
+           + (f"south {counts['bottom']}, " if "bottom" in counts else "")
+           + f"{len(misplaced)} off their edge or layer" + (f" (first {misplaced[0]})" if misplaced else ""))
 
     # SCAN CHAINS
     # Each chain is traced in the netlist from scan_in through SI and QN to
@@ -317,6 +441,13 @@ def main():
     for port, net in port_net.items():
         if port.startswith("scan_out"):
             scan_out_nets.setdefault(net, []).append(port)
+    # A chain enters a hardened block at its scan_in[k] and leaves it at its
+    # scan_out[k]
+    block_loads = {}
+    for (component, pin), net in pin_net.items():
+        match = re.fullmatch(r"scan_in\\?\[(\d+)\\?\]", pin)
+        if component in blocks and match:
+            block_loads.setdefault(net, []).append((component, int(match.group(1))))
 
     # Every SI pin and scan output behind a net, each with the number of
     # repeaters between them
@@ -328,6 +459,7 @@ def main():
             current = queue.pop(0)
             found += [("SI", component, depth[current]) for component in scan_loads.get(current, [])]
             found += [("PORT", port, depth[current]) for port in scan_out_nets.get(current, [])]
+            found += [("BLOCK", block, depth[current]) for block in block_loads.get(current, [])]
             for output in repeater_loads.get(current, []):
                 if output not in depth:
                     depth[output] = depth[current] + 1
@@ -353,9 +485,11 @@ def main():
     lengths = []
     chain_clocks = {}
     repeaters_crossed = 0
-    for index in range(CHAIN_COUNT):
+    for index in range(chain_count):
         net = port_net.get(f"scan_in[{index}]")
         traced = []
+        crossed_blocks = []
+        block_flops = 0
         reached = None
         while net is not None and len(traced) <= CHAIN_LIMIT + 10:
             links = next_links(net)
@@ -370,11 +504,27 @@ def main():
             if kind == "PORT":
                 reached = name
                 break
+            if kind == "BLOCK":
+                if name in crossed_blocks:
+                    problems.append(f"chain {index} enters {name[0]} scan_in[{name[1]}] twice")
+                    break
+                crossed_blocks.append(name)
+                if name not in block_lengths:
+                    problems.append(f"chain {index} passes through {name[0]} chain {name[1]}, "
+                                    f"whose chain list is not given")
+                block_flops += block_lengths.get(name, 0)
+                net = pin_net.get((name[0], f"scan_out[{name[1]}]"))
+                if net is None:
+                    net = pin_net.get((name[0], f"scan_out\\[{name[1]}\\]"))
+                continue
             traced.append(name)
             net = pin_net.get((name, "QN"))
         if reached != f"scan_out[{index}]":
             problems.append(f"chain {index} does not reach scan_out[{index}]")
-        lengths.append(len(traced))
+        if crossed_blocks != ([block_map[index]] if index in block_map else []):
+            problems.append(f"chain {index} passes through {crossed_blocks or 'no block'}, the block list "
+                            f"says {[block_map[index]] if index in block_map else 'none'}")
+        lengths.append(len(traced) + block_flops)
         if [name for name, _ in listed.get(index, [])] != [name.replace("\\", "") for name in traced] and \
                 [name for name, _ in listed.get(index, [])] != traced:
             problems.append(f"chain {index} differs from the chain list")
@@ -384,15 +534,16 @@ def main():
             problems.append(f"chain {index} has clocks {sorted(str(c) for c in clocks)}")
         if traced and any(fnmatch.fnmatchcase(traced[-1], pattern) for pattern in SYNCHRONIZER):
             problems.append(f"chain {index} ends on synchronizer flop {traced[-1]}")
-    if len(listed) != CHAIN_COUNT:
+    if len(listed) != chain_count:
         problems.append(f"chain list has {len(listed)} chains")
     scan_flops = {name for name, (master, *_) in components.items() if master.startswith("SDF")}
-    on_chains = sum(lengths)
+    on_chains = sum(lengths) - sum(block_lengths.get(block, 0) for block in block_map.values())
     axi_chains = sorted(index for index, clocks in chain_clocks.items() if clocks == {"axi_clk"})
     report("scan chains", not problems and max(lengths) <= CHAIN_LIMIT and on_chains == len(scan_flops),
            f"{len(lengths)} chains traced, longest {max(lengths)} (at most {CHAIN_LIMIT}), "
            f"{on_chains} of {len(scan_flops)} scan flops, {repeaters_crossed} buffers or inverters in "
            f"the links, axi_clk alone on chains {axi_chains}"
+           + (f", {len(block_map)} through hardened blocks" if block_map else "")
            + (f"; {problems[0]}" + (f" and {len(problems) - 1} more" if len(problems) > 1 else "")
               if problems else ""))
 
@@ -401,17 +552,24 @@ def main():
            f"every SE pin of {len(scan_flops)} scan flops traces to {sorted(str(r) for r in enable_roots)}")
 
     # ROUTING LAYERS
+    # Signals route up to the level's signal layer and the grid up to its
+    # grid layer, both within the seven-metal stack.
+    signal_layer, grid_layer = level["signal_layer"], level["grid_layer"]
     above = layers[layers.index(TOP_LAYER) + 1:] if TOP_LAYER in layers else layers
-    wires_above = sorted(layer for layer in wire_layers if layer in above or
+    grid_above = layers[layers.index(grid_layer) + 1:] if grid_layer in layers else layers
+    wires_above = sorted(layer for layer in wire_layers if layer in grid_above or
                          (layer.startswith("M") and layer not in layers))
-    pins_above = sorted({layer for _, layer, _ in pins.values() if layer and layer not in layers[:7]})
-    report("routing layers", settings.get("MAX_ROUTING_LAYER") == TOP_LAYER and TOP_LAYER in layers
+    pins_above = sorted({layer for _, layer, _ in pins.values() if layer and layer not in layers[:level["pin_layers"]]})
+    report("routing layers", settings.get("MAX_ROUTING_LAYER") == signal_layer and TOP_LAYER in layers
            and not above and not wires_above and not pins_above,
            f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')}, technology layers above "
-           f"{TOP_LAYER}: {above or 'none'}, wires or pins above it: {wires_above + pins_above or 'none'}")
+           f"{TOP_LAYER}: {above or 'none'}, wires or pins above it: {wires_above + pins_above or 'none'}"
+           + ("" if grid_layer == TOP_LAYER else
+              f" (signals up to {signal_layer}, supply wires up to {grid_layer})"))
 
     failed = results.count(False)
-    print(f"{len(results) - failed} passed, {failed} failed")
+    print(f"{len(results) - failed} passed, {failed} failed"
+          + (f", {len(not_applicable)} not applicable" if not_applicable else ""))
     return 1 if failed else 0
 
 

@@ -30,7 +30,11 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 # PORT REGISTERS
 # Registers with a path to or from a functional port. Clock, reset and test
 # ports reach every register and are left out.
+# A hardened block names its own in CLOCK_TEST_PORTS.
 set test_ports {core_clk axi_clk core_rst_n axi_rst_n scan_en test_mode scan_in* scan_out*}
+if {[info exists ::env(CLOCK_TEST_PORTS)] && $::env(CLOCK_TEST_PORTS) ne ""} {
+  set test_ports $::env(CLOCK_TEST_PORTS)
+}
 set inputs {}
 set outputs {}
 foreach port [concat [all_inputs] [all_outputs]] {
@@ -56,7 +60,11 @@ foreach register [get_fanin -to $outputs -startpoints_only -only_cells] {
 }
 
 # CLOCK ARRIVAL AT REGISTER CLOCK PINS
-foreach clock_name {core_clk axi_clk} {
+set clock_names {core_clk axi_clk}
+if {[info exists ::env(CLOCK_NAMES)] && $::env(CLOCK_NAMES) ne ""} {
+  set clock_names $::env(CLOCK_NAMES)
+}
+foreach clock_name $clock_names {
   foreach pin [all_registers -clock $clock_name -clock_pins -edge_triggered] {
     set instance [get_cells -of_objects $pin]
     set cell [get_full_name $instance]
