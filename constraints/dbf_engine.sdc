@@ -55,32 +55,57 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-set read_inputs [get_ports {edge_valid edge_chroma edge_pass[*] edge_bs[*] edge_tc0[*] edge_alpha[*] edge_beta[*] edge_p[*] edge_q[*]}]
+set sample_inputs [get_ports {edge_p[*] edge_q[*]}]
+set record_inputs [get_ports {edge_valid edge_chroma edge_pass[*] edge_bs[*] edge_tc0[*] edge_alpha[*] edge_beta[*]}]
 set result_outputs [get_ports {result_p[*] result_q[*]}]
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 
-# The read budget is what the top's read select leaves of the cycle ahead
-# of the engine's read registers, and the result budget is what its write
-# select needs behind the result registers. Both count from the mean clock
-# arrival at the engine's registers.
+# BOUNDARY BUDGETS
+# The designers' split of the released part's read-select and write-select
+# paths, as derived in the record "Engine boundary budgets from the Release
+# 1.1 layout" (section Proposal). The top's read select gets 300 ps ahead
+# of the sample inputs and its record repeaters 225 ps, and its write select
+# takes 400 ps behind the results. Shift mode times every port at 4 ns.
 if {$mode eq "shift"} {
-  lassign {4000 4000 4000 4000} read result reset test
+  set sample_max 4000
+  set sample_min 0
+  set record_max 4000
+  set record_min 0
+  set result_max 4000
+  set result_min 0
+  set reset_max 4000
+  set test_max 4000
 } else {
-  lassign [list 400 380 [expr {$core_period / 2.0}] [expr {$core_period / 2.0}]] read result reset test
+  set sample_max 300
+  set sample_min 10
+  set record_max 225
+  set record_min 10
+  set result_max 400
+  set result_min 0
+  set reset_max [expr {$core_period / 2.0}]
+  set test_max [expr {$core_period / 2.0}]
+}
+if {$mode eq "flow"} {
+  # Flow only: shift mode holds the inputs from 0 ps, 10 ps earlier than
+  # the functional budgets, so hold repair works to that minimum.
+  set sample_min 0
+  set record_min 0
 }
 
 # READ STAGE
-set_input_delay {*}$core -max $read $read_inputs
-set_input_delay {*}$core -min 0 $read_inputs
+set_input_delay {*}$core -max $sample_max $sample_inputs
+set_input_delay {*}$core -min $sample_min $sample_inputs
+set_input_delay {*}$core -max $record_max $record_inputs
+set_input_delay {*}$core -min $record_min $record_inputs
 
 # RESULT STAGE
-set_output_delay {*}$core -max $result $result_outputs
-set_output_delay {*}$core -min 0 $result_outputs
+set_output_delay {*}$core -max $result_max $result_outputs
+set_output_delay {*}$core -min $result_min $result_outputs
 
 # RESET
 # rst comes from a register of the top behind its synchronizer, so it is
 # timed as data in every mode.
-set_input_delay {*}$core -max $reset [get_ports rst]
+set_input_delay {*}$core -max $reset_max [get_ports rst]
 set_input_delay {*}$core -min 0 [get_ports rst]
 
 # TEST PORTS
@@ -89,7 +114,7 @@ if {$mode eq "flow"} {
   # and sign-off times it in shift mode at 4 ns.
   set_false_path -setup -from [get_ports scan_en]
 }
-set_input_delay {*}$core -max $test $test_inputs
+set_input_delay {*}$core -max $test_max $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max $test [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max $test_max [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -34,20 +34,78 @@ stage = "layout"
 reason = "scan flops are swapped and stitched in layout; the RTL ties scan_out low"
 
 # BOUNDARY BUDGETS
-# Provisional, from the mean clock arrival at the engine's registers. The
-# read stage takes what the top's read select leaves of the cycle, and the
-# result stage what its write select needs.
+# From the mean clock arrival at the engine's registers, as derived in the
+# record "Engine boundary budgets from the Release 1.1 layout" (section
+# Proposal). The first entry that matches binds, so the edge record's
+# fields stand ahead of the sample inputs, whose pattern also takes
+# edge_pass.
 [[timing.port]]
-name = "edge_*"
+name = "edge_valid"
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.010, 0.225]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "edge_chroma"
+modes = ["func"]
+input_ns = [0.010, 0.225]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "edge_pass*"
+modes = ["func"]
+input_ns = [0.010, 0.225]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "edge_bs*"
+modes = ["func"]
+input_ns = [0.010, 0.225]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "edge_tc0*"
+modes = ["func"]
+input_ns = [0.010, 0.225]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "edge_alpha*"
+modes = ["func"]
+input_ns = [0.010, 0.225]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "edge_beta*"
+modes = ["func"]
+input_ns = [0.010, 0.225]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "edge_p*"
+modes = ["func"]
+input_ns = [0.010, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "edge_q*"
+modes = ["func"]
+input_ns = [0.010, 0.300]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "result_*"
 modes = ["func"]
-output_ns = [0.0, 0.380]
+output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -77,6 +135,10 @@ built = "build/x16/vedge/handoff/dbf_vedge.lef"
 [[rebuilt]]
 committed = "views/x16/dbf_vedge_ss.lib"
 built = "build/x16/vedge/handoff/dbf_vedge_ss.lib"
+
+[[rebuilt]]
+committed = "views/x16/dbf_vedge_tt.lib"
+built = "build/x16/vedge/handoff/dbf_vedge_tt.lib"
 
 [[rebuilt]]
 committed = "views/x16/dbf_vedge_ff.lib"

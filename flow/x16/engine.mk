@@ -15,6 +15,7 @@ X16_CPUS_vedge = 0-3
 X16_CPUS_hedge = 4-7
 
 X16_ENGINE_SLOW_LIBS = $(SS_LIBS)
+X16_ENGINE_TYPICAL_LIBS = $(subst _SS_,_TT_,$(SS_LIBS))
 X16_ENGINE_FAST_LIBS = $(subst _SS_,_FF_,$(SS_LIBS))
 X16_ENGINE_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 X16_ENGINE_GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -64,8 +65,11 @@ $$(X16_$(1)_NETLIST): $$(X16_$(1)_SYNTH)/inputs.sha256
 # The flow starts from the netlist and constraints, refreshed only when
 # their content changes. As in the released part's flow, a stage whose
 # scripts or settings have changed loses its database, so that the flow
-# redoes it and every later stage.
+# redoes it and every later stage. The flow takes the netlist and
+# constraints as old files (-o), so the database that it reads them into
+# is listed with them, or a new netlist or SDC would never reach the layout.
 X16_$(1)_STAGE_INPUTS = \
+  1_synth:$$(X16_$(1)_NETLIST) 1_synth:$$(X16_ENGINE_SDC) \
   2_1_floorplan:$$(X16_ENGINE_SCRIPTS)/$(1)/config.mk 2_1_floorplan:$$(PROJECT_ROOT)/flow/dont_use.tcl \
   2_1_floorplan:$$(PROJECT_ROOT)/flow/scan_swap.tcl 2_1_floorplan:$$(X16_ENGINE_SCRIPTS)/engine_pins.tcl \
   2_4_floorplan_pdn:$$(X16_ENGINE_SCRIPTS)/engine_pdn.tcl \
@@ -104,14 +108,19 @@ x16-$(1)-final: x16-$(1)-inputs
 	$$(X16_$(1)_ORFS) finish
 	$$(MAKE) --no-print-directory x16-$(1)-eco
 
+# The abstract closes the engine's routing layers and leaves M6 open but for
+# the supply straps, which are its pins, so that the top routes over it.
+X16_ENGINE_CLOSED_LAYERS = M1 M2 M3 M4 M5
+X16_ENGINE_OPEN_LAYERS = M6
+
 # EARLY ABSTRACT
-# Outline, pins and grid of the floorplan, with every layer up to M6 closed,
+# Outline, pins and grid of the floorplan, with the routing layers closed,
 # so that the top can place the engine before it is routed.
 x16-$(1)-early:
 	@test -e $$(X16_$(1)_RESULTS)/2_floorplan.odb || { echo "x16-$(1)-early: no floorplan in $$(X16_$(1)_RESULTS)"; exit 1; }
 	@mkdir -p $$(X16_$(1)_DIR)/early
 	ABSTRACT_DATABASE=$$(X16_$(1)_RESULTS)/2_floorplan.odb ABSTRACT_LEF=$$(X16_$(1)_DIR)/early/dbf_$(1).lef \
-	  ABSTRACT_LAYERS='M1 M2 M3 M4 M5 M6' \
+	  ABSTRACT_LAYERS='$$(X16_ENGINE_CLOSED_LAYERS)' ABSTRACT_OPEN_LAYERS='$$(X16_ENGINE_OPEN_LAYERS)' \
 	  $$(X16_$(1)_PIN) $$(ROUTER_EXE) -exit $$(X16_ENGINE_SCRIPTS)/engine_abstract.tcl > $$(X16_$(1)_DIR)/early/abstract.log 2>&1 \
 	  || { tail -20 $$(X16_$(1)_DIR)/early/abstract.log; exit 1; }
 	@grep '^engine_abstract:' $$(X16_$(1)_DIR)/early/abstract.log
@@ -138,8 +147,8 @@ x16-$(1)-eco:
 
 # HAND-OFF
 # Abstract, netlists, SPEF and GDS from the ECO stage's database, and one
-# Liberty model a corner, each in a session of its own, from a copy of the
-# constraints without driving cells.
+# Liberty model a corner (SS, TT and FF), each in a session of its own, from
+# a copy of the constraints without driving cells.
 x16-$(1)-handoff:
 	@for file in $$(X16_$(1)_RESULTS)/7_eco.odb $$(X16_$(1)_RESULTS)/7_eco.gds $$(X16_$(1)_RESULTS)/7_eco.spef; do \
 	  test -e $$$$file || { echo "x16-$(1)-handoff: no $$$$file"; exit 1; }; \
@@ -152,11 +161,16 @@ x16-$(1)-handoff:
 	sed '/^[[:space:]]*set_driving_cell/d' $$(X16_ENGINE_SDC) > $$(X16_$(1)_HANDOFF)/work/dbf_engine_undriven.sdc
 	@! grep -n set_driving_cell $$(X16_$(1)_HANDOFF)/work/dbf_engine_undriven.sdc
 	ABSTRACT_DATABASE=$$(X16_$(1)_RESULTS)/7_eco.odb ABSTRACT_LEF=$$(X16_$(1)_HANDOFF)/dbf_$(1).lef \
+	  ABSTRACT_OPEN_LAYERS='$$(X16_ENGINE_OPEN_LAYERS)' \
 	  $$(X16_$(1)_PIN) $$(ROUTER_EXE) -exit $$(X16_ENGINE_SCRIPTS)/engine_abstract.tcl > $$(X16_$(1)_HANDOFF)/work/abstract.log 2>&1 \
 	  || { tail -20 $$(X16_$(1)_HANDOFF)/work/abstract.log; exit 1; }
 	@grep '^engine_abstract:' $$(X16_$(1)_HANDOFF)/work/abstract.log
-	@for corner in ss ff; do \
-	  if [ $$$$corner = ss ]; then libs='$$(X16_ENGINE_SLOW_LIBS)'; else libs='$$(X16_ENGINE_FAST_LIBS)'; fi; \
+	@for corner in ss tt ff; do \
+	  case $$$$corner in \
+	    ss) libs='$$(X16_ENGINE_SLOW_LIBS)' ;; \
+	    tt) libs='$$(X16_ENGINE_TYPICAL_LIBS)' ;; \
+	    ff) libs='$$(X16_ENGINE_FAST_LIBS)' ;; \
+	  esac; \
 	  MODEL_CORNER=$$$$corner MODEL_LIBS="$$$$libs" MODEL_DATABASE=$$(X16_$(1)_RESULTS)/7_eco.odb \
 	    MODEL_SDC=$$(X16_$(1)_HANDOFF)/work/dbf_engine_undriven.sdc MODEL_SPEF=$$(X16_$(1)_RESULTS)/7_eco.spef \
 	    MODEL_LIBERTY=$$(X16_$(1)_HANDOFF)/dbf_$(1)_$$$$corner.lib \
@@ -168,11 +182,11 @@ x16-$(1)-handoff:
 
 # Abstract and models into views/x16, to be committed
 x16-$(1)-views:
-	@for view in dbf_$(1).lef dbf_$(1)_ss.lib dbf_$(1)_ff.lib; do \
+	@for view in dbf_$(1).lef dbf_$(1)_ss.lib dbf_$(1)_tt.lib dbf_$(1)_ff.lib; do \
 	  test -e $$(X16_$(1)_HANDOFF)/$$$$view || { echo "x16-$(1)-views: no $$(X16_$(1)_HANDOFF)/$$$$view"; exit 1; }; \
 	done
 	mkdir -p $$(X16_VIEWS_DIR)
-	cd $$(X16_$(1)_HANDOFF) && cp dbf_$(1).lef dbf_$(1)_ss.lib dbf_$(1)_ff.lib $$(X16_VIEWS_DIR)/
+	cd $$(X16_$(1)_HANDOFF) && cp dbf_$(1).lef dbf_$(1)_ss.lib dbf_$(1)_tt.lib dbf_$(1)_ff.lib $$(X16_VIEWS_DIR)/
 
 # INSERTION DELAY
 # From the clk pin to the mean register clock pin at each corner, on the

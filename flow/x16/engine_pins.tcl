@@ -42,9 +42,12 @@ for { set bit 0 } { $bit < 20 } { incr bit } { lappend control "edge_tc0\[$bit\]
 lappend control {scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]}
 
 # PINS BY EDGE
-# Lanes run round the die clockwise from the south-west corner, five
-# on each long edge and three on each short one, each edge's pins in the
-# order that its lanes meet them.
+# Lanes run round the die clockwise from the south-west corner, five on the
+# west and east edges and three on the north and south edges, each edge's
+# pins in the order that its lanes meet them. On the 99.36 x 64.8 um outline
+# the west and east edges take 640 pins each on 644 slots (every second M4
+# track, 0.096 um), the north edge 445 and the south edge 384 on 792 slots
+# (0.217 and 0.251 um apart on average).
 set half [expr { [llength $lane_pins(6)] / 2 }]
 set edges [dict create]
 dict set edges left [concat $lane_pins(0) $lane_pins(1) $lane_pins(2) $lane_pins(3) $lane_pins(4)]

@@ -20,10 +20,12 @@ export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/x16/vedge/synth/dbf_vedge.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/dbf_engine.sdc
 
 # FLOORPLAN
-# The die holds the synthesized cells (3,832 um2) at 60% and stands 91.26 um
-# tall, inside the top's middle band. The core is 1,260 sites by 330 rows.
-export DIE_AREA = 0 0 70.2 91.26
-export CORE_AREA = 1.08 1.08 69.12 90.18
+# The engine takes the middle band's outline that the top plans for it,
+# 99.36 x 64.8 um (6,439 um2), and its synthesized cells (3,820 um2) fill
+# 59.3% of it. The core is inset 1.08 um, 97.2 x 62.64 um (6,089 um2), or
+# 1,800 sites of 0.054 um by 232 rows of 0.27 um.
+export DIE_AREA = 0 0 99.36 64.8
+export CORE_AREA = 1.08 1.08 98.28 63.72
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(ENGINE_SCRIPTS)/engine_pins.tcl
@@ -31,7 +33,9 @@ export PDN_TCL = $(ENGINE_SCRIPTS)/engine_pdn.tcl
 # M5 straps as width, spacing, pitch and offset (um), shared by the grid and
 # the pins, which stand between the straps on the north and south edges.
 export ENGINE_M5_STRAPS = 0.408 0.072 5.4 2.7
-# Signal pins per edge in track pitches of their layer, at least
+# Signal pins per edge in track pitches of their layer, at least. The west
+# and east edges take 640 pins each on M4 at 0.096 um (two tracks), the north
+# edge 445 and the south edge 384 on M5, 0.217 and 0.251 um apart on average.
 export ENGINE_PIN_TRACKS = 2
 
 # PLACEMENT
@@ -53,7 +57,8 @@ export SETUP_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # ROUTING
-# M7 stays free over the engine for the top's straps and wires.
+# Signals stay on M2 to M5, and M6 holds only the supply straps, so that
+# the top routes across the engine on M6 and M7.
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+export MAX_ROUTING_LAYER = M5
 export POST_GLOBAL_ROUTE_TCL = $(ENGINE_SCRIPTS)/engine_post_grt.tcl
