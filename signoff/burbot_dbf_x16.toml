@@ -35,14 +35,14 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "dbf_vedge"
 lef = "views/x16/dbf_vedge.lef"
 gds = "build/x16/vedge/flow/results/asap7/dbf_vedge/base/7_eco.gds"
-lib = { slow = "views/x16/dbf_vedge_ss.lib", fast = "views/x16/dbf_vedge_ff.lib" }
+lib = { slow = "views/x16/dbf_vedge_ss.lib", typical = "views/x16/dbf_vedge_tt.lib", fast = "views/x16/dbf_vedge_ff.lib" }
 report = "build/x16/signoff/dbf_vedge/report.json"
 
 [[macro]]
 name = "dbf_hedge"
 lef = "views/x16/dbf_hedge.lef"
 gds = "build/x16/hedge/flow/results/asap7/dbf_hedge/base/7_eco.gds"
-lib = { slow = "views/x16/dbf_hedge_ss.lib", fast = "views/x16/dbf_hedge_ff.lib" }
+lib = { slow = "views/x16/dbf_hedge_ss.lib", typical = "views/x16/dbf_hedge_tt.lib", fast = "views/x16/dbf_hedge_ff.lib" }
 report = "build/x16/signoff/dbf_hedge/report.json"
 
 # SCAN

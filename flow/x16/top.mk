@@ -233,7 +233,12 @@ x16-top-ir:
 
 # ECO STAGE
 # The released ECO script on the top's routed database, with the engines'
-# models at both corners; the GDS merge takes the engines' GDS.
+# models at both corners; the GDS merge takes the engines' GDS. A repair
+# round needs a route without violations, so a layout routed with its
+# violations left in is passed with ECO_ROUNDS=0. The script then writes the
+# routed database out as it is and fails on the endpoints that still miss;
+# the merge is made all the same, so that the layout can be looked at, and
+# the target fails after it.
 X16_TOP_ECO_INPUT = $(X16_TOP_RESULTS)/6_final.odb
 X16_TOP_ECO_OUTPUT = $(X16_TOP_RESULTS)/7_eco
 X16_TOP_ECO_LOG = $(X16_TOP_LOGS)/7_eco.log
@@ -243,20 +248,27 @@ X16_TOP_ECO_STAMP = $(X16_TOP_ECO_OUTPUT).inputs
 x16-top-eco:
 	@test -e $(X16_TOP_ECO_INPUT) || { echo "x16-top-eco: no routed database in $(X16_TOP_RESULTS)"; exit 1; }
 	@mkdir -p $(X16_TOP_LOGS)
-	@ECO_DATABASE=$(X16_TOP_ECO_INPUT) ECO_OUTPUT=$(X16_TOP_ECO_OUTPUT) ECO_SDC=$(ECO_SDC) \
+	@rm -f $(foreach suffix,odb def v spef gds,$(X16_TOP_ECO_OUTPUT).$(suffix))
+	@status=0; ECO_DATABASE=$(X16_TOP_ECO_INPUT) ECO_OUTPUT=$(X16_TOP_ECO_OUTPUT) ECO_SDC=$(ECO_SDC) \
 	  ECO_SPEF=$(X16_TOP_RESULTS)/6_final.spef \
 	  ECO_SLOW_LIBS='$(X16_TOP_SLOW_LIBS)' ECO_FAST_LIBS='$(X16_TOP_FAST_LIBS)' \
 	  ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_THREADS=$(X16_TOP_CORES) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
-	  $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/flow/eco.tcl > $(X16_TOP_ECO_LOG) 2>&1 || { tail -20 $(X16_TOP_ECO_LOG); exit 1; }
-	@grep '^eco.tcl:' $(X16_TOP_ECO_LOG)
-	@test -e $(X16_TOP_ECO_LAYER_TECH) || { echo "x16-top-eco: no $(X16_TOP_ECO_LAYER_TECH), run the flow's gds step first"; exit 1; }
-	@for file in $(X16_TOP_ENGINE_GDS); do test -e $$file || { echo "x16-top-eco: no engine GDS $$file"; exit 1; }; done
-	@GDS_ALLOW_EMPTY='fakeram.*' $(X16_TOP_PIN) klayout -zz -rd design_name=burbot_dbf -rd in_def=$(X16_TOP_ECO_OUTPUT).def \
-	  -rd in_files='$(ECO_GDS_FILES) $(X16_TOP_ENGINE_GDS)' -rd seal_file= -rd out_file=$(X16_TOP_ECO_OUTPUT).gds \
-	  -rd tech_file=$(X16_TOP_ECO_LAYER_TECH) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(X16_TOP_LOGS)/7_eco_gds.log 2>&1 \
-	  || { tail -20 $(X16_TOP_LOGS)/7_eco_gds.log; exit 1; }
+	  $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/flow/eco.tcl > $(X16_TOP_ECO_LOG) 2>&1 || status=$$?; \
+	  grep '^eco.tcl:' $(X16_TOP_ECO_LOG); \
+	  test -e $(X16_TOP_ECO_OUTPUT).def || { tail -20 $(X16_TOP_ECO_LOG); exit 1; }; \
+	  test -e $(X16_TOP_ECO_LAYER_TECH) || { echo "x16-top-eco: no $(X16_TOP_ECO_LAYER_TECH), run the flow's gds step first"; exit 1; }; \
+	  for file in $(X16_TOP_ENGINE_GDS); do test -e $$file || { echo "x16-top-eco: no engine GDS $$file"; exit 1; }; done; \
+	  GDS_ALLOW_EMPTY='fakeram.*' $(X16_TOP_PIN) klayout -zz -rd design_name=burbot_dbf -rd in_def=$(X16_TOP_ECO_OUTPUT).def \
+	    -rd in_files='$(ECO_GDS_FILES) $(X16_TOP_ENGINE_GDS)' -rd seal_file= -rd out_file=$(X16_TOP_ECO_OUTPUT).gds \
+	    -rd tech_file=$(X16_TOP_ECO_LAYER_TECH) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(X16_TOP_LOGS)/7_eco_gds.log 2>&1 \
+	    || { tail -20 $(X16_TOP_LOGS)/7_eco_gds.log; exit 1; }; \
+	  if [ $$status -ne 0 ]; then \
+	    grep -i 'error' $(X16_TOP_ECO_LOG) | tail -3; \
+	    echo "x16-top-eco: the ECO stage failed (exit $$status); $(X16_TOP_ECO_OUTPUT).* are written and merged for inspection"; \
+	    exit $$status; \
+	  fi
 
 x16-top-eco-stage:
 	@hash="$$(cat $(X16_TOP_ECO_INPUT) $(X16_TOP_RESULTS)/6_final.spef $(PROJECT_ROOT)/flow/eco.tcl $(ECO_SDC) $(X16_TOP_ENGINE_GDS) | sha256sum | cut -c1-64) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS)"; \

@@ -39,15 +39,12 @@ foreach name $engine_names {
 }
 
 # ENGINE PLACEMENT
-# West to east the band holds the strength unit and the west half of the
-# vertical windows, the vertical engine, the east half of the vertical
-# windows and the west half of the horizontal windows with the transposer
-# between them, the horizontal engine, and the east half of the horizontal
-# windows. The input and output skids keep the band's margins at the pins.
-# The strength unit shares the first gap, so it is the widest. The three
-# shares of the free width can be given in X16_WINDOW_SHARE for a trial
-# ("0.0 1.0 0.0" puts the engines at the band's ends).
-set window_share {0.37 0.33 0.30}
+# The engines stand at the band's ends, next to the input and output skids
+# in the margins, so that the window buffer lies in one block between them
+# and its wires pass above and below each engine. The three shares of the
+# free width can be given in X16_WINDOW_SHARE for a trial ("0.37 0.33 0.30"
+# splits the windows round each engine as in the first floorplan).
+set window_share {0.0 1.0 0.0}
 if { [info exists ::env(X16_WINDOW_SHARE)] } {
   set window_share $::env(X16_WINDOW_SHARE)
 }
@@ -78,6 +75,116 @@ foreach name $engine_names {
   odb::dbBlockage_create $block \
     [expr { round(($lx - $engine_halo) * $dbu) }] [expr { round(max($core_ly, $ly - $engine_halo) * $dbu) }] \
     [expr { round(($ux + $engine_halo) * $dbu) }] [expr { round(min($core_uy, $uy + $engine_halo) * $dbu) }]
+}
+
+# OUTPUT SKID FENCE
+# The east margin holds the output skid alone. Left open, the placer filled
+# it with the above-row store's write select and strips and the SRAM
+# wrappers' registers, and their wires to the SRAM pins crossed the
+# horizontal engine's width, where only M6 over the bands and the rows
+# beside the engine pass (3,440 nets against 2,533 tracks at x = 309.5 um).
+# The fence takes the skid's registers and every unnamed gate that only
+# feeds them or is only fed by them. It stands clear of the end caps where
+# the rows break at the engine and the SRAMs, and of the core edge.
+proc skid_signal_nets { inst direction } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    if { ($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal]) } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc skid_inside { net direction } {
+  upvar #0 skid_member member
+  foreach iterm [$net getITerms] {
+    if { ($direction eq "sinks" && [$iterm isInputSignal]) || ($direction eq "driver" && [$iterm isOutputSignal]) } {
+      if { ![info exists member([[$iterm getInst] getId])] } {
+        return 0
+      }
+    }
+  }
+  if { $direction eq "driver" && [llength [$net getBTerms]] > 0 } {
+    return 0
+  }
+  return 1
+}
+
+set skid_fence 1
+if { [info exists ::env(X16_SKID_FENCE)] } {
+  set skid_fence $::env(X16_SKID_FENCE)
+}
+if { $skid_fence } {
+  array unset ::skid_member
+  set queue {}
+  foreach inst [$block getInsts] {
+    if { [string match {u_out_port[./]*} [$inst getName]] } {
+      set ::skid_member([$inst getId]) 1
+      lappend queue $inst
+    }
+  }
+  set skid_named [llength $queue]
+  while { [llength $queue] > 0 } {
+    set next {}
+    foreach inst $queue {
+      foreach net [concat [skid_signal_nets $inst in] [skid_signal_nets $inst out]] {
+        foreach iterm [$net getITerms] {
+          set other [$iterm getInst]
+          if { [info exists ::skid_member([$other getId])] || [string match {u_*} [$other getName]] \
+            || [[$other getMaster] isBlock] } {
+            continue
+          }
+          set outputs [skid_signal_nets $other out]
+          set inputs [skid_signal_nets $other in]
+          set fed_only 1
+          foreach output $outputs {
+            if { ![skid_inside $output sinks] } {
+              set fed_only 0
+              break
+            }
+          }
+          set feeds_only 1
+          foreach input $inputs {
+            if { ![skid_inside $input driver] } {
+              set feeds_only 0
+              break
+            }
+          }
+          if { ([llength $outputs] > 0 && $fed_only) || ([llength $inputs] > 0 && $feeds_only) } {
+            set ::skid_member([$other getId]) 1
+            lappend next $other
+          }
+        }
+      }
+    }
+    set queue $next
+  }
+
+  set fence_lx [snap_x [expr { max([lindex $engine_box(u_hedge) 2], $band_ux) + [lindex $::env(MACRO_PLACE_HALO) 0] + 1.5 }]]
+  set fence_ux [snap_x [expr { $core_ux - $fence_inset }]]
+  set fence_ly [expr { $core_ly + ceil($fence_inset / $row_height) * $row_height }]
+  set fence_uy [expr { $core_ly + floor(($core_uy - $core_ly - $fence_inset) / $row_height) * $row_height }]
+  set region [odb::dbRegion_create $block output_skid_fence]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr { round($fence_lx * $dbu) }] [expr { round($fence_ly * $dbu) }] \
+    [expr { round($fence_ux * $dbu) }] [expr { round($fence_uy * $dbu) }]
+  set group [odb::dbGroup_create $region output_skid_fence]
+  set skid_area 0.0
+  foreach inst [$block getInsts] {
+    if { [info exists ::skid_member([$inst getId])] } {
+      $group addInst $inst
+      set skid_master [$inst getMaster]
+      set skid_area [expr { $skid_area + [$skid_master getWidth] * [$skid_master getHeight] / double($dbu * $dbu) }]
+    }
+  }
+  set fence_area [expr { ($fence_ux - $fence_lx) * ($fence_uy - $fence_ly) }]
+  puts [format "top_floorplan: output skid fence (%.2f, %.2f) to (%.2f, %.2f), %d cells (%d named), %.0f um2, %.1f%% of the fence" \
+    $fence_lx $fence_ly $fence_ux $fence_uy [array size ::skid_member] $skid_named $skid_area [expr { 100.0 * $skid_area / $fence_area }]]
 }
 
 # UTILIZATION WITH ENGINES
