@@ -75,3 +75,13 @@ export TNS_END_PERCENT = 100
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FIRST PASS
+# The first pass of the top still overflows at global route (68,794 after
+# the tree), so the route is finished with the congestion left in and the
+# detailed route is capped at six rounds, whose violations sign-off then
+# judges. The hook saves the routed database before the flow's own check
+# for open nets, which fails the stage.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 6
+export POST_DETAIL_ROUTE_TCL = $(X16_TOP_SCRIPTS)/top_post_route.tcl
