@@ -146,16 +146,18 @@ x16-top-route: x16-top-inputs
 
 # A route that leaves open nets fails the flow's route stage after the hook
 # has saved its database. The first pass is then taken on through fill,
-# the final stage and the GDS merge, its wires are extracted with the
+# the final stage (whose report keeps no parasitics while the route has
+# shorts) and the GDS merge, its wires are extracted with the
 # faults only warned of, and the ECO stage writes the layout out without
 # repair rounds. The target still fails where the route or the timing does.
-X16_TOP_FIRST_PASS_STEPS = do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds-merged
 x16-top-final: x16-top-inputs
 	@status=0; $(X16_TOP_ORFS) finish || status=$$?; \
 	  if [ $$status -ne 0 ]; then \
 	    test -e $(X16_TOP_RESULTS)/5_2_route.odb || exit $$status; \
 	    echo "x16-top-final: the route failed its own check; taking the saved route on as a first pass"; \
-	    $(X16_TOP_ORFS) $(X16_TOP_FIRST_PASS_STEPS) || exit 1; \
+	    $(X16_TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc || exit 1; \
+	    $(X16_TOP_ORFS) do-finish || test -e $(X16_TOP_RESULTS)/6_final.odb || exit 1; \
+	    $(X16_TOP_ORFS) do-gds-merged || exit 1; \
 	    EXTRACT_THREADS=$(X16_TOP_CORES) EXTRACT_DATABASE=$(X16_TOP_RESULTS)/6_final.odb \
 	      EXTRACT_RC_TCL=$(PLATFORM_DIR)/setRC.tcl EXTRACT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	      EXTRACT_SPEF=$(X16_TOP_RESULTS)/6_final.spef \
