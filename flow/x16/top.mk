@@ -161,7 +161,7 @@ x16-top-final: x16-top-inputs
 	    EXTRACT_THREADS=$(X16_TOP_CORES) EXTRACT_DATABASE=$(X16_TOP_RESULTS)/6_final.odb \
 	      EXTRACT_RC_TCL=$(PLATFORM_DIR)/setRC.tcl EXTRACT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	      EXTRACT_SPEF=$(X16_TOP_RESULTS)/6_final.spef \
-	      $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(X16_TOP_SCRIPTS)/top_extract.tcl > $(X16_TOP_BUILD)/extract.log 2>&1 \
+	      $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(X16_TOP_FLOW)/top_extract.tcl > $(X16_TOP_BUILD)/extract.log 2>&1 \
 	      || { tail -20 $(X16_TOP_BUILD)/extract.log; exit 1; }; \
 	  fi; \
 	  rounds=; if [ $$status -ne 0 ]; then rounds=ECO_ROUNDS=0; fi; \
