@@ -860,6 +860,99 @@ die is 362 x 226 um and the core 359.84 x 223.84 um (80,547 um2, 829 rows),
 which the three netlists fill to 59.9%. Each engine's footprint holds its
 own cells at 60%, and the top starts at 60% around the engines and SRAMs.
 
+Engine boundary
+~~~~~~~~~~~~~~~
+
+Each engine's inputs go straight into its read registers and its results
+leave its result registers, so the boundary splits the read-select and
+write-select paths of the window buffer. The budgets are taken from those
+paths in the 24-channel part's routed layout at 4 lanes (Release 1.1),
+with one mux level of about 45 ps added per factor of four in lanes for the
+wider selects and their wires. They count from the mean clock arrival at
+the registers, as the port budgets do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Input or output delay, max (ps)
+     - Min (ps)
+     - Left inside the engine at SS (ps)
+   * - ``edge_p``, ``edge_q``
+     - 300
+     - 10
+     - 391 less setup
+   * - edge record (``edge_valid``, ``edge_chroma``, ``edge_pass``,
+       ``edge_bs``, ``edge_tc0``, ``edge_alpha``, ``edge_beta``)
+     - 225
+     - 10
+     - 466 less setup, for the lane decisions
+   * - ``result_p``, ``result_q``
+     - 400
+     - 0
+     - 291 from the clock to the pin
+
+In shift mode every port has 4 ns, as at the top. The top's side of the
+split needs its read selects within 300 ps and its write groups, output
+skid and SRAM staging within 400 ps of an engine's pins. At 1.1's figures
+the write side took 446 to 520 ps behind the engine, so the flat timing run
+across the hierarchy is the judge of the split.
+
+The engine's die is 99.36 x 64.8 um (core 97.2 x 62.64 um), which its
+3,820 um2 of synthesized cells fill to 59.3%. Its signals route on M2 to
+M5. Its M6 carries only the grid's straps, which are its supply pins, so
+the top routes over an engine on M6 and M7. The 2,109 signal pins run round
+the die by lane, clockwise from the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Contents
+     - Pins
+     - Least pitch (um)
+   * - west
+     - M4
+     - lanes 0 to 4
+     - 640
+     - 0.096
+   * - north
+     - M5
+     - lanes 5 to 7, clock, reset, test and scan pins, edge record
+     - 445
+     - 0.096
+   * - east
+     - M4
+     - lanes 8 to 12
+     - 640
+     - 0.096
+   * - south
+     - M5
+     - lanes 13 to 15
+     - 384
+     - 0.192
+
+Each engine's clock pin is tapped from the top's tree early by the
+engine's own insertion delay (about 126 to 129 ps at SS and 79 to 81 ps
+at FF), so that its registers line up with the window registers.
+
+Power and scan
+~~~~~~~~~~~~~~
+
+The SoC is taken to land bumps for each rail on the M7 straps on a 50 um
+grid, at x = 31 + 50i (seven columns) and y = 13 + 50j (five rows), so no
+core edge lies more than 12 um beyond a row. The top's grid is the
+24-channel part's, its M6 straps shifted to cross those rows, and its M7
+straps land on each engine's M6 supply straps. The part's static drop per
+rail is the top's drop under an engine plus that engine's own worst drop,
+against 3%.
+
+The 32 scan chains stay on the same ports, one of them for the
+``axi_clk`` flops. Chains 0 to 7 each start with one engine chain (about
+625 flops) and continue through top flops, and every chain stays within
+1,500 flops.
+
 Test
 ----
 
