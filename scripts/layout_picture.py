@@ -153,11 +153,14 @@ count = len(names)
 physical = re.compile(r"^(FILLER|TAP|PHY_EDGE_ROW)")
 clock_or_buffer = re.compile(r"^(clkbuf|rebuffer|hold|input|output|load_slew|wire|remap|test_mode_buffer|sram_clock|axi_clk_delay)\d*")
 macro = np.array([master.startswith("fakeram") for master in masters])
+# Hardened engines of the 96-channel part are drawn as blocks in their
+# unit's colour; the flat part has none.
+block = np.array([master in ("dbf_vedge", "dbf_hedge") for master in masters])
 label = np.full(count, -1, dtype=np.int64)
 shown = np.zeros(count, dtype=bool)
 buffer = np.zeros(count, dtype=bool)
 for index, name in enumerate(names):
-    if macro[index] or physical.match(name):
+    if macro[index] or block[index] or physical.match(name):
         continue
     shown[index] = True
     prefix = re.split(r"[./\\]", name, maxsplit=1)[0]
@@ -201,7 +204,8 @@ unit[buffer] = other
 unassigned = int(((label < 0) & shown & ~buffer).sum())
 
 # PICTURE GEOMETRY
-um_per_px = 0.3
+# A small die (a hardened engine) is drawn finer, so that the legend fits.
+um_per_px = 0.3 if die[2] - die[0] >= 300 else (die[2] - die[0]) / 1100
 margin = 20
 die_width_px = int(round((die[2] - die[0]) / um_per_px))
 die_height_px = int(round((die[3] - die[1]) / um_per_px))
@@ -306,6 +310,18 @@ for index in np.nonzero(macro)[0]:
         for offset, text in zip((-16, 0, 16), lines):
             draw_text(text, centre_x, centre_y + offset, 11, "#202020", centre=True)
 
+# HARDENED BLOCKS
+block_names = {"dbf_vedge": ("vertical", "engine"), "dbf_hedge": ("horizontal", "engine")}
+for index in np.nonzero(block)[0]:
+    x0, y0 = to_px(boxes[index, 0], boxes[index, 3])
+    x1, y1 = to_px(boxes[index, 2], boxes[index, 1])
+    fill_box(x0, y0, x1, y1, dict((name, colour) for name, _, colour in units)[names[index]]
+             if names[index] in unit_index else "#808080", 0.85)
+    outline_box(x0, y0, x1, y1, "#202020")
+    centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
+    for offset, text in zip((-16, 0, 16), block_names[masters[index]] + (names[index],)):
+        draw_text(text, centre_x, centre_y + offset, 12, "#ffffff", centre=True)
+
 # DIE OUTLINE AND PINS
 outline_box(margin - 1, margin - 1, margin + die_width_px + 1, margin + die_height_px + 1, "#404040", 1)
 pin_length = 10
@@ -369,5 +385,5 @@ with open(png_path, "wb") as png:
     png.write(chunk(b"IDAT", zlib.compress(raw, 9)))
     png.write(chunk(b"IEND", b""))
 
-print(f"layout_picture: {int(shown.sum())} cells, {int(macro.sum())} macros, {len(pins)} pins, "
+print(f"layout_picture: {int(shown.sum())} cells, {int(macro.sum())} macros, {int(block.sum())} blocks, {len(pins)} pins, "
       f"{unassigned} gates without a unit, {width} x {height} px")
