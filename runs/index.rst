@@ -180,3 +180,41 @@ follows the table.
      - 0
      - 0
      - 42,514
+   * - r15 96-channel part, first synthesis of each level
+     - c177cc8 (``DBF_LANES=16``)
+     - synthesis
+     - top 82,261, engines 31,114 and 31,024
+     - -160.7 (top), -48.3, -50.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 48,221 (all three)
+   * - r16 96-channel part, engines (second version, build C)
+     - c177cc8, layout of 3811c64
+     - GDS, ECO stage, sign-off (FAIL: lock, control mutants)
+     - 31,509 and 31,467 synthesized
+     - +28.4 and +30.2 (sign-off)
+     - 0
+     - +5.8 and +6.4 (sign-off)
+     - 0
+     - 0
+     - 3,820 and 3,806
+   * - r16 96-channel part, top, first routed pass
+     - c177cc8, layout of a12f0c0
+     - GDS, ECO stage without rounds, sign-off (FAIL, 11 checks)
+     - 82,223 synthesized, 109,143 placed
+     - -216.5 (sign-off)
+     - -44.8
+     - -60.4 (sign-off, SS)
+     - 68,794 (after the tree)
+     - 3,342 (sign-off), 5 open nets
+     - 40,585
+
+The 96-channel part's records are ``r15_x16_first_synthesis.rst``,
+``x16_budgets.rst`` (engine boundary budgets from Release 1.1's selects),
+``x16_engines.rst`` (both engine versions), ``x16_first_place.rst``,
+``x16_top_route.rst`` and ``x16_top_route2.rst`` (the top to global route
+and through detailed routing), ``x16_bench.rst`` (the bench at 16 lanes),
+``x16_hold_buffers.rst`` (hold buffers by endpoint class, 1.0 to 1.1) and
+``r16_x16_first_pass.rst``.
