@@ -266,3 +266,78 @@ unknown.
      - minor
      - Timed by sign-off's gating checks at the slow and fast corners.
      - Sign-off slack (gating setup and hold)
+
+Review of the 96-channel part's plan
+------------------------------------
+
+The plan for the 96-channel part (the same RTL at 16 lanes, built as a top
+with two hardened engines) was reviewed before it was built, from the
+requirements, the whole plan, the locked limits and the released project.
+The review looked for what makes the 16-lane part fail in operation, at
+limits and mode changes, or against its budgets, and stopped at four
+serious faults. The plan was changed for each. The last column gives the
+test or run that covers the row and its outcome in the first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and outcome
+   * - D1
+     - One flat level does not fit: 16 lanes gave 141,566 cells at the
+       first synthesis, about 134,000 after the window cuts, against the
+       110,000 cells that sign-off handles in one level on the build
+       machine.
+     - serious
+     - The engines are hardened blocks (``dbf_vedge``, ``dbf_hedge``),
+       instantiated with no parameter override, and the top keeps the
+       rest. Their boundary budgets stand in the specification, and a flat
+       timing run across the hierarchy checks them.
+     - First synthesis (run r15): top 82,261 cells, engines 31,114 and
+       31,024, each under 110,000. ``signoff run`` ran at every level in
+       both modes (run r16). ``make x16-flat-timing`` fails: -214.0 ps of
+       setup at SS, the edge record reaching the engines about 395 ps
+       after its 225 ps budget and the horizontal engine's results 37 ps
+       late, so the split is not yet met in this layout.
+   * - D2
+     - Static drop: twice 1.1's power on 1.1's grid, on a die whose north
+       edge lies about 47 um past the last bump row, and sign-off judges
+       each level alone.
+     - serious
+     - A power estimate scaled from 1.1's breakdown, bump rows stated for
+       the new outline (50 um grid at y = 13 to 213 um, no core edge more
+       than 12 um beyond a row), IR on the first placed layout, and an own
+       script that adds the levels' drops.
+     - Placed estimate (``runs/x16_first_place.rst``): 2.3 to 2.6% at the
+       top before the engines' own drop. Sign-off ``ir`` (run r16): engines
+       0.34% and 0.26%, top 3.11% (VDD) and 3.06% (VSS), worst at the
+       horizontal engine. ``make x16-summed-drop`` fails there: 3.36% and
+       3.32%; at the vertical engine 0.84% and 0.95%.
+   * - D3
+     - The per-lane-group copies that 16 lanes may need, done plainly in
+       the shared RTL, move the released part's netlist.
+     - serious
+     - Copies are sized by ``LANES / 4``, and the released part's
+       synthesized netlist and routed DEF are held to 1.1's.
+     - ``make compare-released`` (in CI): netlist and routed DEF equal to
+       1.1's digests, seen to fail on a changed byte. Placed timing of the
+       read and write selects at 16 lanes was ruled by wires (-308.8 and
+       -346.4 ps placed, -78.0 and -28.1 ps after the tree,
+       ``runs/x16_first_place.rst``), so no copy was added.
+   * - D4
+     - The locked bench's ROI class fetch case is timed for 4 lanes; at 16
+       lanes the fetch misses the map write, the collision guard goes
+       untested and the bank-select mutant survives.
+     - serious
+     - The case takes its pause from ``LANES_DEFAULT`` (96 cycles at 4
+       lanes, 363 at 16), and no check is dropped.
+     - Trace in ``runs/x16_bench.rst``: the fetch meets a bank-3 write at
+       4 and 16 lanes, and at 16 lanes the guard delays a fetch of word 3.
+       Mutants at 16 lanes 26 of 30 and 18 of 20, the bank-select mutant
+       caught. The ``lock`` check now fails, since the bench differs from
+       the locked copy and the sign-off command refuses a pending row for
+       the lock.
