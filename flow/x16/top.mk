@@ -1,9 +1,10 @@
 # 96-CHANNEL PART, TOP LEVEL
 # The top (module burbot_dbf at 16 lanes) holds the 36 SRAMs and everything
 # but the two edge engines, which it places as hardened blocks. It builds in
-# build/x16/top on the cores and threads below.
-X16_TOP_CPUS ?= 8-11
-X16_TOP_CORES ?= 4
+# build/x16/top on the cores and threads below. The first routed pass was
+# made at 8 threads, at which the layout repeats.
+X16_TOP_CPUS ?= 4-11
+X16_TOP_CORES ?= 8
 X16_TOP_PIN = $(if $(X16_TOP_CPUS),taskset -c $(X16_TOP_CPUS))
 X16_TOP_BUILD = $(BUILD)/x16/top
 X16_TOP_FLOW = $(PROJECT_ROOT)/flow/x16
