@@ -86,7 +86,12 @@ The top's whole run lost its ``drc`` check (``there is no file ...
 of the top's final target whose recipe calls make, and were rebuilt from
 ``6_1_fill.odb`` by the same steps (databases of the same size as
 before). ``drc`` was then run alone on the rebuilt GDS (``--only drc``,
-``build/x16/signoff/burbot_dbf_x16_drc``), see below.
+``build/x16/signoff/burbot_dbf_x16_drc``, 1,290 s): FAIL, the GDS matches
+the database, and the deck finds 1,337 markers in 8 rules::
+
+    fail rule/V6.S.1-2-3: 1251 of 'Min. spacing between V6 : 45nm' at (150.38, 126.10)
+    fail rule/M4.S.2: 50 of 'Min. horizontal spacing between M4 : 40nm'
+    fail rule/M5.S.2: 12, M6.S.2: 8, V4.S.1-2-3: 5, V5.S.1-2-3: 4, M7.S.2: 4, M2.S.6: 3
 
 Top misses, from the report::
 
