@@ -892,7 +892,11 @@ the registers, as the port budgets do.
      - 0
      - 291 from the clock to the pin
 
-In shift mode every port has 4 ns, as at the top. The top's side of the
+An engine's results change only at an edge at which its read stage holds
+a valid read, or while reset is asserted. At every other edge they keep
+their values, since the result registers load through a clock gate, so
+results stay steady between reads. In shift mode every port has 4 ns, as at
+the top. The top's side of the
 split needs its read selects within 300 ps and its write groups, output
 skid and SRAM staging within 400 ps of an engine's pins. At 1.1's figures
 the write side took 446 to 520 ps behind the engine, so the flat timing run

@@ -26,6 +26,16 @@ sdc = ["constraints/dbf_engine.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# ENGINE BENCH
+# The top reads the results only in the cycles that its pipeline marks, so
+# this bench drives the engine at its own ports.
+[[extra_bench]]
+top = "engine_tb"
+files = ["tests/engine_tb.sv"]
+defines = ["DBF_HEDGE"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
