@@ -251,5 +251,7 @@ Not run or not finished
   views) reached the detailed route with 194,068 violations after six
   rounds and stopped at the final report; it is not the layout judged here.
 * The vedge's whole run on its final layout (its partial run is above).
-* The engines' own bench for their control mutants (see
-  ``signoff/pending``).
+* The engines' whole runs with their own bench: that bench was added
+  after them (``runs/x16_engine_bench.rst``), and a partial run of design,
+  bench, coverage and mutants with it gives 30 of 30 and 18 of 19 in both
+  engines.
