@@ -45,6 +45,17 @@ gds = "build/x16/hedge/flow/results/asap7/dbf_hedge/base/7_eco.gds"
 lib = { slow = "views/x16/dbf_hedge_ss.lib", typical = "views/x16/dbf_hedge_tt.lib", fast = "views/x16/dbf_hedge_ff.lib" }
 report = "build/x16/signoff/dbf_hedge/report.json"
 
+# ROI FETCH CASE AT 16 LANES
+# The design's bench is held as released in 1.0, and its ROI fetch case
+# puts the fetch on a map write in the 4-lane schedule only. This copy of
+# it, written by scripts/roi_bench.py, derives that case's sample pause
+# from the lane count; only the filter run differs from the bench's.
+[[extra_bench]]
+top = "burbot_dbf_roi_tb"
+files = ["model/dbf_model_pkg.sv", "tb/dbf_stimulus_pkg.sv", "tests/burbot_dbf_roi_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=filter +seed=4"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

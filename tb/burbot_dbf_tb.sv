@@ -1098,9 +1098,7 @@ module burbot_dbf_tb;
   endtask
 
   task automatic test_filter();
-    localparam int PAIR_CYCLES = 192 / dbf_pkg::LANES_DEFAULT;
-    localparam int ROI_FETCH_CYCLE = 62 + 115 * PAIR_CYCLES / 4;  // cycle of the map, without the pause
-    localparam int ROI_FETCH_PAUSE = 64 + ((2 - 64 - ROI_FETCH_CYCLE) % 384 + 384) % 384;
+    localparam int ROI_FETCH_PAUSE = 96;
     dbf_frame frame;
     dbf_offset_set_t set;
 
@@ -1234,13 +1232,10 @@ module burbot_dbf_tb;
 
     // Class word fetch meeting a map write
     // The enhancement layer fetches its third class word while the map of this large frame is still
-    // being written. The map writes bank 3, which holds word 3, every 128 cycles, and the fetch
-    // follows a take, which keeps to the three-cycle slot ring, so the fetch can meet such a write
-    // only at cycles 386, 770, 1154 and 1538 of the map. With the start aligned to the slot and
-    // axi_clk phases, the sample pause after eight pairs puts the fetch on one: word 47 at 4 lanes,
-    // word 23 at 16. The pause is at least 64 cycles, so that the takes have stopped before the
-    // samples resume. The fetch cycle was traced on the RTL at 4 and 16 lanes. The frame before
-    // leaves class 0 in word 3, where this frame has class 3.
+    // being written. With the start aligned to the slot and axi_clk phases, the sample pause after
+    // eight pairs puts that fetch in the cycle in which word 47 goes to the bank that also holds
+    // word 3. The pause was traced on the RTL. The frame before leaves class 0 in word 3, where
+    // this frame has class 3.
     output_stall_percent = 0;
     frame = new_frame(4, 32);
     clear_regions(frame);

@@ -1,8 +1,9 @@
 # CI OF THE 96-CHANNEL PART
-# The bench at 16 lanes, every level through detailed routing, sign-off's
-# early check on each level's placed layout, equivalence of each level, and
-# the released part held to Release 1.1.
-X16_CI_STEPS = compare-released x16-bench-signoff x16-engines-final x16-early-vedge x16-early-hedge \
+# The extra bench held to its generator, the bench at 16 lanes, every
+# level through detailed routing, sign-off's early check on each level's
+# placed layout, equivalence of each level, and the released part held to
+# Release 1.1.
+X16_CI_STEPS = compare-released x16-roi-bench-check x16-bench-signoff x16-engines-final x16-early-vedge x16-early-hedge \
   x16-top-route x16-early-top x16-equivalence
 
 X16_CI_DIR = $(BUILD)/x16/ci
@@ -14,7 +15,15 @@ X16_EARLY_CONFIG_vedge = signoff/dbf_vedge.toml
 X16_EARLY_CONFIG_hedge = signoff/dbf_hedge.toml
 X16_EARLY_CONFIG_top = signoff/burbot_dbf_x16.toml
 
-.PHONY: x16-bench-signoff x16-engines-final x16-early-vedge x16-early-hedge x16-early-top x16-ci
+.PHONY: x16-roi-bench x16-roi-bench-check x16-bench-signoff x16-engines-final x16-early-vedge x16-early-hedge x16-early-top x16-ci
+
+# The extra bench of the 96-channel part is written from the design's
+# bench; CI holds the committed copy to what the script writes.
+x16-roi-bench:
+	python3 $(PROJECT_ROOT)/scripts/roi_bench.py
+
+x16-roi-bench-check:
+	python3 $(PROJECT_ROOT)/scripts/roi_bench.py --check
 
 x16-bench-signoff:
 	cd $(PROJECT_ROOT) && signoff run $(X16_EARLY_CONFIG_top) --only lock,design,bench,coverage,mutants --out $(X16_BENCH_OUT)
