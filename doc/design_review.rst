@@ -334,10 +334,16 @@ test or run that covers the row and its outcome in the first full pass.
        untested and the bank-select mutant survives.
      - serious
      - The case takes its pause from ``LANES_DEFAULT`` (96 cycles at 4
-       lanes, 363 at 16), and no check is dropped.
+       lanes, 363 at 16), and no check is dropped. The design's bench is
+       held as released in 1.0, and the sign-off command refuses a pending
+       row for the lock, so the derived case runs from a copy of the bench
+       (``tests/burbot_dbf_roi_tb.sv``, written by ``scripts/roi_bench.py``,
+       which differs only in that pause) as the 96-channel top's extra
+       bench, on the filter run alone.
      - Trace in ``runs/x16_bench.rst``: the fetch meets a bank-3 write at
        4 and 16 lanes, and at 16 lanes the guard delays a fetch of word 3.
-       Mutants at 16 lanes 26 of 30 and 18 of 20, the bank-select mutant
-       caught. The ``lock`` check now fails, since the bench differs from
-       the locked copy and the sign-off command refuses a pending row for
-       the lock.
+       Mutants at 16 lanes with the extra bench (run r17): 26 of 30 and 18
+       of 20; the bank-select mutant (``rtl/dbf_roi.sv:249``,
+       ``read_here``) is caught by the extra bench's filter run only, so
+       the design's bench alone gives 17 of 20, and sign-off counts an
+       extra bench outside a release only. ``lock`` passes.

@@ -40,15 +40,15 @@ dbf_vedge,bench_lanes,16
 dbf_vedge,bench_pair_cycles,12
 dbf_vedge,bench_workload_end_ns,5088
 dbf_vedge,bench_workload_start_ns,3550
-dbf_vedge,cell_area_um2,4337.04
+dbf_vedge,cell_area_um2,4388.49
 dbf_vedge,core_area_um2,6088.61
 dbf_vedge,die_area_um2,6438.53
 dbf_vedge,excepted_endpoints,0
 dbf_vedge,exceptions,4
-dbf_vedge,hold_slack_ns,0.000103
+dbf_vedge,hold_slack_ns,0.005837
 dbf_vedge,period_ns,0.712
-dbf_vedge,power_mw,28.7491
-dbf_vedge,setup_slack_ns,0.029562
+dbf_vedge,power_mw,29.5249
+dbf_vedge,setup_slack_ns,0.028402
 dbf_vedge,synth_cells,31509
 dbf_vedge,timed_endpoints,12046
-dbf_vedge,wire_length_um,148737
+dbf_vedge,wire_length_um,151818
