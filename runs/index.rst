@@ -210,11 +210,21 @@ follows the table.
      - 68,794 (after the tree)
      - 3,342 (sign-off), 5 open nets
      - 40,585
+   * - r17 96-channel part, every level again on the r16 layouts
+     - c177cc8, layouts of 3811c64 and a12f0c0 (runs at c3e426f and 033be4d)
+     - sign-off of each level with the locked bench (engines PASS, top OPEN)
+     - 31,509 and 31,467; 82,223 synthesized
+     - +28.4 and +30.2; -216.5 (sign-off)
+     - 0 and 0; -44.8
+     - +5.8 and +6.4; -60.4 (sign-off, SS)
+     - n/a
+     - 0 and 0; 3,342, 5 open nets
+     - n/a
 
 The 96-channel part's records are ``r15_x16_first_synthesis.rst``,
 ``x16_budgets.rst`` (engine boundary budgets from Release 1.1's selects),
 ``x16_engines.rst`` (both engine versions), ``x16_first_place.rst``,
 ``x16_top_route.rst`` and ``x16_top_route2.rst`` (the top to global route
 and through detailed routing), ``x16_bench.rst`` (the bench at 16 lanes),
-``x16_hold_buffers.rst`` (hold buffers by endpoint class, 1.0 to 1.1) and
-``r16_x16_first_pass.rst``.
+``x16_hold_buffers.rst`` (hold buffers by endpoint class, 1.0 to 1.1),
+``r16_x16_first_pass.rst`` and ``r17_x16_lock_and_levels.rst``.
