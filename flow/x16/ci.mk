@@ -35,7 +35,7 @@ x16-engines-final:
 	@$(MAKE) --no-print-directory x16-vedge-final x16-vedge-insertion > $(BUILD)/x16/vedge_route.log 2>&1 & vedge=$$!; \
 	  $(MAKE) --no-print-directory x16-hedge-final x16-hedge-insertion > $(BUILD)/x16/hedge_route.log 2>&1 & hedge=$$!; \
 	  status=0; wait $$vedge || status=1; wait $$hedge || status=1; \
-	  tail -3 $(BUILD)/x16/vedge_route.log $(BUILD)/x16/hedge_route.log; exit $$status
+	  tail -n 3 $(BUILD)/x16/vedge_route.log $(BUILD)/x16/hedge_route.log; exit $$status
 
 x16-early-vedge x16-early-hedge x16-early-top: x16-early-%:
 	@test -e $(X16_EARLY_RESULTS_$*)/3_place.odb || { echo "x16-early-$*: no placed database in $(X16_EARLY_RESULTS_$*)"; exit 1; }
