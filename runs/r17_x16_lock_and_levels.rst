@@ -127,8 +127,35 @@ r16 gave 0.84% and 0.95% at the vertical engine, from the top run that
 did not draw that engine's power; the figure at the horizontal engine
 moved by 0.01 points.
 
+CI of both parts
+----------------
+
+``.ci/run`` from a clean clone of 7a8e1a0 (empty HOME, a copy of the lock
+beside the checkout, build in a fresh folder under /var/tmp)::
+
+    ci: failed steps: none
+    ci: 15 passed, 0 failed
+    real	56m31.315s
+
+The bench at 16 lanes took 953 s with its mutants, the top from synthesis
+to the end of detailed routing about 12 minutes at 8 threads. That top is
+the one the committed files give on the engines' final views, and its
+route log reads::
+
+    Total          6044472       4373185           72.35%            13 / 11 / 143811
+    [WARNING DRT-9910] 147103 violations are left after 6 rounds; this call does not close the route.
+    top_post_route: 0 nets without wires:
+
+so the committed files do not rebuild the layout that sign-off judged
+(r16's, 3,342 violations, routed on the engines' earlier Liberty and
+insertion delays with the same LEF). The step passes because it checks
+that the flow ends, not the routed top. ``x16-engines-final`` printed
+``tail: option used in invalid context -- 3`` for its two-log tail; the
+recipe now uses ``tail -n 3`` (the step's status never came from it).
+
 Not run
 -------
 
 The project's own checks at each level were not run again: the layouts
-are r16's. The top was not rebuilt on the engines' final views.
+are r16's. The top rebuilt by CI was not taken beyond detailed routing or
+judged by sign-off.
