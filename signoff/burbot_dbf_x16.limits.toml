@@ -99,3 +99,12 @@ max = 16
 figure = "pair_cycles_at_16_lanes"
 value = "bench_pair_cycles * bench_lanes / 16"
 max = 12.0
+
+# OUTLINE
+# Fixed at the RTL freeze of the 96-channel part: 362 x 226 um, the 1.6:1
+# rectangle at 60% of the first-synthesis cells of all three levels and the
+# 36 SRAMs.
+[[goal]]
+figure = "die_area_um2"
+min = 81811.0
+max = 81813.0

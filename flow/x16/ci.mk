@@ -29,7 +29,7 @@ x16-bench-signoff:
 	cd $(PROJECT_ROOT) && signoff run $(X16_EARLY_CONFIG_top) --only lock,design,bench,coverage,mutants --out $(X16_BENCH_OUT)
 
 # Both engines are built side by side, each on its own cores, to their
-# final stage, since the top's tree reads their insertion delays.
+# final stage, for their GDS and their own route checks.
 x16-engines-final:
 	@mkdir -p $(BUILD)/x16
 	@$(MAKE) --no-print-directory x16-vedge-final x16-vedge-insertion > $(BUILD)/x16/vedge_route.log 2>&1 & vedge=$$!; \

@@ -59,7 +59,7 @@ X16_OWN_XCHECK_ARGS_top = XCHECK_DEFINES='$(X16_DEFINES)'
 # engine's clock pin counts as its registers, one insertion delay later.
 X16_OWN_CLOCK_ENV_vedge = CLOCK_NAMES=core_clk CLOCK_TEST_PORTS='clk rst scan_en test_mode scan_in* scan_out*'
 X16_OWN_CLOCK_ENV_hedge = $(X16_OWN_CLOCK_ENV_vedge)
-X16_OWN_CLOCK_ENV_top = CLOCK_BLOCKS='$(foreach engine,$(X16_OWN_ENGINES),dbf_$(call X16_OWN_ENGINE_LEVEL,$(engine))=$(BUILD)/x16/$(call X16_OWN_ENGINE_LEVEL,$(engine))/insertion.txt)'
+X16_OWN_CLOCK_ENV_top = CLOCK_BLOCKS='$(foreach engine,$(X16_OWN_ENGINES),dbf_$(call X16_OWN_ENGINE_LEVEL,$(engine))=$(PROJECT_ROOT)/views/x16/$(call X16_OWN_ENGINE_LEVEL,$(engine))/insertion.txt)'
 
 X16_OWN_MAKE = $(MAKE) --no-print-directory CPUS=$(X16_OWN_CPUS) CHECK_SIM_THREADS=$(X16_OWN_THREADS)
 

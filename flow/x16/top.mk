@@ -28,7 +28,10 @@ X16_TOP_ENGINE_FAST_LIBS = $(if $(filter final,$(X16_TOP_VIEWS)), \
   $(foreach engine,$(X16_TOP_ENGINES),$(X16_TOP_BUDGET_DIR)/dbf_$(engine)_fast.lib))
 X16_TOP_ENGINE_GDS = $(if $(filter final,$(X16_TOP_VIEWS)), \
   $(foreach engine,$(X16_TOP_ENGINES),$(BUILD)/x16/$(engine)/flow/results/asap7/dbf_$(engine)/base/7_eco.gds))
-X16_TOP_INSERTION = $(foreach engine,$(X16_TOP_ENGINES),$(wildcard $(BUILD)/x16/$(engine)/insertion.txt))
+X16_TOP_INSERTION_FILES = $(if $(filter final,$(X16_TOP_VIEWS)), \
+  $(foreach engine,$(X16_TOP_ENGINES),$(PROJECT_ROOT)/views/x16/$(engine)/insertion.txt), \
+  $(foreach engine,$(X16_TOP_ENGINES),$(BUILD)/x16/$(engine)/insertion.txt))
+X16_TOP_INSERTION = $(wildcard $(X16_TOP_INSERTION_FILES))
 
 # Budget models for early views: the read budget (400 ps) and the result
 # budget (380 ps) of the engine's constraints, taken at the pins with the
@@ -90,6 +93,7 @@ X16_TOP_ORFS = $(X16_TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
   DONT_USE_CELLS='$(FLOW_DONT_USE)' X16_TOP_NETLIST=$(X16_TOP_NETLIST) \
   X16_TOP_ENGINE_LEFS='$(strip $(X16_TOP_ENGINE_LEFS))' X16_TOP_ENGINE_SLOW_LIBS='$(strip $(X16_TOP_ENGINE_SLOW_LIBS))' \
   X16_TOP_ENGINE_FAST_LIBS='$(strip $(X16_TOP_ENGINE_FAST_LIBS))' X16_TOP_ENGINE_GDS='$(strip $(X16_TOP_ENGINE_GDS))' \
+  X16_ENGINE_INSERTION_FILES='$(strip $(X16_TOP_INSERTION_FILES))' \
   -o $(X16_TOP_RESULTS)/1_2_yosys.v -o $(X16_TOP_RESULTS)/1_2_yosys.sdc $(FLOW_ARGS)
 
 $(X16_TOP_RESULTS)/1_2_yosys.v: $(X16_TOP_NETLIST)
@@ -203,6 +207,17 @@ x16-top-holds:
 	  $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(X16_TOP_FLOW)/top_hold_count.tcl > $(X16_TOP_CHECK_DIR)/holds_$(X16_TOP_HOLD_STAGE).log 2>&1 \
 	  || { tail -20 $(X16_TOP_CHECK_DIR)/holds_$(X16_TOP_HOLD_STAGE).log; exit 1; }
 	@grep '^top_hold_count:' $(X16_TOP_CHECK_DIR)/holds_$(X16_TOP_HOLD_STAGE).log
+
+# PORT BUFFERS OF A STAGE
+# Every signal port must meet only buffers, inverters or tie cells.
+X16_TOP_PORT_STAGE ?= 5_route
+.PHONY: x16-top-port-buffers
+x16-top-port-buffers:
+	@mkdir -p $(X16_TOP_CHECK_DIR)
+	@PORT_DATABASE=$(X16_TOP_RESULTS)/$(X16_TOP_PORT_STAGE).odb \
+	  $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/scripts/port_buffers.tcl > $(X16_TOP_CHECK_DIR)/port_buffers_$(X16_TOP_PORT_STAGE).log 2>&1; \
+	  status=$$?; grep '^port_buffers:' $(X16_TOP_CHECK_DIR)/port_buffers_$(X16_TOP_PORT_STAGE).log | grep -v 'has no cell'; \
+	  test $$status -eq 0 || { tail -3 $(X16_TOP_CHECK_DIR)/port_buffers_$(X16_TOP_PORT_STAGE).log; exit 1; }
 
 # CONGESTION OF A PLACED STAGE
 # A global route of a placed database in a session of its own, for its

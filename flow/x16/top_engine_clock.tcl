@@ -1,8 +1,8 @@
 # ENGINE INSERTION DELAYS
-# Each engine's build gives the mean delay from its clock pin to its
-# registers at SS and FF (build/x16/<engine>/insertion.txt). Where an
-# engine has not given it yet, the default stands in at SS and 65% of it at
-# FF, and the run says so.
+# Each engine's final build gives the mean delay from its clock pin to its
+# registers at SS and FF, committed with its views
+# (views/x16/<engine>/insertion.txt). Where an engine has not given it yet,
+# the default stands in at SS and 65% of it at FF, and the run says so.
 proc engine_insertion {master} {
   set engine [string map {dbf_ {}} $master]
   foreach path $::env(X16_ENGINE_INSERTION_FILES) {

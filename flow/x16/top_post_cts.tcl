@@ -267,6 +267,26 @@ set ::clock_tree_built 1
 read_sdc $::env(BURBOT_SDC)
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Setup repair after global routing took both the input buffer and the hold
+# buffer off smp_in_data[284] in the first pass, leaving the port on a flop.
+# Each cell that placement put on a signal port is kept as it is.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [string match BUF* [[$inst getMaster] getName]] } {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "top_post_cts: $port_buffers port buffers kept"
+
 # TIMING REPAIR
 repair_timing_helper
 

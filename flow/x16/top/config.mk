@@ -62,7 +62,8 @@ export X16_ENGINE_CHAIN_FLOPS ?= 624
 export PRE_CTS_TCL = $(X16_TOP_SCRIPTS)/top_cts.tcl
 export CTS_ARGS = -library asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120 $(ROUTER_CTS_ARGS)
 export BURBOT_SRAM_CLOCK_LEAD = 45
-export X16_ENGINE_INSERTION_FILES = $(PROJECT_ROOT)/build/x16/vedge/insertion.txt $(PROJECT_ROOT)/build/x16/hedge/insertion.txt
+X16_ENGINE_INSERTION_FILES ?= $(PROJECT_ROOT)/views/x16/vedge/insertion.txt $(PROJECT_ROOT)/views/x16/hedge/insertion.txt
+export X16_ENGINE_INSERTION_FILES
 export X16_ENGINE_INSERTION_DEFAULT ?= 150
 
 export SKIP_CTS_REPAIR_TIMING = 1
