@@ -29,11 +29,12 @@ x16-bench-signoff:
 	cd $(PROJECT_ROOT) && signoff run $(X16_EARLY_CONFIG_top) --only lock,design,bench,coverage,mutants --out $(X16_BENCH_OUT)
 
 # Both engines are built side by side, each on its own cores, to their
-# final stage, for their GDS and their own route checks.
+# final stage, for their GDS, and each fails on a router violation or a
+# net without wires, since both route clean.
 x16-engines-final:
 	@mkdir -p $(BUILD)/x16
-	@$(MAKE) --no-print-directory x16-vedge-final x16-vedge-insertion > $(BUILD)/x16/vedge_route.log 2>&1 & vedge=$$!; \
-	  $(MAKE) --no-print-directory x16-hedge-final x16-hedge-insertion > $(BUILD)/x16/hedge_route.log 2>&1 & hedge=$$!; \
+	@$(MAKE) --no-print-directory x16-vedge-final x16-vedge-insertion x16-vedge-route-check > $(BUILD)/x16/vedge_route.log 2>&1 & vedge=$$!; \
+	  $(MAKE) --no-print-directory x16-hedge-final x16-hedge-insertion x16-hedge-route-check > $(BUILD)/x16/hedge_route.log 2>&1 & hedge=$$!; \
 	  status=0; wait $$vedge || status=1; wait $$hedge || status=1; \
 	  tail -n 3 $(BUILD)/x16/vedge_route.log $(BUILD)/x16/hedge_route.log; exit $$status
 

@@ -30,6 +30,7 @@ X16_$(1)_PIN = taskset -c $$(X16_CPUS_$(1))
 X16_$(1)_WORK = $$(X16_$(1)_DIR)/flow
 X16_$(1)_RESULTS = $$(X16_$(1)_WORK)/results/asap7/dbf_$(1)/base
 X16_$(1)_LOGS = $$(X16_$(1)_WORK)/logs/asap7/dbf_$(1)/base
+X16_$(1)_REPORTS = $$(X16_$(1)_WORK)/reports/asap7/dbf_$(1)/base
 X16_$(1)_HANDOFF = $$(X16_$(1)_DIR)/handoff
 X16_$(1)_ORFS = $$(X16_$(1)_PIN) $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   FLOW_HOME=$$(FLOW_HOME) WORK_HOME=$$(X16_$(1)_WORK) PROJECT_ROOT=$$(PROJECT_ROOT) \
@@ -38,7 +39,7 @@ X16_$(1)_ORFS = $$(X16_$(1)_PIN) $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/
   -o $$(X16_$(1)_RESULTS)/1_2_yosys.v -o $$(X16_$(1)_RESULTS)/1_2_yosys.sdc
 
 .PHONY: x16-$(1)-synth x16-$(1)-inputs x16-$(1)-floorplan x16-$(1)-early x16-$(1)-place x16-$(1)-cts \
-  x16-$(1)-route x16-$(1)-final x16-$(1)-eco x16-$(1)-handoff x16-$(1)-views x16-$(1)-insertion x16-$(1)-signoff
+  x16-$(1)-route x16-$(1)-route-check x16-$(1)-final x16-$(1)-eco x16-$(1)-handoff x16-$(1)-views x16-$(1)-insertion x16-$(1)-signoff
 
 # SYNTHESIS
 x16-$(1)-synth: $$(X16_$(1)_NETLIST)
@@ -103,6 +104,13 @@ x16-$(1)-cts: x16-$(1)-inputs
 
 x16-$(1)-route: x16-$(1)-inputs
 	$$(X16_$(1)_ORFS) route
+
+# A closed engine routes clean: its routed database must have a wire on
+# every net and the router's final report no violation.
+x16-$(1)-route-check:
+	@ROUTE_DATABASE=$$(X16_$(1)_RESULTS)/5_2_route.odb ROUTE_DRC_REPORT=$$(X16_$(1)_REPORTS)/5_route_drc.rpt \
+	  $$(X16_$(1)_PIN) $$(ROUTER_EXE) -exit $$(PROJECT_ROOT)/scripts/route_check.tcl > $$(X16_$(1)_DIR)/route_check.log 2>&1; \
+	  status=$$$$?; grep '^route_check:' $$(X16_$(1)_DIR)/route_check.log; exit $$$$status
 
 x16-$(1)-final: x16-$(1)-inputs
 	$$(X16_$(1)_ORFS) finish

@@ -208,6 +208,16 @@ x16-top-holds:
 	  || { tail -20 $(X16_TOP_CHECK_DIR)/holds_$(X16_TOP_HOLD_STAGE).log; exit 1; }
 	@grep '^top_hold_count:' $(X16_TOP_CHECK_DIR)/holds_$(X16_TOP_HOLD_STAGE).log
 
+# ROUTED LAYOUT CHECK
+# As for the engines: a wire on every net and no router violation. CI takes
+# it once the top routes clean.
+.PHONY: x16-top-route-check
+x16-top-route-check:
+	@mkdir -p $(X16_TOP_CHECK_DIR)
+	@ROUTE_DATABASE=$(X16_TOP_RESULTS)/5_2_route.odb ROUTE_DRC_REPORT=$(X16_TOP_REPORTS)/5_route_drc.rpt \
+	  $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/scripts/route_check.tcl > $(X16_TOP_CHECK_DIR)/route_check.log 2>&1; \
+	  status=$$?; grep '^route_check:' $(X16_TOP_CHECK_DIR)/route_check.log; exit $$status
+
 # PORT BUFFERS OF A STAGE
 # Every signal port must meet only buffers, inverters or tie cells.
 X16_TOP_PORT_STAGE ?= 5_route
