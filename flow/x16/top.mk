@@ -208,6 +208,37 @@ x16-top-holds:
 	  || { tail -20 $(X16_TOP_CHECK_DIR)/holds_$(X16_TOP_HOLD_STAGE).log; exit 1; }
 	@grep '^top_hold_count:' $(X16_TOP_CHECK_DIR)/holds_$(X16_TOP_HOLD_STAGE).log
 
+# ENGINE PINS AND CUTS OF A STAGE
+# Slack of every engine pin by class and edge, with the distance to the
+# top's registers that it reads or writes, and the nets across the given
+# vertical cuts by the units that they connect, with the worst cuts.
+X16_TOP_PINS_STAGE ?= 5_1_grt
+X16_TOP_CUTS_STAGE ?= 4_cts
+X16_TOP_CUTS_X ?= 140 181 249 309.5
+.PHONY: x16-top-pins x16-top-cuts
+x16-top-pins: $(X16_TOP_ENGINE_SLOW_LIBS)
+	@mkdir -p $(X16_TOP_CHECK_DIR)
+	PINREP_DATABASE=$(X16_TOP_RESULTS)/$(X16_TOP_PINS_STAGE).odb PINREP_SDC=$(X16_TOP_RESULTS)/$(X16_TOP_PINS_STAGE).sdc \
+	  PINREP_LIBS='$(X16_TOP_SLOW_LIBS)' PINREP_RC_TCL=$(PLATFORM_DIR)/setRC.tcl PINREP_THREADS=$(X16_TOP_CORES) \
+	  PINREP_CSV=$(X16_TOP_CHECK_DIR)/pins_$(X16_TOP_PINS_STAGE).csv \
+	  $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/scripts/engine_pin_report.tcl > $(X16_TOP_CHECK_DIR)/pins_$(X16_TOP_PINS_STAGE).log 2>&1 \
+	  || { tail -20 $(X16_TOP_CHECK_DIR)/pins_$(X16_TOP_PINS_STAGE).log; exit 1; }
+	@grep '^engine_pin_report:' $(X16_TOP_CHECK_DIR)/pins_$(X16_TOP_PINS_STAGE).log
+
+x16-top-cuts:
+	@mkdir -p $(X16_TOP_CHECK_DIR)
+	CUT_DATABASE=$(X16_TOP_RESULTS)/$(X16_TOP_CUTS_STAGE).odb CUT_X='$(X16_TOP_CUTS_X)' CUT_SCAN=5 \
+	  $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/scripts/cut_nets.tcl > $(X16_TOP_CHECK_DIR)/cuts_$(X16_TOP_CUTS_STAGE).log 2>&1 \
+	  || { tail -20 $(X16_TOP_CHECK_DIR)/cuts_$(X16_TOP_CUTS_STAGE).log; exit 1; }
+	@grep '^cut_nets:' $(X16_TOP_CHECK_DIR)/cuts_$(X16_TOP_CUTS_STAGE).log
+
+# TOP PICTURE OF A STAGE
+X16_TOP_PICTURE_STAGE ?= 5_1_grt
+X16_TOP_PICTURE ?= $(X16_TOP_CHECK_DIR)/layout_$(X16_TOP_PICTURE_STAGE).png
+.PHONY: x16-top-picture
+x16-top-picture: $(X16_TOP_LAYOUT)/$(X16_TOP_PICTURE_STAGE).def
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_picture.py $< $(X16_TOP_PICTURE) $(PICTURE_LEFS) $(X16_TOP_ENGINE_LEFS)
+
 # ROUTED LAYOUT CHECK
 # As for the engines: a wire on every net and no router violation. CI takes
 # it once the top routes clean.

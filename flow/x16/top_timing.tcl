@@ -30,12 +30,29 @@ foreach inst [$block getInsts] {
   }
 }
 set ::clock_tree_built $tree_built
+
+# A globally routed database keeps its guides on its nets.
+proc global_routed {} {
+  set checked 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    if {[llength [$net getGuides]] > 0} {
+      return 1
+    }
+    if {[incr checked] > 200} {
+      return 0
+    }
+  }
+  return 0
+}
 read_sdc [setting TIMING_SDC]
 if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
   read_spef -corner slow $::env(TIMING_SPEF)
   read_spef -corner fast $::env(TIMING_SPEF)
   set parasitics "extracted"
-} elseif {[design_is_routed]} {
+} elseif {[design_is_routed] || [global_routed]} {
   estimate_parasitics -global_routing
   set parasitics "global route"
 } else {
