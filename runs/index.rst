@@ -220,6 +220,16 @@ follows the table.
      - n/a
      - 0 and 0; 3,342, 5 open nets
      - n/a
+   * - r18 96-channel top, baseline from a clean checkout
+     - c177cc8 (checkout c218c03)
+     - global route (congestion allowed)
+     - 82,223 synthesized
+     - -347.6 (global route RC)
+     - -96.8
+     - -38.3 (FF)
+     - 149,457 (final)
+     - n/a
+     - 40,585
 
 The 96-channel part's records are ``r15_x16_first_synthesis.rst``,
 ``x16_budgets.rst`` (engine boundary budgets from Release 1.1's selects),
@@ -227,4 +237,5 @@ The 96-channel part's records are ``r15_x16_first_synthesis.rst``,
 ``x16_top_route.rst`` and ``x16_top_route2.rst`` (the top to global route
 and through detailed routing), ``x16_bench.rst`` (the bench at 16 lanes),
 ``x16_hold_buffers.rst`` (hold buffers by endpoint class, 1.0 to 1.1),
-``r16_x16_first_pass.rst`` and ``r17_x16_lock_and_levels.rst``.
+``r16_x16_first_pass.rst``, ``r17_x16_lock_and_levels.rst`` and
+``r18_x16_baseline.rst`` (the top rebuilt from a clean checkout).
