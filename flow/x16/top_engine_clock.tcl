@@ -52,12 +52,16 @@ proc engine_window_clock_pins {name} {
 # tap is far from the pin, a second buffer drives the wire's last part. Two
 # further passes move the buffer to another tap by what the buffers and the
 # wire added.
+# Both buffers are SLVT, as are the engine's own tree cells, so that the
+# lead scales with the engine's insertion delay between SS and FF. LVT
+# buffers left it 8 to 11 ps apart between the corners in the first pass.
 # The ideal latency that placement gave each engine's clock pin is taken
 # off, so that the pin's arrival is the tree's own.
 foreach item $::engine_clock_pins {
   unset_clock_latency -clock core_clk [get_pins [lindex $item 2]/clk]
 }
 
+set engine_lead_cell BUFx12f_ASAP7_75t_SL
 set engine_block [ord::get_db_block]
 set engine_units [$engine_block getDbUnitsPerMicron]
 set engine_taps [free_tree_taps $engine_block core_clk]
@@ -138,11 +142,11 @@ foreach pass {first second third} {
       $iterm connect $tap
       set location [list [expr {[$sink_box xCenter] / double($engine_units)}] [expr {[$sink_box yCenter] / double($engine_units)}]]
       insert_buffer -net [get_nets [$tap getName]] -load_pins [pin_of [get_cells $name] clk] \
-        -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name engine_clock -net_name engine_clock -location $location
+        -buffer_cell $engine_lead_cell -buffer_name engine_clock -net_name engine_clock -location $location
       dict set engine buffer [[[$iterm getNet] getFirstOutput] getInst]
       set pin_location [list [expr {[dict get $engine x] / double($engine_units)}] [expr {[dict get $engine y] / double($engine_units) + 2.0}]]
       insert_buffer -net [get_nets [[$iterm getNet] getName]] -load_pins [pin_of [get_cells $name] clk] \
-        -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name engine_clock_pin -net_name engine_clock_pin -location $pin_location
+        -buffer_cell $engine_lead_cell -buffer_name engine_clock_pin -net_name engine_clock_pin -location $pin_location
       dict set engine repeater [[[$iterm getNet] getFirstOutput] getInst]
     } else {
       set input [[dict get $engine buffer] findITerm A]

@@ -187,6 +187,71 @@ if { $skid_fence } {
     $fence_lx $fence_ly $fence_ux $fence_uy [array size ::skid_member] $skid_named $skid_area [expr { 100.0 * $skid_area / $fence_area }]]
 }
 
+# SRAM WRAPPER FENCES
+# Each SRAM pair's wrappers (request, write data and read data registers and
+# their clock gates) are held in the pair's pin channel, inside the pin
+# halos. Left free, the placer drew them into the middle band, and their
+# SRAM pin nets made up the largest class across every cut of the band.
+set wrapper_fences 1
+if { [info exists ::env(X16_WRAPPER_FENCES)] } {
+  set wrapper_fences $::env(X16_WRAPPER_FENCES)
+}
+if { $wrapper_fences } {
+  set srams {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "fakeram_256x64" } {
+      lappend srams $inst
+    }
+  }
+  set fenced 0
+  set pairs 0
+  foreach left $srams {
+    if { [$left getOrient] ne "MY" } {
+      continue
+    }
+    set left_box [$left getBBox]
+    set right ""
+    foreach other $srams {
+      set other_box [$other getBBox]
+      set gap [expr { ([$other_box xMin] - [$left_box xMax]) / double($dbu) }]
+      if { [$other getOrient] eq "R0" && [$other_box yMin] == [$left_box yMin] && $gap > 0 && $gap < 2 * $pin_channel } {
+        set right $other
+      }
+    }
+    if { $right eq "" } {
+      error "top_floorplan: no pair for [$left getName]"
+    }
+    set right_box [$right getBBox]
+    set fence_lx [snap_x [expr { [$left_box xMax] / double($dbu) + $pin_halo }]]
+    set fence_ux [snap_x [expr { [$right_box xMin] / double($dbu) - $pin_halo }]]
+    set fence_ly [expr { $core_ly + ceil(([$left_box yMin] / double($dbu) - $core_ly) / $row_height) * $row_height }]
+    set fence_uy [expr { $core_ly + floor(([$left_box yMax] / double($dbu) - $core_ly) / $row_height) * $row_height }]
+    set name "sram_wrappers_$pairs"
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr { round($fence_lx * $dbu) }] [expr { round($fence_ly * $dbu) }] \
+      [expr { round($fence_ux * $dbu) }] [expr { round($fence_uy * $dbu) }]
+    set group [odb::dbGroup_create $region $name]
+    set area 0.0
+    foreach macro [list $left $right] {
+      set prefix "[string range [$macro getName] 0 end-[string length .u_macro]]."
+      foreach inst [$block getInsts] {
+        if { $inst ne $macro && [string first $prefix [$inst getName]] == 0 } {
+          $group addInst $inst
+          set master [$inst getMaster]
+          set area [expr { $area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+          incr fenced
+        }
+      }
+    }
+    puts [format "top_floorplan: %s (%.2f, %.2f) to (%.2f, %.2f) holds the wrappers of %s and %s, %.0f um2, %.1f%%" \
+      $name $fence_lx $fence_ly $fence_ux $fence_uy [$left getName] [$right getName] $area \
+      [expr { 100.0 * $area / (($fence_ux - $fence_lx) * ($fence_uy - $fence_ly)) }]]
+    incr pairs
+  }
+  puts "top_floorplan: $fenced wrapper cells fenced in $pairs pin channels"
+}
+
 # UTILIZATION WITH ENGINES
 set engine_area 0.0
 foreach name $engine_names {
