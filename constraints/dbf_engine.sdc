@@ -56,7 +56,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 set sample_inputs [get_ports {edge_p[*] edge_q[*]}]
-set record_inputs [get_ports {edge_valid edge_chroma edge_pass[*] edge_bs[*] edge_tc0[*] edge_alpha[*] edge_beta[*]}]
+set record_inputs [get_ports {edge_valid edge_chroma[*] edge_pass[*] edge_bs[*] edge_tc0[*] edge_alpha[*] edge_beta[*]}]
 set result_outputs [get_ports {result_p[*] result_q[*]}]
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 

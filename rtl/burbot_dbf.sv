@@ -280,24 +280,24 @@ module burbot_dbf
   );
 
   // WORKING BUFFER
-  logic                  vrd_valid;
-  logic                  vrd_chroma;
-  logic [1:0]            vrd_pass;
-  logic [3:0][2:0]       vrd_bs;
-  logic [3:0][4:0]       vrd_tc0;
-  logic [7:0]            vrd_alpha;
-  logic [4:0]            vrd_beta;
+  logic                          vrd_valid;
+  logic [LANES/4-1:0]            vrd_chroma;
+  logic [LANES/4-1:0][1:0]       vrd_pass;
+  logic [LANES/4-1:0][3:0][2:0]  vrd_bs;
+  logic [LANES/4-1:0][3:0][4:0]  vrd_tc0;
+  logic [LANES/4-1:0][7:0]       vrd_alpha;
+  logic [LANES/4-1:0][4:0]       vrd_beta;
   logic [32*LANES-1:0]   vrd_p;
   logic [32*LANES-1:0]   vrd_q;
   logic [32*LANES-1:0]   vres_p;
   logic [32*LANES-1:0]   vres_q;
-  logic                  hrd_valid;
-  logic                  hrd_chroma;
-  logic [1:0]            hrd_pass;
-  logic [3:0][2:0]       hrd_bs;
-  logic [3:0][4:0]       hrd_tc0;
-  logic [7:0]            hrd_alpha;
-  logic [4:0]            hrd_beta;
+  logic                          hrd_valid;
+  logic [LANES/4-1:0]            hrd_chroma;
+  logic [LANES/4-1:0][1:0]       hrd_pass;
+  logic [LANES/4-1:0][3:0][2:0]  hrd_bs;
+  logic [LANES/4-1:0][3:0][4:0]  hrd_tc0;
+  logic [LANES/4-1:0][7:0]       hrd_alpha;
+  logic [LANES/4-1:0][4:0]       hrd_beta;
   logic [32*LANES-1:0]   hrd_p;
   logic [32*LANES-1:0]   hrd_q;
   logic [32*LANES-1:0]   hres_p;
@@ -314,6 +314,11 @@ module burbot_dbf
   logic [511:0]          hout_p;
   logic [511:0]          hout_q;
   logic                  hout_room;
+  logic                  hcoming_valid;
+  logic                  hcoming_chroma;
+  logic [1:0]            hcoming_k;
+  logic                  hcoming_last;
+  logic                  hcoming_bottom;
   logic                  arow_rd_en;
   logic                  arow_rd_layer;
   logic                  arow_rd_chroma;
@@ -375,6 +380,11 @@ module burbot_dbf
     .hout_p         (hout_p),
     .hout_q         (hout_q),
     .hout_room      (hout_room),
+    .hcoming_valid  (hcoming_valid),
+    .hcoming_chroma (hcoming_chroma),
+    .hcoming_k      (hcoming_k),
+    .hcoming_last   (hcoming_last),
+    .hcoming_bottom (hcoming_bottom),
     .arow_rd_en     (arow_rd_en),
     .arow_rd_layer  (arow_rd_layer),
     .arow_rd_chroma (arow_rd_chroma),
@@ -455,30 +465,35 @@ module burbot_dbf
 
   // OUTPUT PORT
   dbf_out_port u_out_port (
-    .clk           (core_clk),
-    .rst           (core_rst),
-    .port_rst      (core_port_rst),
-    .test_mode     (test_mode),
-    .hout_valid    (hout_valid),
-    .hout_layer    (hout_layer),
-    .hout_chroma   (hout_chroma),
-    .hout_k        (hout_k),
-    .hout_last     (hout_last),
-    .hout_bottom   (hout_bottom),
-    .hout_mbx      (hout_mbx),
-    .hout_mby      (hout_mby),
-    .hout_frame    (hout_frame),
-    .hout_p        (hout_p),
-    .hout_q        (hout_q),
-    .hout_room     (hout_room),
-    .flt_out_data  (flt_out_data),
-    .flt_out_layer (flt_out_layer),
-    .flt_out_kind  (flt_out_kind),
-    .flt_out_mbx   (flt_out_mbx),
-    .flt_out_mby   (flt_out_mby),
-    .flt_out_frame (flt_out_frame),
-    .flt_out_valid (flt_out_valid),
-    .flt_out_ready (flt_out_ready)
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .port_rst       (core_port_rst),
+    .test_mode      (test_mode),
+    .hout_valid     (hout_valid),
+    .hout_layer     (hout_layer),
+    .hout_chroma    (hout_chroma),
+    .hout_k         (hout_k),
+    .hout_last      (hout_last),
+    .hout_bottom    (hout_bottom),
+    .hout_mbx       (hout_mbx),
+    .hout_mby       (hout_mby),
+    .hout_frame     (hout_frame),
+    .hout_p         (hout_p),
+    .hout_q         (hout_q),
+    .hout_room      (hout_room),
+    .hcoming_valid  (hcoming_valid),
+    .hcoming_chroma (hcoming_chroma),
+    .hcoming_k      (hcoming_k),
+    .hcoming_last   (hcoming_last),
+    .hcoming_bottom (hcoming_bottom),
+    .flt_out_data   (flt_out_data),
+    .flt_out_layer  (flt_out_layer),
+    .flt_out_kind   (flt_out_kind),
+    .flt_out_mbx    (flt_out_mbx),
+    .flt_out_mby    (flt_out_mby),
+    .flt_out_frame  (flt_out_frame),
+    .flt_out_valid  (flt_out_valid),
+    .flt_out_ready  (flt_out_ready)
   );
 
   // REGISTER SLAVE

@@ -1,5 +1,7 @@
 // Filtered beat assembly, beat queue and output register.
-module dbf_out_port (
+module dbf_out_port
+  import dbf_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         port_rst,
@@ -19,6 +21,13 @@ module dbf_out_port (
   input  logic [511:0] hout_q,
   output logic         hout_room,
 
+  // TRANSFER TWO CYCLES AHEAD
+  input  logic         hcoming_valid,
+  input  logic         hcoming_chroma,
+  input  logic [1:0]   hcoming_k,
+  input  logic         hcoming_last,
+  input  logic         hcoming_bottom,
+
   // FILTERED OUTPUT
   output logic [511:0] flt_out_data,
   output logic         flt_out_layer,
@@ -32,8 +41,9 @@ module dbf_out_port (
 
   // A beat is {layer, kind, mbx, mby, frame, data}.
   localparam int BEAT_BITS = 540;
-  localparam int DEPTH = 8;         // queue entries, even
-  localparam int PTR_BITS = 3;
+  localparam bit RESULT_COPY = LANES_DEFAULT > 4;
+  localparam int DEPTH = RESULT_COPY ? 10 : 8;     // queue entries, even
+  localparam int PTR_BITS = RESULT_COPY ? 4 : 3;
 
   // Room offered in cycle t covers the transfers of cycles t to t + 2. Three
   // transfers give at most 7 beats in the bottom row: kinds 3 and 6 of each
@@ -181,7 +191,65 @@ module dbf_out_port (
   assign bypass = skid_ready & queue_empty & first_valid;
   assign written = bypass ? {1'b0, second_valid} : {1'b0, first_valid} + {1'b0, second_valid};
   assign count_next = count + (PTR_BITS+1)'(written) - (PTR_BITS+1)'(pop);
-  assign room_next = count_next + (PTR_BITS+1)'(pending_valid_next) <= (PTR_BITS+1)'(DEPTH - ROOM_BEATS);
+
+  // With more than four lanes a transfer reaches the port a cycle later,
+  // through the result copy, so the room also counts the transfer entering
+  // the copy, and two more entries keep room in every steady-state cycle.
+  // Its beats are decoded two cycles ahead, so that the room comes from
+  // registers of this port alone.
+  if (RESULT_COPY) begin : g_room_copy
+    logic [1:0] coming_beats;
+    logic       coming_writes;
+    logic [1:0] flight_beats;     // transfer entering the result copy
+    logic       flight_writes;
+    logic [1:0] copy_beats;       // transfer in the result copy, at the port now
+    logic       copy_writes;
+    logic       leaving;
+
+    always_comb begin
+      coming_beats = 2'd0;
+      if (hcoming_valid & ~hcoming_chroma) begin
+        coming_beats = (hcoming_last & hcoming_bottom) ? 2'd2 : 2'd1;
+      end else if (hcoming_valid & hcoming_k[0]) begin
+        coming_beats = hcoming_bottom ? 2'd3 : 2'd2;
+      end
+    end
+
+    assign coming_writes = hcoming_valid & (~hcoming_chroma | hcoming_k[0]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        flight_beats  <= 2'd0;
+        flight_writes <= 1'b0;
+        copy_beats    <= 2'd0;
+        copy_writes   <= 1'b0;
+      end else begin
+        flight_beats  <= coming_beats;
+        flight_writes <= coming_writes;
+        copy_beats    <= flight_beats;
+        copy_writes   <= flight_writes;
+      end
+    end
+
+    assign leaving = skid_ready & (~queue_empty | copy_writes | pending_valid);
+
+    assign room_next = count + (PTR_BITS+1)'(pending_valid) + (PTR_BITS+1)'(copy_beats) + (PTR_BITS+1)'(flight_beats)
+                     - (PTR_BITS+1)'(leaving) <= (PTR_BITS+1)'(DEPTH - ROOM_BEATS);
+
+    // The registered decode must match the transfer at the port, and the
+    // beats that it counts must match the queue's own update.
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (copy_writes == (luma_one | chroma_second));
+        assert (leaving == (pop | bypass));
+        assert (count_next + (PTR_BITS+1)'(pending_valid_next)
+                == count + (PTR_BITS+1)'(pending_valid) + (PTR_BITS+1)'(copy_beats) - (PTR_BITS+1)'(leaving));
+      end
+    end
+  end else begin : g_room
+    assign room_next = count_next + (PTR_BITS+1)'(pending_valid_next) <= (PTR_BITS+1)'(DEPTH - ROOM_BEATS);
+  end
+
   assign write_ptr_plus_one = write_ptr == PTR_BITS'(DEPTH - 1) ? '0 : write_ptr + PTR_BITS'(1);
   assign write_ptr_plus_two = write_ptr >= PTR_BITS'(DEPTH - 2) ? write_ptr - PTR_BITS'(DEPTH - 2) : write_ptr + PTR_BITS'(2);
   assign write_ptr_next = written == 2'd2 ? write_ptr_plus_two : written == 2'd1 ? write_ptr_plus_one : write_ptr;

@@ -4,32 +4,33 @@ module dbf_vedge
 #(
   parameter int LANES = LANES_DEFAULT
 ) (
-  input  logic                   clk,
-  input  logic                   rst,
-  input  logic                   test_mode,
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          test_mode,
 
   // SCAN
   // One chain for each group of four lanes, stitched in layout. Each chain
   // of a hardened engine starts at a scan input of the top, so the RTL
   // passes those inputs straight in; its outputs are tied low here.
-  input  logic                   scan_en,
+  input  logic                          scan_en,
   input  logic [ENGINE_SCAN_CHAINS-1:0] scan_in,
   output logic [ENGINE_SCAN_CHAINS-1:0] scan_out,
 
   // READ STAGE
-  input  logic                   edge_valid,
-  input  logic                   edge_chroma,
-  input  logic [1:0]             edge_pass,    // lane group of a 16-line edge
-  input  logic [3:0][2:0]        edge_bs,
-  input  logic [3:0][4:0]        edge_tc0,
-  input  logic [7:0]             edge_alpha,
-  input  logic [4:0]             edge_beta,
-  input  logic [32*LANES-1:0]    edge_p,       // V layout, byte 4*lane + column
-  input  logic [32*LANES-1:0]    edge_q,
+  // The record comes once for each group of four lanes; lane i reads copy i / 4.
+  input  logic                          edge_valid,
+  input  logic [LANES/4-1:0]            edge_chroma,
+  input  logic [LANES/4-1:0][1:0]       edge_pass,    // pass over a 16-line edge
+  input  logic [LANES/4-1:0][3:0][2:0]  edge_bs,
+  input  logic [LANES/4-1:0][3:0][4:0]  edge_tc0,
+  input  logic [LANES/4-1:0][7:0]       edge_alpha,
+  input  logic [LANES/4-1:0][4:0]       edge_beta,
+  input  logic [32*LANES-1:0]           edge_p,       // V layout, byte 4*lane + column
+  input  logic [32*LANES-1:0]           edge_q,
 
   // RESULT STAGE, two cycles after the read
-  output logic [32*LANES-1:0]    result_p,
-  output logic [32*LANES-1:0]    result_q
+  output logic [32*LANES-1:0]           result_p,
+  output logic [32*LANES-1:0]           result_q
 );
 
   localparam int PASSES = 16 / LANES;
@@ -64,6 +65,8 @@ module dbf_vedge
   logic [LANES-1:0]    lane_take_normal;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
+    localparam int GROUP = i / 4;
+
     logic [3:0]      early_line;
     logic [1:0]      early_segment;
     logic [3:0][7:0] early_p;
@@ -87,9 +90,9 @@ module dbf_vedge
     if (PASSES == 1) begin : g_one_pass
       assign early_line = 4'(i);
     end else begin : g_passes
-      assign early_line = 4'(i) + 4'(LANES) * {2'b00, edge_pass};
+      assign early_line = 4'(i) + 4'(LANES) * {2'b00, edge_pass[GROUP]};
     end
-    assign early_segment = edge_chroma ? early_line[2:1] : early_line[3:2];
+    assign early_segment = edge_chroma[GROUP] ? early_line[2:1] : early_line[3:2];
 
     // Column c of the P strip is p[3-c], column c of the Q strip is q[c].
     for (genvar c = 0; c < 4; c++) begin : g_tap
@@ -104,15 +107,15 @@ module dbf_vedge
     // select out of the filter stage.
     always_ff @(posedge clk) begin
       decision    <= early_decision;
-      chroma      <= edge_chroma;
-      strong_edge <= edge_bs[early_segment][2];
-      tc0         <= edge_tc0[early_segment];
+      chroma      <= edge_chroma[GROUP];
+      strong_edge <= edge_bs[GROUP][early_segment][2];
+      tc0         <= edge_tc0[GROUP][early_segment];
     end
 
     dbf_filter u_filter (
-      .early_active   (edge_bs[early_segment] != 3'd0),
-      .early_alpha    (edge_alpha),
-      .early_beta     (edge_beta),
+      .early_active   (edge_bs[GROUP][early_segment] != 3'd0),
+      .early_alpha    (edge_alpha[GROUP]),
+      .early_beta     (edge_beta[GROUP]),
       .early_p        (early_p),
       .early_q        (early_q),
       .early_decision (early_decision),

@@ -25,26 +25,26 @@ module dbf_wbuf
   output logic [2:0]             hrec_ready,
 
   // VERTICAL ENGINE
-  output logic                   vrd_valid,
-  output logic                   vrd_chroma,
-  output logic [1:0]             vrd_pass,
-  output logic [3:0][2:0]        vrd_bs,
-  output logic [3:0][4:0]        vrd_tc0,
-  output logic [7:0]             vrd_alpha,
-  output logic [4:0]             vrd_beta,
+  output logic                          vrd_valid,
+  output logic [LANES/4-1:0]            vrd_chroma,
+  output logic [LANES/4-1:0][1:0]       vrd_pass,
+  output logic [LANES/4-1:0][3:0][2:0]  vrd_bs,
+  output logic [LANES/4-1:0][3:0][4:0]  vrd_tc0,
+  output logic [LANES/4-1:0][7:0]       vrd_alpha,
+  output logic [LANES/4-1:0][4:0]       vrd_beta,
   output logic [32*LANES-1:0]    vrd_p,
   output logic [32*LANES-1:0]    vrd_q,
   input  logic [32*LANES-1:0]    vres_p,
   input  logic [32*LANES-1:0]    vres_q,
 
   // HORIZONTAL ENGINE
-  output logic                   hrd_valid,
-  output logic                   hrd_chroma,
-  output logic [1:0]             hrd_pass,
-  output logic [3:0][2:0]        hrd_bs,
-  output logic [3:0][4:0]        hrd_tc0,
-  output logic [7:0]             hrd_alpha,
-  output logic [4:0]             hrd_beta,
+  output logic                          hrd_valid,
+  output logic [LANES/4-1:0]            hrd_chroma,
+  output logic [LANES/4-1:0][1:0]       hrd_pass,
+  output logic [LANES/4-1:0][3:0][2:0]  hrd_bs,
+  output logic [LANES/4-1:0][3:0][4:0]  hrd_tc0,
+  output logic [LANES/4-1:0][7:0]       hrd_alpha,
+  output logic [LANES/4-1:0][4:0]       hrd_beta,
   output logic [32*LANES-1:0]    hrd_p,
   output logic [32*LANES-1:0]    hrd_q,
   input  logic [32*LANES-1:0]    hres_p,
@@ -63,6 +63,11 @@ module dbf_wbuf
   output logic [511:0]           hout_p,
   output logic [511:0]           hout_q,
   input  logic                   hout_room,
+  output logic                   hcoming_valid,
+  output logic                   hcoming_chroma,
+  output logic [1:0]             hcoming_k,
+  output logic                   hcoming_last,
+  output logic                   hcoming_bottom,
 
   // ABOVE-ROW STORE
   output logic                   arow_rd_en,
@@ -78,6 +83,7 @@ module dbf_wbuf
 );
   localparam int PASSES = 16 / LANES;
   localparam int GROUP = 32 * LANES;
+  localparam int LANE_GROUPS = LANES / 4;
 
   // Streams: 0 base luma, 1 enhancement luma, 2 base chroma, 3 enhancement
   // chroma. Slots 0, 1 and 2 serve base luma, enhancement luma and chroma.
@@ -101,12 +107,14 @@ module dbf_wbuf
   // only changes when its own slot takes it, so the copy is never stale, and
   // the live valid is still required in case a source withdraws a record.
   logic [1:0] slot_next;
+  logic [1:0] slot_after;
   dbf_edge_t  vrec;
   dbf_edge_t  hrec;
   logic       vrec_present;
   logic       hrec_present;
 
   assign slot_next = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+  assign slot_after = (slot == 2'd0) ? 2'd2 : slot - 2'd1;
 
   // Slot 3 never occurs; it repeats slot 2 so that every index is in range.
   dbf_edge_t  vrec_slot [4];
@@ -137,6 +145,56 @@ module dbf_wbuf
     end else begin
       vrec_present <= vrec_valid_slot[slot_next];
       hrec_present <= hrec_valid_slot[slot_next];
+    end
+  end
+
+  // LANE GROUP RECORDS
+  // The record fields that the engine pins take, one copy per group.
+  typedef struct packed {
+    logic            chroma;
+    logic [1:0]      pass;
+    logic [3:0][2:0] bs;
+    logic [3:0][4:0] tc0;
+    logic [7:0]      alpha;
+    logic [4:0]      beta;
+  } pin_record_t;
+
+  pin_record_t vrec_copy [LANE_GROUPS];
+  pin_record_t hrec_copy [LANE_GROUPS];
+
+  // LANE GROUP SLOTS
+  // With more than four lanes, every group of four lanes counts the slots
+  // itself, and its selects and record registers decode its own count.
+  logic [1:0] group_slot [LANE_GROUPS];
+  logic [1:0] group_slot_next [LANE_GROUPS];
+  logic [1:0] group_slot_after [LANE_GROUPS];
+
+  if (LANE_GROUPS == 1) begin : g_one_slot
+    assign group_slot[0]       = slot;
+    assign group_slot_next[0]  = slot_next;
+    assign group_slot_after[0] = slot_after;
+  end else begin : g_group_slot
+    for (genvar g = 0; g < LANE_GROUPS; g++) begin : g_group
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          group_slot[g] <= 2'd0;
+        end else if (group_slot[g] == 2'd2) begin
+          group_slot[g] <= 2'd0;
+        end else begin
+          group_slot[g] <= group_slot[g] + 2'd1;
+        end
+      end
+
+      assign group_slot_next[g]  = (group_slot[g] == 2'd2) ? 2'd0 : group_slot[g] + 2'd1;
+      assign group_slot_after[g] = (group_slot[g] == 2'd0) ? 2'd2 : group_slot[g] - 2'd1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        for (int g = 0; g < LANE_GROUPS; g++) begin
+          assert (group_slot[g] == slot);
+        end
+      end
     end
   end
 
@@ -379,17 +437,17 @@ module dbf_wbuf
   // per lane, decoded a cycle ahead with the pass folded in.
   logic [511:0]           p_strip [4];
   logic [511:0]           vq_source [3][4];     // luma base, luma enhancement, chroma; by strip
-  logic [1:0]             vq_slot_after;
-  logic [1:0]             vq_pass_after;
-  logic [3*PASSES-1:0]    vq_kind_next;
-  logic [PASSES-1:0]      vq_group_next;
+  logic [1:0]             vq_slot_after [LANE_GROUPS];
+  logic [1:0]             vq_pass_after [LANE_GROUPS];
+  logic [3*PASSES-1:0]    vq_kind_next [LANE_GROUPS];
+  logic [PASSES-1:0]      vq_group_next [LANE_GROUPS];
   logic [3*PASSES-1:0]    vq_kind_pick [LANES][2];
   logic [PASSES-1:0]      vq_group [LANES];
-  logic [3:0]             vq_strip;
-  logic                   vq_luma_hit;
-  logic [1:0]             vq_chroma_hit;
+  logic [3:0]             vq_strip [LANE_GROUPS];
+  logic                   vq_luma_hit [LANE_GROUPS];
+  logic [1:0]             vq_chroma_hit [LANE_GROUPS];
   logic [32*LANES-1:0]    vq_fetch;
-  logic [3:0]             vp_next;
+  logic [3:0]             vp_next [LANE_GROUPS];
   logic [4*PASSES-1:0]    vp_pick [LANES];
 
   for (genvar k = 0; k < 4; k++) begin : g_vsource
@@ -402,57 +460,62 @@ module dbf_wbuf
     end
   end
 
-  // Slot and pass two cycles on. A reset restarts the slots at 0 and the
-  // passes at 0, as the slot counter and pass registers do.
-  assign vq_slot_after = rst ? 2'd1 : (slot == 2'd0) ? 2'd2 : slot - 2'd1;
-  assign vq_pass_after = rst ? 2'd0 : vpass_slot[vq_slot_after];
+  // Every group of four lanes decodes its own slot count.
+  for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_vdecode
+    // Slot and pass two cycles on. A reset restarts the slots at 0 and the
+    // passes at 0, as the slot counter and pass registers do.
+    assign vq_slot_after[group] = rst ? 2'd1 : group_slot_after[group];
+    assign vq_pass_after[group] = rst ? 2'd0 : vpass_slot[vq_slot_after[group]];
 
-  always_comb begin
-    for (int g = 0; g < PASSES; g++) begin
-      vq_group_next[g]            = (vq_pass_after == 2'(g));
-      vq_kind_next[g]             = (vq_slot_after == 2'd0) & vq_group_next[g];
-      vq_kind_next[PASSES + g]    = (vq_slot_after == 2'd1) & vq_group_next[g];
-      vq_kind_next[2*PASSES + g]  = (vq_slot_after == 2'd2) & vq_group_next[g];
+    always_comb begin
+      for (int g = 0; g < PASSES; g++) begin
+        vq_group_next[group][g]            = (vq_pass_after[group] == 2'(g));
+        vq_kind_next[group][g]             = (vq_slot_after[group] == 2'd0) & vq_group_next[group][g];
+        vq_kind_next[group][PASSES + g]    = (vq_slot_after[group] == 2'd1) & vq_group_next[group][g];
+        vq_kind_next[group][2*PASSES + g]  = (vq_slot_after[group] == 2'd2) & vq_group_next[group][g];
+      end
     end
-  end
 
-  // Strip pick and head bypass, a cycle ahead
-  always_comb begin
-    vq_strip = 4'd0;
-    if (slot_next == 2'd2) begin
-      vq_strip[{vrec_data[2].layer, vrec_data[2].k[0]}] = 1'b1;
-    end else begin
-      vq_strip[vrec_slot[slot_next].k] = 1'b1;
+    // Strip pick and head bypass, a cycle ahead
+    always_comb begin
+      vq_strip[group] = 4'd0;
+      if (group_slot_next[group] == 2'd2) begin
+        vq_strip[group][{vrec_data[2].layer, vrec_data[2].k[0]}] = 1'b1;
+      end else begin
+        vq_strip[group][vrec_slot[group_slot_next[group]].k] = 1'b1;
+      end
     end
-  end
 
-  // A beat is taken into the picked strip exactly when that strip is empty
-  // and the head matches it. The room is looked up from the record, not from
-  // the head, to keep the bypass short. A reset loads every input slot from
-  // the head, as the clock gates do.
-  assign vq_luma_hit = (slot_next != 2'd2)
-                     & (rst | (smp_open & smp_head_valid & ~smp_beat[2]
-                               & (smp_layer == slot_next[0])
-                               & (smp_beat[1:0] == vrec_slot[slot_next].k)
-                               & ~luma_in_valid[slot_next[0]][vrec_slot[slot_next].k]));
+    // A beat is taken into the picked strip exactly when that strip is empty
+    // and the head matches it. The room is looked up from the record, not
+    // from the head, to keep the bypass short. A reset loads every input slot
+    // from the head, as the clock gates do.
+    assign vq_luma_hit[group] = (group_slot_next[group] != 2'd2)
+                              & (rst | (smp_open & smp_head_valid & ~smp_beat[2]
+                                        & (smp_layer == group_slot_next[group][0])
+                                        & (smp_beat[1:0] == vrec_slot[group_slot_next[group]].k)
+                                        & ~luma_in_valid[group_slot_next[group][0]][vrec_slot[group_slot_next[group]].k]));
 
-  for (genvar plane = 0; plane < 2; plane++) begin : g_vq_hit
-    assign vq_chroma_hit[plane] = (slot_next == 2'd2)
-                                & (rst | (smp_open & smp_head_valid & (smp_beat == 3'(4 + plane))
-                                          & (smp_layer == vrec_data[2].layer)
-                                          & ~chroma_in_valid[vrec_data[2].layer][plane]));
-  end
+    for (genvar plane = 0; plane < 2; plane++) begin : g_vq_hit
+      assign vq_chroma_hit[group][plane] = (group_slot_next[group] == 2'd2)
+                                         & (rst | (smp_open & smp_head_valid & (smp_beat == 3'(4 + plane))
+                                                   & (smp_layer == vrec_data[2].layer)
+                                                   & ~chroma_in_valid[vrec_data[2].layer][plane]));
+    end
 
-  always_comb begin
-    vp_next = 4'd0;
-    if (slot_next == 2'd2) begin
-      vp_next[2 + vrec_data[2].layer] = 1'b1;
-    end else begin
-      vp_next[{1'b0, slot_next[0]}] = 1'b1;
+    always_comb begin
+      vp_next[group] = 4'd0;
+      if (group_slot_next[group] == 2'd2) begin
+        vp_next[group][2 + vrec_data[2].layer] = 1'b1;
+      end else begin
+        vp_next[group][{1'b0, group_slot_next[group][0]}] = 1'b1;
+      end
     end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_vread
+    localparam int LANE_GROUP = lane / 4;
+
     logic [3:0][31:0] candidate;
     logic [31:0]      head_luma;
     logic [31:0]      head_chroma;
@@ -460,11 +523,11 @@ module dbf_wbuf
     logic [31:0]      fetched;
 
     always_ff @(posedge clk) begin
-      vq_kind_pick[lane][0] <= vq_kind_next;
-      vq_kind_pick[lane][1] <= vq_kind_next;
-      vq_group[lane]        <= vq_group_next;
+      vq_kind_pick[lane][0] <= vq_kind_next[LANE_GROUP];
+      vq_kind_pick[lane][1] <= vq_kind_next[LANE_GROUP];
+      vq_group[lane]        <= vq_group_next[LANE_GROUP];
       for (int g = 0; g < PASSES; g++) begin
-        vp_pick[lane][4*g +: 4] <= (vpass_slot[slot_next] == 2'(g)) ? vp_next : 4'd0;
+        vp_pick[lane][4*g +: 4] <= (vpass_slot[group_slot_next[LANE_GROUP]] == 2'(g)) ? vp_next[LANE_GROUP] : 4'd0;
       end
     end
 
@@ -491,19 +554,19 @@ module dbf_wbuf
                     | (smp_head_data[32*(LANES*g+lane) +: 32] & {32{vq_group[lane][g]}});
         head_chroma = head_chroma
                     | (smp_head_data[8*(8*((LANES*g+lane)%8)+4*vrec_data[2].k[0]) +: 32] & {32{vq_group[lane][g]}});
-        chroma_hit  = chroma_hit | (vq_chroma_hit[(LANES*g+lane)/8] & vq_group[lane][g]);
+        chroma_hit  = chroma_hit | (vq_chroma_hit[LANE_GROUP][(LANES*g+lane)/8] & vq_group[lane][g]);
       end
     end
 
     always_comb begin
-      if (vq_luma_hit) begin
+      if (vq_luma_hit[LANE_GROUP]) begin
         fetched = head_luma;
       end else if (chroma_hit) begin
         fetched = head_chroma;
       end else begin
         fetched = '0;
         for (int j = 0; j < 4; j++) begin
-          fetched = fetched | (candidate[j] & {32{vq_strip[j]}});
+          fetched = fetched | (candidate[j] & {32{vq_strip[LANE_GROUP][j]}});
         end
       end
     end
@@ -526,12 +589,44 @@ module dbf_wbuf
   assign vrd_q = vq_fetch;
 
   assign vrd_valid  = vissue;
-  assign vrd_chroma = vchroma;
-  assign vrd_pass   = vpass_slot[slot];
-  assign vrd_bs     = vrec.bs;
-  assign vrd_tc0    = vrec.tc0;
-  assign vrd_alpha  = vrec.alpha;
-  assign vrd_beta   = vrec.beta;
+
+  if (LANE_GROUPS == 1) begin : g_vrecord_one
+    assign vrd_chroma[0] = vchroma;
+    assign vrd_pass[0]   = vpass_slot[slot];
+    assign vrd_bs[0]     = vrec.bs;
+    assign vrd_tc0[0]    = vrec.tc0;
+    assign vrd_alpha[0]  = vrec.alpha;
+    assign vrd_beta[0]   = vrec.beta;
+  end else begin : g_vrecord_groups
+    // Each group's copy is loaded with vrec, from the head of the coming
+    // slot, and drives only that group's engine pins.
+    for (genvar g = 0; g < LANE_GROUPS; g++) begin : g_group
+      always_ff @(posedge clk) begin
+        vrec_copy[g].chroma <= (group_slot_next[g] == 2'd2);
+        vrec_copy[g].pass   <= vpass_slot[group_slot_next[g]];
+        vrec_copy[g].bs     <= vrec_slot[group_slot_next[g]].bs;
+        vrec_copy[g].tc0    <= vrec_slot[group_slot_next[g]].tc0;
+        vrec_copy[g].alpha  <= vrec_slot[group_slot_next[g]].alpha;
+        vrec_copy[g].beta   <= vrec_slot[group_slot_next[g]].beta;
+      end
+
+      assign vrd_chroma[g] = vrec_copy[g].chroma;
+      assign vrd_pass[g]   = vrec_copy[g].pass;
+      assign vrd_bs[g]     = vrec_copy[g].bs;
+      assign vrd_tc0[g]    = vrec_copy[g].tc0;
+      assign vrd_alpha[g]  = vrec_copy[g].alpha;
+      assign vrd_beta[g]   = vrec_copy[g].beta;
+    end
+
+    // Every copy must hold the record of the edge that issues.
+    always_ff @(posedge clk) begin
+      if (!rst && vissue) begin
+        for (int g = 0; g < LANE_GROUPS; g++) begin
+          assert (vrec_copy[g] == {vchroma, vpass_slot[slot], vrec.bs, vrec.tc0, vrec.alpha, vrec.beta});
+        end
+      end
+    end
+  end
 
   // VERTICAL PIPELINE
   logic       v1_valid;
@@ -929,10 +1024,9 @@ module dbf_wbuf
   // lane decisions start from flops. Its selects come from the unit count and
   // placement two cycles ahead. The chroma record may still change then, so
   // enhancement chroma has a register of its own, picked at the output.
-  logic [1:0]       slot_after;
-  logic [1:0]       luma_after;
-  logic [23:0]      first_select [4];   // stream 0 to 2, row and placement
-  logic [3:0]       enh_select [4];     // enhancement chroma row and placement
+  logic [1:0]       luma_after [LANE_GROUPS];
+  logic [23:0]      first_select [4*LANE_GROUPS];   // stream 0 to 2, row and placement
+  logic [3:0]       enh_select [4*LANE_GROUPS];     // enhancement chroma row and placement
   logic [1:0]       first_group;
   logic [1:0]       enh_group;
   logic [1:0]       next_row [4];
@@ -946,8 +1040,9 @@ module dbf_wbuf
   logic [GROUP-1:0] q_enh_chroma;
   logic [31:0]      q_use_enh;
 
-  assign slot_after = (slot == 2'd0) ? 2'd2 : slot - 2'd1;
-  assign luma_after = {1'b0, slot_after[0]};
+  for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_luma_after
+    assign luma_after[group] = {1'b0, group_slot_after[group][0]};
+  end
 
   for (genvar stream = 0; stream < 4; stream++) begin : g_qnext
     assign next_row[stream]   = 2'(hunit[stream] / PASSES);
@@ -955,33 +1050,47 @@ module dbf_wbuf
     assign next_place[stream] = ~fill_place[stream];
   end
 
+  // Each row has a copy of the selects for every group of four lanes, and
+  // tile column q of a row is read by lane group q mod LANE_GROUPS.
+  localparam int SLICES = (LANE_GROUPS == 1) ? 1 : 4;
+  localparam int SLICE_BITS = 128 / SLICES;
+
   for (genvar part = 0; part < 4; part++) begin : g_qselect
-    always_ff @(posedge clk) begin
-      first_select[part] <= 24'd0;
-      enh_select[part]   <= 4'd0;
-      if (slot_after == 2'd2) begin
-        first_select[part][16 + 2*next_row[2] + next_place[2]] <= 1'b1;
-        enh_select[part][2*next_row[3] + next_place[3]] <= 1'b1;
-      end else begin
-        first_select[part][8*slot_after[0] + 2*next_row[luma_after] + next_place[luma_after]] <= 1'b1;
+    for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_group
+      localparam int COPY = LANE_GROUPS * part + group;
+
+      always_ff @(posedge clk) begin
+        first_select[COPY] <= 24'd0;
+        enh_select[COPY]   <= 4'd0;
+        if (group_slot_after[group] == 2'd2) begin
+          first_select[COPY][16 + 2*next_row[2] + next_place[2]] <= 1'b1;
+          enh_select[COPY][2*next_row[3] + next_place[3]] <= 1'b1;
+        end else begin
+          first_select[COPY][8*group_slot_after[group][0] + 2*next_row[luma_after[group]] + next_place[luma_after[group]]] <= 1'b1;
+        end
       end
     end
 
-    always_comb begin
-      first_row[128*part +: 128] = '0;
-      enh_row[128*part +: 128] = '0;
-      for (int stream = 0; stream < 3; stream++) begin
-        for (int k = 0; k < 4; k++) begin
-          for (int place = 0; place < 2; place++) begin
-            first_row[128*part +: 128] = first_row[128*part +: 128]
-                                       | (row_view[stream][k][place][128*part +: 128] & {128{first_select[part][8*stream+2*k+place]}});
+    for (genvar q = 0; q < SLICES; q++) begin : g_slice
+      localparam int COPY = LANE_GROUPS * part + q % LANE_GROUPS;
+      localparam int BASE = 128 * part + SLICE_BITS * q;
+
+      always_comb begin
+        first_row[BASE +: SLICE_BITS] = '0;
+        enh_row[BASE +: SLICE_BITS] = '0;
+        for (int stream = 0; stream < 3; stream++) begin
+          for (int k = 0; k < 4; k++) begin
+            for (int place = 0; place < 2; place++) begin
+              first_row[BASE +: SLICE_BITS] = first_row[BASE +: SLICE_BITS]
+                                            | (row_view[stream][k][place][BASE +: SLICE_BITS] & {SLICE_BITS{first_select[COPY][8*stream+2*k+place]}});
+            end
           end
         end
-      end
-      for (int k = 0; k < 2; k++) begin
-        for (int place = 0; place < 2; place++) begin
-          enh_row[128*part +: 128] = enh_row[128*part +: 128]
-                                   | (row_view[3][k][place][128*part +: 128] & {128{enh_select[part][2*k+place]}});
+        for (int k = 0; k < 2; k++) begin
+          for (int place = 0; place < 2; place++) begin
+            enh_row[BASE +: SLICE_BITS] = enh_row[BASE +: SLICE_BITS]
+                                        | (row_view[3][k][place][BASE +: SLICE_BITS] & {SLICE_BITS{enh_select[COPY][2*k+place]}});
+          end
         end
       end
     end
@@ -991,7 +1100,7 @@ module dbf_wbuf
     if (slot_after == 2'd2) begin
       first_group <= next_group[2];
     end else begin
-      first_group <= next_group[luma_after];
+      first_group <= next_group[luma_after[0]];
     end
     enh_group <= next_group[3];
   end
@@ -1003,13 +1112,16 @@ module dbf_wbuf
   for (genvar row = 0; row < 4; row++) begin : g_qgroup
     if (PASSES == 1) begin : g_whole
       logic luma_bypass;
-      logic chroma_bypass;
+      logic chroma_bypass_low;
+      logic chroma_bypass_high;
       logic enh_bypass;
 
+      // Tile columns 1 and 3 are lane groups 1 and 3.
       always_ff @(posedge clk) begin
-        luma_bypass   <= (slot_after != 2'd2) & collecting[luma_after];
-        chroma_bypass <= (slot_after == 2'd2) & collecting[2];
-        enh_bypass    <= collecting[3];
+        luma_bypass        <= (group_slot_after[3] != 2'd2) & collecting[luma_after[3]];
+        chroma_bypass_low  <= (group_slot_after[1] == 2'd2) & collecting[2];
+        chroma_bypass_high <= (group_slot_after[3] == 2'd2) & collecting[2];
+        enh_bypass         <= collecting[3];
       end
 
       always_comb begin
@@ -1018,8 +1130,10 @@ module dbf_wbuf
         if (luma_bypass) begin
           first_next[128*row + 96 +: 32] = vres_p[32*row +: 32];
         end
-        if (chroma_bypass) begin
+        if (chroma_bypass_low) begin
           first_next[128*row + 32 +: 32] = vres_p[32*row +: 32];
+        end
+        if (chroma_bypass_high) begin
           first_next[128*row + 96 +: 32] = vres_p[256 + 32*row +: 32];
         end
         if (enh_bypass) begin
@@ -1037,23 +1151,53 @@ module dbf_wbuf
     q_first <= first_next;
   end
 
-  logic q_enh_gclk;
+  // Each group of four lanes has a gate of its own, enabled from its own
+  // slot count.
+  logic [LANE_GROUPS-1:0] q_enh_gclk;
 
   dbf_clock_gate u_q_enh_gate (
     .clk     (clk),
-    .en      ((slot_next == 2'd2) | rst),
+    .en      ((group_slot_next[0] == 2'd2) | rst),
     .test_en (test_mode),
-    .gclk    (q_enh_gclk)
+    .gclk    (q_enh_gclk[0])
   );
 
-  always_ff @(posedge q_enh_gclk) begin
-    q_enh_chroma <= enh_next;
+  if (LANE_GROUPS == 1) begin : g_q_enh_one
+    always_ff @(posedge q_enh_gclk[0]) begin
+      q_enh_chroma <= enh_next;
+    end
+  end else begin : g_q_enh_groups
+    for (genvar group = 1; group < LANE_GROUPS; group++) begin : g_gate
+      dbf_clock_gate u_q_enh_gate (
+        .clk     (clk),
+        .en      ((group_slot_next[group] == 2'd2) | rst),
+        .test_en (test_mode),
+        .gclk    (q_enh_gclk[group])
+      );
+    end
+
+    for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_group
+      logic [3:0][31:0] held;
+
+      always_ff @(posedge q_enh_gclk[group]) begin
+        for (int row = 0; row < 4; row++) begin
+          held[row] <= enh_next[8*(LANES*row+4*group) +: 32];
+        end
+      end
+
+      for (genvar row = 0; row < 4; row++) begin : g_row
+        assign q_enh_chroma[8*(LANES*row+4*group) +: 32] = held[row];
+      end
+    end
   end
 
-  // Copies of the layer choice keep its fanout short.
+  // Copies of the layer choice keep its fanout short. Each one serves lanes
+  // of a single group and decodes that group's slot count.
   for (genvar part = 0; part < 32; part++) begin : g_qsecond
+    localparam int LANE_GROUP = ((LANES * part / 8) % LANES) / 4;
+
     always_ff @(posedge clk) begin
-      q_use_enh[part] <= (slot_next == 2'd2) & hrec_data[2].layer;
+      q_use_enh[part] <= (group_slot_next[LANE_GROUP] == 2'd2) & hrec_data[2].layer;
     end
 
     assign hrd_q[LANES*part +: LANES] = q_use_enh[part] ? q_enh_chroma[LANES*part +: LANES]
@@ -1066,8 +1210,8 @@ module dbf_wbuf
   logic [511:0]         hp_strip [4];
   logic [511:0]         above_strip [4];
   logic [511:0]         hp_source [8];   // above strip, then P strip, of each stream
-  logic [1:0]           hnext_stream;
-  logic [7:0]           hp_next;
+  logic [1:0]           hnext_stream [LANE_GROUPS];
+  logic [7:0]           hp_next [LANE_GROUPS];
   logic [8*PASSES-1:0]  hp_pick [LANES];
 
   assign above_strip[0] = above_luma[0];
@@ -1081,21 +1225,26 @@ module dbf_wbuf
   end
 
   // A top macroblock selects neither strip and reads a zero above strip.
-  assign hnext_stream = (slot_next == 2'd2) ? {1'b1, hrec_data[2].layer} : {1'b0, slot_next[0]};
+  for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_hdecode
+    assign hnext_stream[group] = (group_slot_next[group] == 2'd2) ? {1'b1, hrec_data[2].layer}
+                                                                  : {1'b0, group_slot_next[group][0]};
 
-  always_comb begin
-    hp_next = 8'd0;
-    if (hrec_slot[slot_next].k != 2'd0) begin
-      hp_next[4 + hnext_stream] = 1'b1;
-    end else if (~hrec_slot[slot_next].top) begin
-      hp_next[{1'b0, hnext_stream}] = 1'b1;
+    always_comb begin
+      hp_next[group] = 8'd0;
+      if (hrec_slot[group_slot_next[group]].k != 2'd0) begin
+        hp_next[group][4 + hnext_stream[group]] = 1'b1;
+      end else if (~hrec_slot[group_slot_next[group]].top) begin
+        hp_next[group][{1'b0, hnext_stream[group]}] = 1'b1;
+      end
     end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_hread
+    localparam int LANE_GROUP = lane / 4;
+
     always_ff @(posedge clk) begin
       for (int g = 0; g < PASSES; g++) begin
-        hp_pick[lane][8*g +: 8] <= (hpass_slot[slot_next] == 2'(g)) ? hp_next : 8'd0;
+        hp_pick[lane][8*g +: 8] <= (hpass_slot[group_slot_next[LANE_GROUP]] == 2'(g)) ? hp_next[LANE_GROUP] : 8'd0;
       end
     end
 
@@ -1113,12 +1262,44 @@ module dbf_wbuf
   end
 
   assign hrd_valid  = hissue;
-  assign hrd_chroma = hchroma;
-  assign hrd_pass   = hpass_slot[slot];
-  assign hrd_bs     = hrec.bs;
-  assign hrd_tc0    = hrec.tc0;
-  assign hrd_alpha  = hrec.alpha;
-  assign hrd_beta   = hrec.beta;
+
+  if (LANE_GROUPS == 1) begin : g_hrecord_one
+    assign hrd_chroma[0] = hchroma;
+    assign hrd_pass[0]   = hpass_slot[slot];
+    assign hrd_bs[0]     = hrec.bs;
+    assign hrd_tc0[0]    = hrec.tc0;
+    assign hrd_alpha[0]  = hrec.alpha;
+    assign hrd_beta[0]   = hrec.beta;
+  end else begin : g_hrecord_groups
+    // Each group's copy is loaded with hrec, from the head of the coming
+    // slot, and drives only that group's engine pins.
+    for (genvar g = 0; g < LANE_GROUPS; g++) begin : g_group
+      always_ff @(posedge clk) begin
+        hrec_copy[g].chroma <= (group_slot_next[g] == 2'd2);
+        hrec_copy[g].pass   <= hpass_slot[group_slot_next[g]];
+        hrec_copy[g].bs     <= hrec_slot[group_slot_next[g]].bs;
+        hrec_copy[g].tc0    <= hrec_slot[group_slot_next[g]].tc0;
+        hrec_copy[g].alpha  <= hrec_slot[group_slot_next[g]].alpha;
+        hrec_copy[g].beta   <= hrec_slot[group_slot_next[g]].beta;
+      end
+
+      assign hrd_chroma[g] = hrec_copy[g].chroma;
+      assign hrd_pass[g]   = hrec_copy[g].pass;
+      assign hrd_bs[g]     = hrec_copy[g].bs;
+      assign hrd_tc0[g]    = hrec_copy[g].tc0;
+      assign hrd_alpha[g]  = hrec_copy[g].alpha;
+      assign hrd_beta[g]   = hrec_copy[g].beta;
+    end
+
+    // Every copy must hold the record of the edge that issues.
+    always_ff @(posedge clk) begin
+      if (!rst && hissue) begin
+        for (int g = 0; g < LANE_GROUPS; g++) begin
+          assert (hrec_copy[g] == {hchroma, hpass_slot[slot], hrec.bs, hrec.tc0, hrec.alpha, hrec.beta});
+        end
+      end
+    end
+  end
 
   // HORIZONTAL PIPELINE
   logic       h1_valid;
@@ -1267,23 +1448,98 @@ module dbf_wbuf
     end
   end
 
-  assign hout_valid  = h2_valid & h2_last;
-  assign hout_layer  = h2_stream[0];
-  assign hout_chroma = h2_stream[1];
-  assign hout_k      = h2_k;
-  assign hout_last   = h2_last_edge;
-  assign hout_bottom = h2_bottom;
-  assign hout_mbx    = h2_mbx;
-  assign hout_mby    = h2_mby;
-  assign hout_frame  = h2_frame;
-  assign hout_p      = out_p;
-  assign hout_q      = out_q;
+  // The transfer that reaches the output port two cycles later through the
+  // result copy, which the port counts against its room until it arrives.
+  assign hcoming_valid  = h1_valid & h1_last;
+  assign hcoming_chroma = h1_stream[1];
+  assign hcoming_k      = h1_k;
+  assign hcoming_last   = h1_last_edge;
+  assign hcoming_bottom = h1_bottom;
 
-  // ABOVE-ROW WRITE
-  assign arow_wr_en     = h2_valid & h2_last & h2_last_edge;
-  assign arow_wr_layer  = h2_stream[0];
-  assign arow_wr_chroma = h2_stream[1];
-  assign arow_wr_addr   = h2_mbx;
-  assign arow_wr_data   = out_q;
+  if (LANE_GROUPS == 1) begin : g_out_direct
+    assign hout_valid  = h2_valid & h2_last;
+    assign hout_layer  = h2_stream[0];
+    assign hout_chroma = h2_stream[1];
+    assign hout_k      = h2_k;
+    assign hout_last   = h2_last_edge;
+    assign hout_bottom = h2_bottom;
+    assign hout_mbx    = h2_mbx;
+    assign hout_mby    = h2_mby;
+    assign hout_frame  = h2_frame;
+    assign hout_p      = out_p;
+    assign hout_q      = out_q;
+
+    // ABOVE-ROW WRITE
+    assign arow_wr_en     = h2_valid & h2_last & h2_last_edge;
+    assign arow_wr_layer  = h2_stream[0];
+    assign arow_wr_chroma = h2_stream[1];
+    assign arow_wr_addr   = h2_mbx;
+    assign arow_wr_data   = out_q;
+  end else begin : g_out_copy
+    // RESULT COPY
+    // The output port and the above-row store take the filtered strips a
+    // cycle later from this copy, so that the engine's result pins feed the
+    // write select alone.
+    logic         h3_valid;
+    logic [1:0]   h3_stream;
+    logic [1:0]   h3_k;
+    logic         h3_last_edge;
+    logic         h3_bottom;
+    logic [7:0]   h3_mbx;
+    logic [7:0]   h3_mby;
+    logic [7:0]   h3_frame;
+    logic [511:0] h3_p;
+    logic [511:0] h3_q;
+    logic         h3_gclk;
+    logic         h3_load;
+
+    assign h3_load = h2_valid & h2_last;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        h3_valid <= 1'b0;
+      end else begin
+        h3_valid <= h3_load;
+      end
+    end
+
+    dbf_clock_gate u_h3_gate (
+      .clk     (clk),
+      .en      (h3_load | rst),
+      .test_en (test_mode),
+      .gclk    (h3_gclk)
+    );
+
+    always_ff @(posedge h3_gclk) begin
+      h3_stream    <= h2_stream;
+      h3_k         <= h2_k;
+      h3_last_edge <= h2_last_edge;
+      h3_bottom    <= h2_bottom;
+      h3_mbx       <= h2_mbx;
+      h3_mby       <= h2_mby;
+      h3_frame     <= h2_frame;
+      h3_p         <= out_p;
+      h3_q         <= out_q;
+    end
+
+    assign hout_valid  = h3_valid;
+    assign hout_layer  = h3_stream[0];
+    assign hout_chroma = h3_stream[1];
+    assign hout_k      = h3_k;
+    assign hout_last   = h3_last_edge;
+    assign hout_bottom = h3_bottom;
+    assign hout_mbx    = h3_mbx;
+    assign hout_mby    = h3_mby;
+    assign hout_frame  = h3_frame;
+    assign hout_p      = h3_p;
+    assign hout_q      = h3_q;
+
+    // ABOVE-ROW WRITE
+    assign arow_wr_en     = h3_valid & h3_last_edge;
+    assign arow_wr_layer  = h3_stream[0];
+    assign arow_wr_chroma = h3_stream[1];
+    assign arow_wr_addr   = h3_mbx;
+    assign arow_wr_data   = h3_q;
+  end
 
 endmodule

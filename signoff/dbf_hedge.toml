@@ -57,7 +57,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
-name = "edge_chroma"
+name = "edge_chroma*"
 modes = ["func"]
 input_ns = [0.010, 0.225]
 driver = "BUFx4_ASAP7_75t_L"
@@ -157,5 +157,5 @@ built = "build/x16/hedge/handoff/dbf_hedge_ff.lib"
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["edge_pass[0]", "edge_pass[1]"]
-reason = "at 16 lanes every edge is filtered in one pass, so the lane group of the edge record selects nothing; the port stays so that the engine has the same interface at every lane count"
+names = ["edge_pass[0]", "edge_pass[1]", "edge_pass[2]", "edge_pass[3]", "edge_pass[4]", "edge_pass[5]", "edge_pass[6]", "edge_pass[7]"]
+reason = "at 16 lanes every edge is filtered in one pass, so the pass field of every group's record copy selects nothing; the port stays so that the engine has the same interface at every lane count"

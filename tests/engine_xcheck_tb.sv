@@ -22,12 +22,12 @@ module engine_xcheck_tb;
   // DUT PORTS
   logic                    rst = 1'b1;
   logic                    edge_valid = 1'b0;
-  logic                    edge_chroma;
-  logic [1:0]              edge_pass;
-  logic [3:0][2:0]         edge_bs;
-  logic [3:0][4:0]         edge_tc0;
-  logic [7:0]              edge_alpha;
-  logic [4:0]              edge_beta;
+  logic [LANES/4-1:0]            edge_chroma;
+  logic [LANES/4-1:0][1:0]       edge_pass;
+  logic [LANES/4-1:0][3:0][2:0]  edge_bs;
+  logic [LANES/4-1:0][3:0][4:0]  edge_tc0;
+  logic [LANES/4-1:0][7:0]       edge_alpha;
+  logic [LANES/4-1:0][4:0]       edge_beta;
   logic [32*LANES-1:0]     edge_p;
   logic [32*LANES-1:0]     edge_q;
   logic [32*LANES-1:0]     result_p;
@@ -79,14 +79,16 @@ module engine_xcheck_tb;
     valid = ($urandom_range(0, 2) != 0);
     edge_valid <= valid;
     if (valid) begin
-      edge_chroma <= 1'($urandom());
-      edge_pass <= 2'($urandom());
-      for (int s = 0; s < 4; s++) begin
-        edge_bs[s] <= 3'($urandom_range(0, 4));
-        edge_tc0[s] <= 5'($urandom_range(0, 25));
+      for (int g = 0; g < LANES / 4; g++) begin
+        edge_chroma[g] <= 1'($urandom());
+        edge_pass[g] <= 2'($urandom());
+        for (int s = 0; s < 4; s++) begin
+          edge_bs[g][s] <= 3'($urandom_range(0, 4));
+          edge_tc0[g][s] <= 5'($urandom_range(0, 25));
+        end
+        edge_alpha[g] <= 8'($urandom());
+        edge_beta[g] <= 5'($urandom_range(0, 18));
       end
-      edge_alpha <= 8'($urandom());
-      edge_beta <= 5'($urandom_range(0, 18));
       for (int w = 0; w < LANES; w++) begin
         edge_p[32*w +: 32] <= $urandom();
         edge_q[32*w +: 32] <= $urandom();
