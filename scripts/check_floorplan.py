@@ -29,20 +29,23 @@ SYNCHRONIZER = ["*rst_sync*", "*reset_sync*"]
 # HARDENED ENGINES
 # An engine of the 96-channel part has no SRAMs, holds its cells at the
 # target over its footprint, takes the outline that the top plans for it,
-# has its lane pins on all four edges and its control pins on the north
-# edge, and routes signals up to M5 below the supply straps of M6.
-ENGINE_LANE_PINS = ["edge_p*", "edge_q*", "result_p*", "result_q*"]
-ENGINE_CONTROL_PINS = ["clk", "rst", "test_mode", "scan_en", "scan_in*", "scan_out*", "edge_valid",
-                       "edge_chroma", "edge_pass*", "edge_bs*", "edge_tc0*", "edge_alpha*", "edge_beta*"]
+# takes its Q samples, records and control on the west edge, gives its
+# results P on the east edge, has its loop pins (samples P and results Q)
+# on the north and south edges, and routes signals up to M5 below the
+# supply straps of M6.
+ENGINE_WEST_PINS = ["edge_q*", "clk", "rst", "test_mode", "scan_en", "scan_in*", "scan_out*", "edge_valid",
+                    "edge_chroma*", "edge_pass*", "edge_bs*", "edge_tc0*", "edge_alpha*", "edge_beta*"]
+ENGINE_EAST_PINS = ["result_p*"]
+ENGINE_LOOP_PINS = ["edge_p*", "result_q*"]
 LEVELS = {
     "burbot_dbf": {"srams": SRAM_COUNT, "utilization": "core", "outline": "aspect", "sides": SIDES, "side_layers": SIDE_LAYERS,
                    "side_counts": SIDE_COUNTS, "chains": CHAIN_COUNT, "signal_layer": TOP_LAYER,
                    "grid_layer": TOP_LAYER, "pin_layers": 7},
     "engine": {"srams": 0, "utilization": "footprint", "outline": "config",
-               "sides": {"left": ENGINE_LANE_PINS, "right": ENGINE_LANE_PINS,
-                         "top": ENGINE_LANE_PINS + ENGINE_CONTROL_PINS, "bottom": ENGINE_LANE_PINS},
+               "sides": {"left": ENGINE_WEST_PINS, "right": ENGINE_EAST_PINS,
+                         "top": ENGINE_LOOP_PINS, "bottom": ENGINE_LOOP_PINS},
                "side_layers": {"left": {"M4"}, "right": {"M4"}, "top": {"M5"}, "bottom": {"M5"}},
-               "side_counts": {"left": 640, "right": 640, "top": 445, "bottom": 384}, "chains": 4,
+               "side_counts": {"left": 717, "right": 512, "top": 512, "bottom": 512}, "chains": 4,
                "signal_layer": "M5", "grid_layer": "M6", "pin_layers": 5},
 }
 ENGINE_DESIGNS = ("dbf_vedge", "dbf_hedge")

@@ -17,44 +17,69 @@ proc byte_lane { design byte } {
 }
 
 set lanes 16
-for { set lane 0 } { $lane < $lanes } { incr lane } {
-  set lane_pins($lane) {}
-}
-foreach side {p q} {
+set groups [expr { $lanes / 4 }]
+foreach class {edge_q edge_p result_p result_q} {
+  for { set lane 0 } { $lane < $lanes } { incr lane } {
+    set pins($class,$lane) {}
+  }
   for { set byte 0 } { $byte < 4 * $lanes } { incr byte } {
     set lane [byte_lane $design $byte]
     for { set bit 0 } { $bit < 8 } { incr bit } {
-      set index [expr { 8 * $byte + $bit }]
-      lappend lane_pins($lane) "edge_${side}\[$index\]" "result_${side}\[$index\]"
+      lappend pins($class,$lane) "${class}\[[expr { 8 * $byte + $bit }]\]"
     }
   }
 }
 
-# Clock, reset, test and the edge record share every lane, so they sit in
-# the middle of the north edge with the clock at their centre.
-set control {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_en test_mode rst
-  edge_valid edge_chroma edge_pass[0] edge_pass[1]}
-for { set bit 0 } { $bit < 8 } { incr bit } { lappend control "edge_alpha\[$bit\]" }
-for { set bit 0 } { $bit < 5 } { incr bit } { lappend control "edge_beta\[$bit\]" }
-lappend control clk
-for { set bit 0 } { $bit < 12 } { incr bit } { lappend control "edge_bs\[$bit\]" }
-for { set bit 0 } { $bit < 20 } { incr bit } { lappend control "edge_tc0\[$bit\]" }
-lappend control {scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]}
+# Each group of four lanes has its own copy of the edge record.
+proc field_bits { name width group } {
+  set bits {}
+  for { set bit 0 } { $bit < $width } { incr bit } {
+    lappend bits "${name}\[[expr { $width * $group + $bit }]\]"
+  }
+  return $bits
+}
+for { set group 0 } { $group < $groups } { incr group } {
+  set record($group) [concat [field_bits edge_chroma 1 $group] [field_bits edge_pass 2 $group] \
+    [field_bits edge_alpha 8 $group] [field_bits edge_beta 5 $group] [field_bits edge_bs 12 $group] \
+    [field_bits edge_tc0 20 $group]]
+}
+set control {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_en test_mode rst edge_valid clk
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 
 # PINS BY EDGE
-# Lanes run round the die clockwise from the south-west corner, five on the
-# west and east edges and three on the north and south edges, each edge's
-# pins in the order that its lanes meet them. On the 99.36 x 64.8 um outline
-# the west and east edges take 640 pins each on 644 slots (every second M4
-# track, 0.096 um), the north edge 445 and the south edge 384 on 792 slots
-# (0.217 and 0.251 um apart on average).
-set half [expr { [llength $lane_pins(6)] / 2 }]
+# Both engines take their Q samples and records from the west, where the
+# slots and the read select stand, and give their results p to the east.
+# The loop pins (samples p and results q, through the P strips of the
+# top) sit on the north edge for lanes 0 to 7 and on the south edge for
+# lanes 8 to 15, each lane's pins together, so that the P strip of a lane
+# can stand in the channel beside them. Lists run in the order of the slots
+# on their edge: west and east from south to north, north and south from
+# west to east.
 set edges [dict create]
-dict set edges left [concat $lane_pins(0) $lane_pins(1) $lane_pins(2) $lane_pins(3) $lane_pins(4)]
-dict set edges top [concat $lane_pins(5) [lrange $lane_pins(6) 0 [expr { $half - 1 }]] $control \
-  [lrange $lane_pins(6) $half end] $lane_pins(7)]
-dict set edges right [lreverse [concat $lane_pins(8) $lane_pins(9) $lane_pins(10) $lane_pins(11) $lane_pins(12)]]
-dict set edges bottom [lreverse [concat $lane_pins(13) $lane_pins(14) $lane_pins(15)]]
+set west {}
+for { set lane [expr { $lanes - 1 }] } { $lane >= 0 } { incr lane -1 } {
+  set west [concat $west $pins(edge_q,$lane)]
+  if { $lane % 4 == 0 } {
+    set west [concat $west $record([expr { $lane / 4 }])]
+  }
+  if { $lane == $lanes / 2 } {
+    set west [concat $west $control]
+  }
+}
+dict set edges left $west
+set east {}
+for { set lane [expr { $lanes - 1 }] } { $lane >= 0 } { incr lane -1 } {
+  set east [concat $east $pins(result_p,$lane)]
+}
+dict set edges right $east
+set north {}
+set south {}
+for { set lane 0 } { $lane < $lanes / 2 } { incr lane } {
+  set north [concat $north $pins(edge_p,$lane) $pins(result_q,$lane)]
+  set south [concat $south $pins(edge_p,[expr { $lane + $lanes / 2 }]) $pins(result_q,[expr { $lane + $lanes / 2 }])]
+}
+dict set edges top $north
+dict set edges bottom $south
 
 set placed 0
 dict for {edge names} $edges {
@@ -79,10 +104,11 @@ if { $placed != $ports } {
 }
 
 # SLOTS
-# West and east pins are on M4, north and south pins on M5, on every
-# ENGINE_PIN_TRACKS-th track, 1.5 um clear of the corners. North and south
-# pins keep 0.1 um clear of the M5 straps, whose offset is to the centre
-# of the first strap.
+# West and east pins are on M4, north and south pins on M5, 1.5 um clear of
+# the corners. The west edge takes a pin on every track it needs, the other
+# edges on every ENGINE_PIN_TRACKS-th track. North and south pins keep
+# 0.1 um clear of the M5 straps, whose offset is to the centre of the first
+# strap.
 set pin_tracks $::env(ENGINE_PIN_TRACKS)
 set corner_clear 1.5
 set strap_clear 0.1
@@ -112,7 +138,6 @@ proc under_strap { x } {
   expr { $phase > $pitch - $reach || $phase < $pair + $reach }
 }
 
-set pitch_report {}
 dict for {edge names} $edges {
   if { $edge in {left right} } {
     set layer M4
@@ -121,6 +146,7 @@ dict for {edge names} $edges {
     set layer M5
     set length $die_width
   }
+  set step_tracks [expr { $edge eq "left" ? 1 : $pin_tracks }]
   set pin_width [expr { [[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu) }]
   set slots {}
   set step 0
@@ -129,7 +155,7 @@ dict for {edge names} $edges {
     if { $position < $corner_clear || $position > $length - $corner_clear } {
       continue
     }
-    if { $step % $pin_tracks == 0 && ($layer eq "M4" || ![under_strap $position]) } {
+    if { $step % $step_tracks == 0 && ($layer eq "M4" || ![under_strap $position]) } {
       lappend slots $position
     }
     incr step

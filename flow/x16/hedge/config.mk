@@ -34,8 +34,9 @@ export PDN_TCL = $(ENGINE_SCRIPTS)/engine_pdn.tcl
 # the pins, which stand between the straps on the north and south edges.
 export ENGINE_M5_STRAPS = 0.408 0.072 5.4 2.7
 # Signal pins per edge in track pitches of their layer, at least. The west
-# and east edges take 640 pins each on M4 at 0.096 um (two tracks), the north
-# edge 445 and the south edge 384 on M5, 0.217 and 0.251 um apart on average.
+# edge takes 717 pins on every M4 track (0.048 um), the east edge 512 on
+# every second M4 track, and the north and south edges 512 each on every
+# second M5 track between the straps.
 export ENGINE_PIN_TRACKS = 2
 
 # PLACEMENT
