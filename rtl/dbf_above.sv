@@ -51,52 +51,52 @@ module dbf_above
   logic [1:0][127:0]  side_rdata;
 
   // WRITE PIPELINE
-  // With more than four lanes, each layer's row write passes one more
-  // register on its way along the band to that layer's macros.
-  logic [1:0]         write_luma;
-  logic [1:0]         write_chroma;
-  logic [1:0][7:0]    write_addr;
-  logic [1:0][511:0]  write_data;
+  // With more than four lanes, the row write passes one more register on
+  // its way along the band to the macros. Both layers' macros of one index
+  // share a pin channel, so one copy of the data serves them.
+  logic [1:0]   write_luma;
+  logic [1:0]   write_chroma;
+  logic [7:0]   write_addr;
+  logic [511:0] write_data;
 
-  for (genvar l = 0; l < 2; l++) begin : g_write
-    if (LANES_DEFAULT > 4) begin : g_stage
-      logic         take;
-      logic         gclk;
-      logic [7:0]   addr;
-      logic [511:0] data;
+  if (LANES_DEFAULT > 4) begin : g_write_stage
+    logic         gclk;
+    logic [7:0]   addr;
+    logic [511:0] data;
 
-      assign take = arow_wr_en & (arow_wr_layer == 1'(l));
-
+    for (genvar l = 0; l < 2; l++) begin : g_layer
       always_ff @(posedge clk) begin
         if (rst) begin
           write_luma[l]   <= 1'b0;
           write_chroma[l] <= 1'b0;
         end else begin
-          write_luma[l]   <= take & ~arow_wr_chroma;
-          write_chroma[l] <= take & arow_wr_chroma;
+          write_luma[l]   <= arow_wr_en & ~arow_wr_chroma & (arow_wr_layer == 1'(l));
+          write_chroma[l] <= arow_wr_en & arow_wr_chroma & (arow_wr_layer == 1'(l));
         end
       end
+    end
 
-      dbf_clock_gate u_gate (
-        .clk     (clk),
-        .en      (take | rst),
-        .test_en (test_mode),
-        .gclk    (gclk)
-      );
+    dbf_clock_gate u_gate (
+      .clk     (clk),
+      .en      (arow_wr_en | rst),
+      .test_en (test_mode),
+      .gclk    (gclk)
+    );
 
-      always_ff @(posedge gclk) begin
-        addr <= arow_wr_addr;
-        data <= arow_wr_data;
-      end
+    always_ff @(posedge gclk) begin
+      addr <= arow_wr_addr;
+      data <= arow_wr_data;
+    end
 
-      assign write_addr[l] = addr;
-      assign write_data[l] = data;
-    end else begin : g_direct
+    assign write_addr = addr;
+    assign write_data = data;
+  end else begin : g_write_direct
+    for (genvar l = 0; l < 2; l++) begin : g_layer
       assign write_luma[l]   = arow_wr_en & ~arow_wr_chroma & (arow_wr_layer == 1'(l));
       assign write_chroma[l] = arow_wr_en & arow_wr_chroma & (arow_wr_layer == 1'(l));
-      assign write_addr[l]   = arow_wr_addr;
-      assign write_data[l]   = arow_wr_data;
     end
+    assign write_addr = arow_wr_addr;
+    assign write_data = arow_wr_data;
   end
 
   // WRITE STAGING AND REQUESTS
@@ -150,11 +150,11 @@ module dbf_above
     );
 
     always_ff @(posedge luma_clk) begin
-      luma_stage_addr <= write_addr[l];
+      luma_stage_addr <= write_addr;
     end
 
     always_ff @(posedge chroma_clk) begin
-      chroma_stage_addr <= write_addr[l];
+      chroma_stage_addr <= write_addr;
     end
 
     always_ff @(posedge side_clk) begin
@@ -208,7 +208,7 @@ module dbf_above
       .ce         (luma_ce[0]),
       .we         (luma_we[0]),
       .addr       (luma_addr[0]),
-      .wdata      (write_data[0][64*m +: 64]),
+      .wdata      (write_data[64*m +: 64]),
       .wdata_load (luma_load[0]),
       .rdata      (luma_rdata[0][64*m +: 64])
     );
@@ -223,7 +223,7 @@ module dbf_above
       .ce         (luma_ce[1]),
       .we         (luma_we[1]),
       .addr       (luma_addr[1]),
-      .wdata      (write_data[1][64*m +: 64]),
+      .wdata      (write_data[64*m +: 64]),
       .wdata_load (luma_load[1]),
       .rdata      (luma_rdata[1][64*m +: 64])
     );
@@ -243,7 +243,7 @@ module dbf_above
       .ce         (chroma_ce[0]),
       .we         (chroma_we[0]),
       .addr       (chroma_addr[0]),
-      .wdata      (write_data[0][256 + 64*CHROMA_WORD[c] +: 64]),
+      .wdata      (write_data[256 + 64*CHROMA_WORD[c] +: 64]),
       .wdata_load (chroma_load[0]),
       .rdata      (chroma_rdata[0][64*CHROMA_WORD[c] +: 64])
     );
@@ -258,7 +258,7 @@ module dbf_above
       .ce         (chroma_ce[1]),
       .we         (chroma_we[1]),
       .addr       (chroma_addr[1]),
-      .wdata      (write_data[1][256 + 64*CHROMA_WORD[c] +: 64]),
+      .wdata      (write_data[256 + 64*CHROMA_WORD[c] +: 64]),
       .wdata_load (chroma_load[1]),
       .rdata      (chroma_rdata[1][64*CHROMA_WORD[c] +: 64])
     );
