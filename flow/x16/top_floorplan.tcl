@@ -4,6 +4,69 @@
 # fences. Its variables (core, bands, halos) are used below.
 source [file join [file dirname [file dirname [info script]]] floorplan.tcl]
 
+# ABOVE-ROW SRAM PAIRS
+# Result bytes 8k to 8k+7 of the horizontal engine are written to the base
+# and enhancement luma SRAMs k, and for k of 4 to 7 also to a chroma pair.
+# The 24-channel part's floorplan pairs SRAMs of one layer and puts the two
+# layers at opposite ends of the band, so each result bit ran to two
+# channels about 150 um apart. Here the south band's slots are kept, and
+# each pair holds one index of both layers, with the chroma pair that shares
+# its bytes below it. The slots keep their orientation, so the keep-outs
+# above still fit.
+proc above_sram { kind index } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp "^u_above\\.g_${kind}\\\\?\\\[${index}\\\\?\\\]\\.u_sram\\.u_macro\$" [$inst getName]] } {
+      return [$inst getName]
+    }
+  }
+  error "top_floorplan: no SRAM $kind $index"
+}
+
+set south_slots {}
+foreach name [concat $south_north_row $south_south_row] {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] slot_x slot_y
+  if { [$inst getOrient] eq "MY" } {
+    lappend south_slots [list $slot_y $slot_x]
+  }
+}
+set upper_y [tcl::mathfunc::max {*}[lmap slot $south_slots { lindex $slot 0 }]]
+set upper_slots {}
+set lower_slots {}
+foreach slot $south_slots {
+  if { [lindex $slot 0] == $upper_y } {
+    lappend upper_slots $slot
+  } else {
+    lappend lower_slots $slot
+  }
+}
+set upper_slots [lsort -real -index 1 $upper_slots]
+set lower_slots [lsort -real -index 1 $lower_slots]
+if { [llength $upper_slots] != 6 || [llength $lower_slots] != 6 } {
+  error "top_floorplan: [llength $upper_slots] and [llength $lower_slots] SRAM pair slots in the south band, not 6 and 6"
+}
+foreach name [concat $south_north_row $south_south_row] {
+  [$block findInst $name] setPlacementStatus UNPLACED
+}
+set upper_pairs {{luma 0} {luma 1} {luma 4} {luma 5} {luma 6} {luma 7}}
+set lower_pairs {{luma 2} {luma 3} {chroma 0} {chroma 2} {chroma 1} {chroma 3}}
+foreach slots [list $upper_slots $lower_slots] pairs [list $upper_pairs $lower_pairs] {
+  foreach slot $slots pair $pairs {
+    lassign $slot slot_y slot_x
+    lassign $pair kind index
+    set left [above_sram ${kind}_base $index]
+    set right [above_sram ${kind}_enh $index]
+    set x [expr { $slot_x / double($dbu) }]
+    set y [expr { $slot_y / double($dbu) }]
+    place_macro -macro_name $left -location [list $x $y] -orientation MY -exact
+    place_macro -macro_name $right -location [list [snap_x [expr { $x + $macro_width + $pin_channel }]] $y] -orientation R0 -exact
+    foreach name [list $left $right] {
+      [$block findInst $name] setPlacementStatus FIRM
+    }
+    puts [format "top_floorplan: %s pair %d at (%.2f, %.2f)" $kind $index $x $y]
+  }
+}
+
 # ENGINE GEOMETRY
 # The engines stand in the middle band between the luma row of the south
 # band and the north band. Their signal pins face the window buffer on all
@@ -196,6 +259,10 @@ set wrapper_fences 1
 if { [info exists ::env(X16_WRAPPER_FENCES)] } {
   set wrapper_fences $::env(X16_WRAPPER_FENCES)
 }
+set wrapper_fence_type EXCLUSIVE
+if { [info exists ::env(X16_WRAPPER_FENCE_TYPE)] } {
+  set wrapper_fence_type $::env(X16_WRAPPER_FENCE_TYPE)
+}
 if { $wrapper_fences } {
   set srams {}
   foreach inst [$block getInsts] {
@@ -228,7 +295,7 @@ if { $wrapper_fences } {
     set fence_uy [expr { $core_ly + floor(([$left_box yMax] / double($dbu) - $core_ly) / $row_height) * $row_height }]
     set name "sram_wrappers_$pairs"
     set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
+    $region setRegionType $wrapper_fence_type
     odb::dbBox_create $region [expr { round($fence_lx * $dbu) }] [expr { round($fence_ly * $dbu) }] \
       [expr { round($fence_ux * $dbu) }] [expr { round($fence_uy * $dbu) }]
     set group [odb::dbGroup_create $region $name]
