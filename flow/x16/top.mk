@@ -275,12 +275,15 @@ x16-top-congestion:
 
 # POWER SOURCES
 # The bumps that the SoC is assumed to land on the top's M7 straps, on a
-# 50 um grid from (31, 13) um, written from the floorplan's grid into the
+# 50 um grid from (31, 13) um, and two more of each net over each engine's
+# centre line (y = 138 um, on the grid's columns), where the engines' own
+# 30 mW enter the top's grid. Written from the floorplan's grid into the
 # sign-off configuration's power sources.
 X16_TOP_POWER_SOURCES = $(PROJECT_ROOT)/signoff/power_sources_x16.toml
 .PHONY: x16-top-power-sources
 x16-top-power-sources: $(X16_TOP_LAYOUT)/2_floorplan.def
 	python3 $(PROJECT_ROOT)/scripts/power_sources.py --def $< --x-origin 31 --y-origin 13 \
+	  --extra 81,138 --extra 131,138 --extra 231,138 --extra 281,138 \
 	  --made-from "the floorplan DEF of the 96-channel top (make x16-top-power-sources)" --out $(X16_TOP_POWER_SOURCES)
 
 # STATIC IR DROP
@@ -310,12 +313,13 @@ x16-top-ir:
 
 # ECO STAGE
 # The released ECO script on the top's routed database, with the engines'
-# models at both corners; the GDS merge takes the engines' GDS. A repair
-# round needs a route without violations, so a layout routed with its
-# violations left in is passed with ECO_ROUNDS=0. The script then writes the
-# routed database out as it is and fails on the endpoints that still miss;
-# the merge is made all the same, so that the layout can be looked at, and
-# the target fails after it.
+# models at both corners and the trim of the engines' clock leads on the
+# extracted wires (flow/x16/top_eco_clock.tcl); the GDS merge takes the
+# engines' GDS. A repair round needs a route without violations, so a
+# layout routed with its violations left in is passed with ECO_ROUNDS=0.
+# The script then writes the routed database out as it is and fails on the
+# endpoints that still miss; the merge is made all the same, so that the
+# layout can be looked at, and the target fails after it.
 X16_TOP_ECO_INPUT = $(X16_TOP_RESULTS)/6_final.odb
 X16_TOP_ECO_OUTPUT = $(X16_TOP_RESULTS)/7_eco
 X16_TOP_ECO_LOG = $(X16_TOP_LOGS)/7_eco.log
@@ -332,6 +336,7 @@ x16-top-eco:
 	  ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_THREADS=$(X16_TOP_CORES) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
+	  ECO_CLOCK_TCL=$(X16_TOP_FLOW)/top_eco_clock.tcl X16_ENGINE_INSERTION_FILES='$(strip $(X16_TOP_INSERTION_FILES))' \
 	  $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/flow/eco.tcl > $(X16_TOP_ECO_LOG) 2>&1 || status=$$?; \
 	  grep '^eco.tcl:' $(X16_TOP_ECO_LOG); \
 	  test -e $(X16_TOP_ECO_OUTPUT).def || { tail -20 $(X16_TOP_ECO_LOG); exit 1; }; \
@@ -348,7 +353,7 @@ x16-top-eco:
 	  fi
 
 x16-top-eco-stage:
-	@hash="$$(cat $(X16_TOP_ECO_INPUT) $(X16_TOP_RESULTS)/6_final.spef $(PROJECT_ROOT)/flow/eco.tcl $(ECO_SDC) $(X16_TOP_ENGINE_GDS) | sha256sum | cut -c1-64) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS)"; \
+	@hash="$$(cat $(X16_TOP_ECO_INPUT) $(X16_TOP_RESULTS)/6_final.spef $(PROJECT_ROOT)/flow/eco.tcl $(X16_TOP_FLOW)/top_eco_clock.tcl $(X16_TOP_INSERTION) $(ECO_SDC) $(X16_TOP_ENGINE_GDS) | sha256sum | cut -c1-64) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS)"; \
 	  if [ -e $(X16_TOP_ECO_OUTPUT).gds ] && [ "$$(cat $(X16_TOP_ECO_STAMP) 2>/dev/null)" = "$$hash" ]; then \
 	    echo "x16-top-eco: $(X16_TOP_ECO_OUTPUT) is current"; \
 	  else \
