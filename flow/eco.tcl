@@ -82,6 +82,16 @@ proc eco_round {block output round} {
   set before [placement_snapshot $block]
   global_route -start_incremental
 
+  # Cells that a hook chose to resize before the repair
+  foreach {name master} $::eco_cell_swaps {
+    set inst [$block findInst $name]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $name $master
+    $inst setDoNotTouch $kept
+  }
+  set ::eco_cell_swaps {}
+
   # REPAIR
   # Each repair runs only where its own check fails, because the hold repair
   # also pads endpoints that already meet, which widens the change.
@@ -219,8 +229,16 @@ if {$spef ne "" && [file exists $spef]} {
 read_sdc [setting ECO_SDC]
 read_parasitics $output.spef
 
+# A hook may measure the extracted layout and name cells to resize in the
+# first round (ECO_CLOCK_TCL, for the leads of hardened blocks' clocks).
+set ::eco_cell_swaps {}
+set clock_hook [optional ECO_CLOCK_TCL]
+if {$clock_hook ne ""} {
+  source $clock_hook
+}
+
 set failing [report_slack before]
-if {![needs_repair]} {
+if {![needs_repair] && [llength $::eco_cell_swaps] == 0} {
   puts "eco.tcl: every check meets its margin, $output.odb is the input database unchanged"
   write_outputs $output
   exit
