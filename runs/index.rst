@@ -230,6 +230,16 @@ follows the table.
      - 149,457 (final)
      - n/a
      - 40,585
+   * - r19 96-channel top, pins, RTL copies and floorplan
+     - b6abdc9 (checkout 10b0dc9)
+     - global route (congestion allowed)
+     - 88,575 synthesized
+     - -80.7 (global route RC)
+     - -13.1
+     - +2.4 (FF)
+     - 62,921 (final)
+     - n/a
+     - 41,775
 
 The 96-channel part's records are ``r15_x16_first_synthesis.rst``,
 ``x16_budgets.rst`` (engine boundary budgets from Release 1.1's selects),
@@ -238,4 +248,6 @@ The 96-channel part's records are ``r15_x16_first_synthesis.rst``,
 and through detailed routing), ``x16_bench.rst`` (the bench at 16 lanes),
 ``x16_hold_buffers.rst`` (hold buffers by endpoint class, 1.0 to 1.1),
 ``r16_x16_first_pass.rst``, ``r17_x16_lock_and_levels.rst`` and
-``r18_x16_baseline.rst`` (the top rebuilt from a clean checkout).
+``r18_x16_baseline.rst`` (the top rebuilt from a clean checkout) and
+``r19_x16_floorplan_and_pins.rst`` (pins, copies and floorplan at global
+route).
