@@ -236,7 +236,7 @@ follows the table.
      - 88,575 synthesized
      - -80.7 (global route RC)
      - -13.1
-     - +2.4 (FF)
+     - -3.1 (SS)
      - 62,921 (final)
      - n/a
      - 41,775

@@ -6,7 +6,7 @@ overflow), we changed the engines' pin plan, the RTL at 16 lanes and the
 top's floorplan, and judged each candidate after global route with its own
 parasitics. Every trial ran ``make x16-top-grt`` with ``make
 x16-top-timing X16_TOP_TIMING_STAGE=5_1_grt``, ``make x16-top-pins`` and
-``make x16-top-cuts``. The last row is a rebuild of commit 10b0dc9 from
+``make x16-top-cuts``. A rebuild of commit 10b0dc9 from
 empty top results at 8 threads; its global-route database is identical to
 that of trial P7 (same digest), so P7's figures are those of the commit.
 
@@ -107,6 +107,13 @@ in a separate worktree at 8 threads. P7 onwards ran on the committed RTL.
      - 
      - 
      - no
+   * - P10
+     - P7 with every cell padded by one site in global placement
+     - 72,024
+     - -95.7
+     - 
+     - 
+     - no
 
 Why each was kept or dropped:
 
@@ -136,6 +143,7 @@ Why each was kept or dropped:
 - P8a, P8b: a lower density spread little of that block and cost setup.
 - P9: the block widened by 10 um, and overflow rose. Moving both engines
   out would overfill the output skid's fence (107% of it).
+- P10: padding spread the whole die and not the block, and overflow rose.
 
 The committed layout (P7)
 -------------------------

@@ -56,6 +56,21 @@ files = ["model/dbf_model_pkg.sv", "tb/dbf_stimulus_pkg.sv", "tests/burbot_dbf_r
 timescale = "1ns/1ps"
 plusargs = ["+test=filter +seed=4"]
 
+# LANE GROUP, RESULT COPY AND ABOVE-ROW ASSERTIONS
+# The design's bench with the checks of tests/x16_checks.sv bound in: every
+# lane group's edge record against the issued one, a scoreboard from the
+# result copy to the filtered output, and each above-row write ahead of the
+# read of the row below. The stress, filter and core reset runs hold back
+# flt_out_ready and send frames four macroblocks wide, and the workload runs
+# at full rate. The checks bind into the window buffer, output port,
+# above-row store and sequencer, so they act in the coverage runs and are
+# absent from the flattened top that the mutants run on.
+[[extra_bench]]
+top = "burbot_dbf_tb"
+files = ["model/dbf_model_pkg.sv", "tb/dbf_stimulus_pkg.sv", "tb/burbot_dbf_tb.sv", "tests/x16_checks.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +seed=1", "+test=stress +seed=3", "+test=filter +seed=4", "+test=core_reset +seed=6"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
