@@ -23,39 +23,22 @@
     "sync": true
   },
   "bench": {
-    "top": "burbot_dbf_tb",
+    "top": "engine_tb",
     "files": [
-      "rtl/burbot_dbf.sv",
-      "rtl/dbf_above.sv",
-      "rtl/dbf_bs.sv",
-      "rtl/dbf_hedge.sv",
-      "rtl/dbf_in_port.sv",
-      "rtl/dbf_out_port.sv",
-      "rtl/dbf_regs.sv",
-      "rtl/dbf_reset_sync.sv",
-      "rtl/dbf_roi.sv",
-      "rtl/dbf_seq.sv",
-      "rtl/dbf_sram_256x64.sv",
-      "rtl/dbf_wbuf.sv",
       "model/dbf_model_pkg.sv",
-      "tb/dbf_stimulus_pkg.sv",
-      "tb/burbot_dbf_tb.sv"
+      "tests/engine_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_vedge",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=stress +seed=2",
-      "+test=stress +seed=3",
-      "+test=filter +seed=4",
-      "+test=registers +seed=5",
-      "+test=core_reset +seed=6",
-      "+test=axi_reset +seed=7",
-      "+test=both_resets +seed=8",
-      "+test=alignment +seed=9"
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=3",
+      "+test=same +seed=4",
+      "+test=own +seed=5",
+      "+test=mixed +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

@@ -26,14 +26,41 @@ sdc = ["constraints/dbf_engine.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# ENGINE BENCH
-# The top reads the results only in the cycles that its pipeline marks, so
-# this bench drives the engine at its own ports.
+# TOP BENCH
+# The design bench drives the engine at its own ports. The top's bench
+# also tests the engine where it stands, as dut.u_vedge, with the rest of
+# the top's RTL, so that its checking at this level is kept.
 [[extra_bench]]
-top = "engine_tb"
-files = ["tests/engine_tb.sv"]
+top = "burbot_dbf_tb"
+files = [
+  "rtl/burbot_dbf.sv",
+  "rtl/dbf_above.sv",
+  "rtl/dbf_bs.sv",
+  "rtl/dbf_hedge.sv",
+  "rtl/dbf_in_port.sv",
+  "rtl/dbf_out_port.sv",
+  "rtl/dbf_regs.sv",
+  "rtl/dbf_reset_sync.sv",
+  "rtl/dbf_roi.sv",
+  "rtl/dbf_seq.sv",
+  "rtl/dbf_sram_256x64.sv",
+  "rtl/dbf_wbuf.sv",
+  "model/dbf_model_pkg.sv",
+  "tb/dbf_stimulus_pkg.sv",
+  "tb/burbot_dbf_tb.sv"
+]
 timescale = "1ns/1ps"
-plusargs = ["+seed=1", "+seed=2"]
+plusargs = [
+  "+test=workload +seed=1",
+  "+test=stress +seed=2",
+  "+test=stress +seed=3",
+  "+test=filter +seed=4",
+  "+test=registers +seed=5",
+  "+test=core_reset +seed=6",
+  "+test=axi_reset +seed=7",
+  "+test=both_resets +seed=8",
+  "+test=alignment +seed=9"
+]
 
 # SCAN
 [[inserted]]
