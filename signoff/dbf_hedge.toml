@@ -185,3 +185,8 @@ built = "build/x16/hedge/handoff/dbf_hedge_ff.lib"
 what = "unread_input"
 names = ["edge_pass[0]", "edge_pass[1]", "edge_pass[2]", "edge_pass[3]", "edge_pass[4]", "edge_pass[5]", "edge_pass[6]", "edge_pass[7]"]
 reason = "at 16 lanes every edge is filtered in one pass, so the pass field of every group's record copy selects nothing; the port stays so that the engine has the same interface at every lane count"
+
+[[allow]]
+what = "unread_input"
+names = ["edge_bs[6]", "edge_bs[7]", "edge_bs[8]", "edge_tc0[10]", "edge_tc0[11]", "edge_tc0[12]", "edge_tc0[13]", "edge_tc0[14]", "edge_bs[9]", "edge_bs[10]", "edge_bs[11]", "edge_tc0[15]", "edge_tc0[16]", "edge_tc0[17]", "edge_tc0[18]", "edge_tc0[19]", "edge_bs[12]", "edge_bs[13]", "edge_bs[14]", "edge_tc0[20]", "edge_tc0[21]", "edge_tc0[22]", "edge_tc0[23]", "edge_tc0[24]", "edge_bs[33]", "edge_bs[34]", "edge_bs[35]", "edge_tc0[55]", "edge_tc0[56]", "edge_tc0[57]", "edge_tc0[58]", "edge_tc0[59]", "edge_bs[36]", "edge_bs[37]", "edge_bs[38]", "edge_tc0[60]", "edge_tc0[61]", "edge_tc0[62]", "edge_tc0[63]", "edge_tc0[64]", "edge_bs[39]", "edge_bs[40]", "edge_bs[41]", "edge_tc0[65]", "edge_tc0[66]", "edge_tc0[67]", "edge_tc0[68]", "edge_tc0[69]"]
+reason = "lane group g filters lines 4g to 4g+3, which lie in luma segment g and chroma segments 2(g mod 2) and 2(g mod 2)+1, so the bS and tc0 of the record copy's other segments are never read; every group's copy carries the whole record so that the top's record registers stay one design"
