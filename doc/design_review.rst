@@ -347,3 +347,136 @@ test or run that covers the row and its outcome in the first full pass.
        ``read_here``) is caught by the extra bench's filter run only, so
        the design's bench alone gives 17 of 20, and sign-off counts an
        extra bench outside a release only. ``lock`` passes.
+
+Review of the 96-channel first pass
+-----------------------------------
+
+The first pass's records were read as a senior implementation review, and
+the revised plan was read once more against the requirements and the
+records. Eleven findings came out of it. The last column gives the run or
+test named for each and its outcome so far (records r18 and r19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and outcome
+   * - E1
+     - The judged top was placed on earlier engine views and could not be
+       rebuilt; the committed files gave 143,811 overflow and 147,103
+       router violations.
+     - serious
+     - The engines' insertion delays are committed with their views, and
+       every figure comes from a layout that ``make`` rebuilds, with its
+       commit named.
+     - Baseline from a clean clone of c218c03 (r18): -347.6 ps after
+       global route on its own parasitics, 149,457 overflow. The r19
+       layout rebuilt from 10b0dc9 gave a global-route database identical
+       to its trial.
+   * - E2
+     - The per-lane-group copies were never added, and the RTL freeze was
+       declared at -202 ps.
+     - serious
+     - Slot counter, decodes, stream and layer selects and record
+       registers for each group of four lanes, sized ``LANES / 4``; each
+       record copy drives its group's engine pins from a register.
+     - Setup after global route -309.4 to -80.7 ps on the same floorplan
+       (r19, P5 to P7). ``compare-released``: the 24-channel netlist
+       matches 1.1. Bench checks on every group's record pass and were
+       seen to fail on a faulted copy. The record could not be registered
+       a cycle earlier without look-ahead records in the strength unit;
+       not done. No new RTL freeze: the gate is not met.
+   * - E3
+     - Engine lanes ran round all four edges, so a third of the pins faced
+       away from their windows, about 100 um off.
+     - serious
+     - Pin plan: Q samples, records and control west, results P east,
+       loop pins north (lanes 0 to 7) and south (8 to 15), each lane's
+       pins together; the outline stays 99.36 x 64.8 um.
+     - ``make x16-top-pins`` after global route: no sample, record or loop
+       pin faces away from its registers (some results Q of the
+       horizontal engine, which also feed the skid, do). Overflow 149,457
+       to 47,838 and setup -347.6 to -114.8 ps on the baseline floorplan
+       (r19, P1). The engines route clean on it.
+   * - E4
+     - A new split of the budgets gives the top about 30 ps, and a gate
+       after the tree passed a layout that failed after global route.
+     - serious
+     - The signed-off budgets stay; candidates are judged after global
+       route on its own parasitics (``make x16-top-timing`` now takes
+       them on 5_1_grt).
+     - Engine pin classes after global route (r19): worst -80.7 ps
+       (horizontal engine's P samples), -76.6 ps (its Q samples), -67.7
+       ps (vertical engine's ``edge_valid``). Not within budget yet. Flat
+       timing not run on the new layout.
+   * - E5
+     - The horizontal engine's results fed the loop, the skid and the
+       above-row store at once.
+     - serious
+     - At 16 lanes the skid and the above-row store take a copy one cycle
+       later; the skid counts the beat in flight and holds 10 entries.
+     - Bench at 16 lanes: ``FIGURE pair_cycles 12.00``, frame 13.40.
+       Scoreboard from the copy register to ``flt_out`` with back-pressure
+       in the stress, filter and core reset runs passes, and fails when
+       the room leaves out the beat in flight.
+   * - E6
+     - SRAM wrappers drifted into the middle band; held at their SRAMs,
+       the above-row write stretched across the band.
+     - serious
+     - Wrappers fenced in their pin channels; one more register stage for
+       the row write; each south-band pair holds one SRAM index of both
+       layers, so each result byte goes to one channel.
+     - SRAM nets across x = 181 um after the tree: 1,612 (r18) to 287
+       (r19, P5), 439 on the committed layout. Bench check that each row's
+       write lands before the next row's read: passes, 23 cycles at the
+       closest at four macroblocks wide, fails when the write is held 30
+       cycles.
+   * - E7
+     - Static drop: most of the top's drop under each engine is the
+       engine's own current at its feed.
+     - serious
+     - Four more bumps of each net over the engines' centre line; the M6
+       and M7 grid stays at 25.24% and 26.80%, so their headroom below
+       30% (168 and 181 tracks) stays with the signals.
+     - Placed estimate: 20.4 to 16.2 mV under the horizontal engine and
+       25.4 to 23.3 mV under the vertical one. Sign-off ``ir`` and the
+       summed drop not run on the new layout.
+   * - E8
+     - Engine clock leads set at the tree moved about 30 ps after routing
+       and scale differently from the engines' trees.
+     - serious
+     - Leads on SLVT buffers, and the ECO stage resizes them on the
+       extracted layout at SS and FF.
+     - On the committed layout's global route the leads are 36.0 and
+       35.2 ps too long at SS and 15.9 and 17.6 ps at FF; the resize
+       leaves +16.1/+5.6 and +14.7/+6.8 ps. Not yet run on a routed
+       layout; clock report not run.
+   * - E9
+     - At a release only the design's bench counts, and it catches 11 of
+       19 control mutants of each engine.
+     - serious
+     - A design bench of each engine level that drives its ports against
+       the model.
+     - See ``runs/r20_x16_engines.rst``.
+   * - E10
+     - ``smp_in_data[284]`` met a flop with no input buffer.
+     - minor
+     - The tree's hold repair put a buffer ahead of the input buffer and
+       setup repair after global route removed both; the post-tree hook
+       now keeps every port buffer, and a flow check looks at every port.
+     - ``make x16-top-port-buffers``: fails on the first pass's 5_1_grt
+       (the one port), passes on the rebuilt layouts (1,371 ports).
+   * - E11
+     - CI's route step passed a route with 147,103 violations, and the
+       first pass's top drew no power for the vertical engine.
+     - minor
+     - Each engine's CI build fails on a router violation or a net without
+       wires; the top joins once it routes clean. The power was traced.
+     - ``route_check.tcl`` passes on both engines and fails on the first
+       pass's top (20,303 violations). The top's r16 run read the vertical
+       engine's sign-off report of build A while naming build C's GDS, and
+       sign-off counts a block's power only from a run on the same GDS.

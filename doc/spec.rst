@@ -882,8 +882,9 @@ the registers, as the port budgets do.
      - 300
      - 10
      - 391 less setup
-   * - edge record (``edge_valid``, ``edge_chroma``, ``edge_pass``,
-       ``edge_bs``, ``edge_tc0``, ``edge_alpha``, ``edge_beta``)
+   * - edge record (``edge_valid``, and one copy for each group of four
+       lanes of ``edge_chroma``, ``edge_pass``, ``edge_bs``, ``edge_tc0``,
+       ``edge_alpha``, ``edge_beta``)
      - 225
      - 10
      - 466 less setup, for the lane decisions
@@ -892,8 +893,11 @@ the registers, as the port budgets do.
      - 0
      - 291 from the clock to the pin
 
-An engine's results change only at an edge at which its read stage holds
-a valid read, or while reset is asserted. At every other edge they keep
+Lane i takes the record copy of group i / 4, and the window buffer loads
+every copy with the same record from a register of its own at that
+group's pins. An engine's results change only at an edge at which its
+read stage holds a valid read, or while reset is asserted, when they load
+the filter of the lines offered a cycle before. At every other edge they keep
 their values, since the result registers load through a clock gate, so
 results stay steady between reads. In shift mode every port has 4 ns, as at
 the top. The top's side of the
@@ -903,10 +907,13 @@ the write side took 446 to 520 ps behind the engine, so the flat timing run
 across the hierarchy is the judge of the split.
 
 The engine's die is 99.36 x 64.8 um (core 97.2 x 62.64 um), which its
-3,820 um2 of synthesized cells fill to 59.3%. Its signals route on M2 to
-M5. Its M6 carries only the grid's straps, which are its supply pins, so
-the top routes over an engine on M6 and M7. The 2,109 signal pins run round
-the die by lane, clockwise from the south-west corner.
+synthesized cells (31,934 and 32,080 at 16 lanes) fill to 62.5% and
+62.3% of the footprint. Its signals route on M2 to M5. Its M6 carries only
+the grid's straps, which are its supply pins, so the top routes over an
+engine on M6 and M7. Each of the 2,253 signal pins faces the top's
+registers that it reads or writes: the Q samples come from the input
+slots and the shared buffer to the west, the results P go east, and the
+loop through the P strips closes north and south.
 
 .. list-table::
    :header-rows: 1
@@ -918,24 +925,25 @@ the die by lane, clockwise from the south-west corner.
      - Least pitch (um)
    * - west
      - M4
-     - lanes 0 to 4
-     - 640
+     - samples Q of lanes 15 to 0 (south to north), each group's record
+       copy after its lanes, clock, reset, test and scan pins in the middle
+     - 717
+     - 0.048
+   * - east
+     - M4
+     - results P of lanes 15 to 0
+     - 512
      - 0.096
    * - north
      - M5
-     - lanes 5 to 7, clock, reset, test and scan pins, edge record
-     - 445
-     - 0.096
-   * - east
-     - M4
-     - lanes 8 to 12
-     - 640
+     - samples P and results Q of lanes 0 to 7
+     - 512
      - 0.096
    * - south
      - M5
-     - lanes 13 to 15
-     - 384
-     - 0.192
+     - samples P and results Q of lanes 8 to 15
+     - 512
+     - 0.096
 
 Each engine's clock pin is tapped from the top's tree early by the
 engine's own insertion delay (about 126 to 129 ps at SS and 79 to 81 ps

@@ -6,9 +6,9 @@ overflow), we changed the engines' pin plan, the RTL at 16 lanes and the
 top's floorplan, and judged each candidate after global route with its own
 parasitics. Every trial ran ``make x16-top-grt`` with ``make
 x16-top-timing X16_TOP_TIMING_STAGE=5_1_grt``, ``make x16-top-pins`` and
-``make x16-top-cuts``. A rebuild of commit 10b0dc9 from
-empty top results at 8 threads; its global-route database is identical to
-that of trial P7 (same digest), so P7's figures are those of the commit.
+``make x16-top-cuts``. A rebuild of commit 10b0dc9 from empty top results
+at 8 threads gave a global-route database identical to trial P7's (same
+digest), so P7's figures are those of the commit.
 
 Candidates
 ----------

@@ -18,37 +18,27 @@ burbot_dbf,setup_slack_ns,0.013884
 burbot_dbf,synth_cells,96912
 burbot_dbf,timed_endpoints,163180
 burbot_dbf,wire_length_um,1.41706e+06
-dbf_hedge,bench_frame_pair_cycles,13.82
-dbf_hedge,bench_lanes,16
-dbf_hedge,bench_pair_cycles,12
-dbf_hedge,bench_workload_end_ns,5088
-dbf_hedge,bench_workload_start_ns,3550
-dbf_hedge,cell_area_um2,4352.98
+dbf_hedge,cell_area_um2,4362.23
 dbf_hedge,core_area_um2,6088.61
 dbf_hedge,die_area_um2,6438.53
 dbf_hedge,excepted_endpoints,0
 dbf_hedge,exceptions,4
-dbf_hedge,hold_slack_ns,0.006396
+dbf_hedge,hold_slack_ns,0.003645
 dbf_hedge,period_ns,0.712
-dbf_hedge,power_mw,29.759
-dbf_hedge,setup_slack_ns,0.030231
-dbf_hedge,synth_cells,31467
+dbf_hedge,power_mw,31.9074
+dbf_hedge,setup_slack_ns,0.03001
+dbf_hedge,synth_cells,32080
 dbf_hedge,timed_endpoints,12046
-dbf_hedge,wire_length_um,153995
-dbf_vedge,bench_frame_pair_cycles,13.82
-dbf_vedge,bench_lanes,16
-dbf_vedge,bench_pair_cycles,12
-dbf_vedge,bench_workload_end_ns,5088
-dbf_vedge,bench_workload_start_ns,3550
-dbf_vedge,cell_area_um2,4388.49
+dbf_hedge,wire_length_um,181866
+dbf_vedge,cell_area_um2,4368.46
 dbf_vedge,core_area_um2,6088.61
 dbf_vedge,die_area_um2,6438.53
 dbf_vedge,excepted_endpoints,0
 dbf_vedge,exceptions,4
-dbf_vedge,hold_slack_ns,0.005837
+dbf_vedge,hold_slack_ns,0.003597
 dbf_vedge,period_ns,0.712
-dbf_vedge,power_mw,29.5249
-dbf_vedge,setup_slack_ns,0.028402
-dbf_vedge,synth_cells,31509
+dbf_vedge,power_mw,31.9882
+dbf_vedge,setup_slack_ns,0.029782
+dbf_vedge,synth_cells,31934
 dbf_vedge,timed_endpoints,12046
-dbf_vedge,wire_length_um,151818
+dbf_vedge,wire_length_um,179531
