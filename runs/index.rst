@@ -240,6 +240,16 @@ follows the table.
      - 62,921 (final)
      - n/a
      - 41,775
+   * - r20 96-channel engines on the new pins and RTL
+     - ef5e6f7
+     - sign-off of both engines (SIGNOFF PASS, 27 passed each)
+     - 31,934 and 32,080
+     - +29.8 and +30.0
+     - 0 and 0
+     - +3.6 and +3.6
+     - n/a
+     - 0 and 0
+     - n/a
 
 The 96-channel part's records are ``r15_x16_first_synthesis.rst``,
 ``x16_budgets.rst`` (engine boundary budgets from Release 1.1's selects),
@@ -250,4 +260,4 @@ and through detailed routing), ``x16_bench.rst`` (the bench at 16 lanes),
 ``r16_x16_first_pass.rst``, ``r17_x16_lock_and_levels.rst`` and
 ``r18_x16_baseline.rst`` (the top rebuilt from a clean checkout) and
 ``r19_x16_floorplan_and_pins.rst`` (pins, copies and floorplan at global
-route).
+route) and ``r20_x16_engines.rst`` (both engines again).
