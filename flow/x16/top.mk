@@ -114,7 +114,7 @@ X16_TOP_STAGE_INPUTS = \
   $(foreach file,$(X16_TOP_FLOW)/top/config.mk $(FLOW_FILE)/dont_use.tcl $(FLOW_FILE)/scan_swap.tcl $(X16_TOP_FLOW)/top_post_floorplan.tcl $(X16_TOP_INSERTION) \
     $(FLOW_FILE)/pins.tcl $(X16_TOP_ENGINE_LEFS) $(X16_TOP_ENGINE_SLOW_LIBS) $(X16_TOP_ENGINE_FAST_LIBS),2_1_floorplan:$(file)) \
   2_2_floorplan_macro:$(FLOW_FILE)/floorplan.tcl 2_2_floorplan_macro:$(X16_TOP_FLOW)/top_floorplan.tcl \
-  2_4_floorplan_pdn:$(X16_TOP_FLOW)/top_pdn.tcl \
+  2_4_floorplan_pdn:$(X16_TOP_FLOW)/top_pdn.tcl 2_4_floorplan_pdn:$(X16_TOP_FLOW)/top_post_pdn.tcl \
   3_1_place_gp_skip_io:$(X16_TOP_FLOW)/top_scan_stitch.tcl \
   $(foreach file,$(FLOW_FILE)/cts.tcl $(X16_TOP_FLOW)/top_test_mode_tree.tcl \
     $(X16_TOP_FLOW)/top_cts.tcl $(X16_TOP_FLOW)/top_post_cts.tcl $(X16_TOP_FLOW)/top_engine_clock.tcl \

@@ -263,6 +263,15 @@ set wrapper_fence_type EXCLUSIVE
 if { [info exists ::env(X16_WRAPPER_FENCE_TYPE)] } {
   set wrapper_fence_type $::env(X16_WRAPPER_FENCE_TYPE)
 }
+# Each fence is narrowed about the channel's middle until its wrappers fill
+# this share of it (0 keeps the whole channel). Over the whole channel they
+# filled 31%, and the rest of it was closed to the top's other cells while
+# the top-level rows outside the fences stood at 64% (the placer raised its
+# density to that); narrowed, the strips by the SRAM pins join the top level.
+set wrapper_fill 0.6
+if { [info exists ::env(X16_WRAPPER_FILL)] } {
+  set wrapper_fill $::env(X16_WRAPPER_FILL)
+}
 if { $wrapper_fences } {
   set srams {}
   foreach inst [$block getInsts] {
@@ -293,23 +302,35 @@ if { $wrapper_fences } {
     set fence_ux [snap_x [expr { [$right_box xMin] / double($dbu) - $pin_halo }]]
     set fence_ly [expr { $core_ly + ceil(([$left_box yMin] / double($dbu) - $core_ly) / $row_height) * $row_height }]
     set fence_uy [expr { $core_ly + floor(([$left_box yMax] / double($dbu) - $core_ly) / $row_height) * $row_height }]
+    set members {}
+    set area 0.0
+    foreach macro [list $left $right] {
+      set prefix "[string range [$macro getName] 0 end-[string length .u_macro]]."
+      foreach inst [$block getInsts] {
+        if { $inst ne $macro && [string first $prefix [$inst getName]] == 0 } {
+          lappend members $inst
+          set master [$inst getMaster]
+          set area [expr { $area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+        }
+      }
+    }
+    if { $wrapper_fill > 0 } {
+      set need [expr { $area / ($wrapper_fill * ($fence_uy - $fence_ly)) }]
+      set middle [expr { ($fence_lx + $fence_ux) / 2.0 }]
+      if { $need < $fence_ux - $fence_lx } {
+        set fence_lx [snap_x [expr { $middle - $need / 2.0 }]]
+        set fence_ux [snap_x [expr { $middle + $need / 2.0 }]]
+      }
+    }
     set name "sram_wrappers_$pairs"
     set region [odb::dbRegion_create $block $name]
     $region setRegionType $wrapper_fence_type
     odb::dbBox_create $region [expr { round($fence_lx * $dbu) }] [expr { round($fence_ly * $dbu) }] \
       [expr { round($fence_ux * $dbu) }] [expr { round($fence_uy * $dbu) }]
     set group [odb::dbGroup_create $region $name]
-    set area 0.0
-    foreach macro [list $left $right] {
-      set prefix "[string range [$macro getName] 0 end-[string length .u_macro]]."
-      foreach inst [$block getInsts] {
-        if { $inst ne $macro && [string first $prefix [$inst getName]] == 0 } {
-          $group addInst $inst
-          set master [$inst getMaster]
-          set area [expr { $area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
-          incr fenced
-        }
-      }
+    foreach inst $members {
+      $group addInst $inst
+      incr fenced
     }
     puts [format "top_floorplan: %s (%.2f, %.2f) to (%.2f, %.2f) holds the wrappers of %s and %s, %.0f um2, %.1f%%" \
       $name $fence_lx $fence_ly $fence_ux $fence_uy [$left getName] [$right getName] $area \

@@ -47,6 +47,7 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(X16_TOP_SCRIPTS)/top_post_floorplan.tcl
 export PDN_TCL = $(X16_TOP_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(X16_TOP_SCRIPTS)/top_post_pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
@@ -77,12 +78,13 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# FIRST PASS
-# The first pass of the top still overflows at global route (68,794 after
-# the tree), so the route is finished with the congestion left in and the
-# detailed route is capped at six rounds, whose violations sign-off then
-# judges. The hook saves the routed database before the flow's own check
-# for open nets, which fails the stage.
+# ROUTE
+# The global route still exceeds its adjusted capacity (the platform keeps
+# a quarter of each layer back), though every crowded gcell edge has free
+# tracks, so it is finished with the congestion left in. Detailed routing
+# is capped at 30 rounds; the hook saves the routed database before the
+# flow's own check for open nets, so that a route left unfinished reaches
+# sign-off with its violations rather than stopping the build.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 6
+export DETAILED_ROUTE_END_ITERATION = 30
 export POST_DETAIL_ROUTE_TCL = $(X16_TOP_SCRIPTS)/top_post_route.tcl
