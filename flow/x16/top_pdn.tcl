@@ -5,28 +5,6 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M6 OVER THE ENGINES
-# The engines block M1 to M5 only, so the core grid's M6 straps ran on over
-# them between the engines' own M6 supply pins: half of M6 over each engine
-# went to supply, and where the top's M7 straps crossed both, the core
-# grid's via arrays and the engine grid's overlapped (17,367 cut spacing
-# markers on V6 after detailed routing, all over the engines). An M6
-# obstruction over each engine and its halo keeps the core grid's M6 off
-# them while the grid is built; top_post_pdn.tcl removes it again, so that
-# signals may still use M6 over the engines between their supply pins.
-set engine_m6_halo 1.0
-set engine_m6 [[ord::get_db_tech] findLayer M6]
-foreach name {u_vedge u_hedge} {
-  set engine [[ord::get_db_block] findInst $name]
-  if { $engine eq "NULL" } {
-    error "top_pdn: no engine $name"
-  }
-  set box [$engine getBBox]
-  set halo [expr { round($engine_m6_halo * [[ord::get_db_block] getDefUnits]) }]
-  odb::dbObstruction_create [ord::get_db_block] $engine_m6 \
-    [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]
-}
-
 # STANDARD CELL GRID
 # The 24-channel part's grid and widths, so M6 and M7 keep its track share.
 # The SoC is taken to land its bumps on the M7 straps on a 50 um grid at
