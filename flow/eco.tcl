@@ -92,6 +92,15 @@ proc eco_round {block output round} {
   }
   set ::eco_cell_swaps {}
 
+  # SLEW AND LOAD
+  # Where a margin is given (ECO_SLEW_MARGIN, percent of each limit), nets
+  # within it of a slew or load limit are repaired first: the routed wires
+  # can leave a net just over a limit that placement and global route kept.
+  set slew_margin [optional ECO_SLEW_MARGIN]
+  if {$slew_margin ne ""} {
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  }
+
   # REPAIR
   # Each repair runs only where its own check fails, because the hold repair
   # also pads endpoints that already meet, which widens the change.
@@ -181,8 +190,12 @@ proc read_parasitics {spef} {
 # since sign-off's own extraction has read hold up to 1.3 ps worse than the
 # flow's.
 proc needs_repair {} {
+  set electrical 0
+  if {[optional ECO_SLEW_MARGIN] ne ""} {
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  }
   expr {[sta::worst_slack_cmd max] * 1e12 < [setting ECO_SETUP_MARGIN]
-    || [sta::worst_slack_cmd min] * 1e12 < [setting ECO_HOLD_MARGIN]}
+    || [sta::worst_slack_cmd min] * 1e12 < [setting ECO_HOLD_MARGIN] || $electrical > 0}
 }
 
 set output [setting ECO_OUTPUT]
