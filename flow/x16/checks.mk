@@ -31,17 +31,16 @@ X16_FLAT_SETUP_UNCERTAINTY ?= 21
 X16_FLAT_HOLD_UNCERTAINTY ?= 8
 X16_FLAT_DIR = $(X16_CHECK_DIR)/flat_timing
 
-# Budgets in ps, functional mode. Left empty, each is read from the engine
-# constraints' variables of the same name (read, result, reset, test).
-X16_FLAT_READ_BUDGET ?=
-X16_FLAT_RESULT_BUDGET ?=
-X16_FLAT_RESET_BUDGET ?=
-X16_FLAT_TEST_BUDGET ?=
-
+# Budgets in ps, functional mode, as maximum and minimum delay. Left empty,
+# each is read from the engine constraints' variables of the same name
+# (samples, the edge record, results, reset, test).
+X16_FLAT_BUDGET_NAMES = sample_max sample_min record_max record_min result_max result_min reset_max test_max
+$(foreach name,$(X16_FLAT_BUDGET_NAMES),$(eval X16_FLAT_BUDGET_$(name) ?=))
 # Port pattern, maximum and minimum delay for each group of engine pins; the
 # first pattern that matches a pin gives its budget.
-X16_FLAT_PORT_BUDGETS ?= edge_* $$read 0 result_* $$result 0 rst $$reset 0 scan_* $$test 0 test_mode $$test 0
-
+X16_FLAT_PORT_BUDGETS ?= edge_p* $$sample_max $$sample_min edge_q* $$sample_max $$sample_min \
+  edge_* $$record_max $$record_min result_* $$result_max $$result_min rst $$reset_max 0 \
+  scan_* $$test_max 0 test_mode $$test_max 0
 # Drivers without parasitics are the unread ports and unloaded SRAM
 # outputs (32 in the released part); an engine file that does not match its
 # instance leaves thousands.
@@ -59,16 +58,14 @@ x16-flat-timing:
 	@for file in $(X16_FLAT_INPUTS); do test -e $$file || { echo "x16-flat-timing: no $$file"; exit 1; }; done
 	@mkdir -p $(X16_FLAT_DIR)
 	@budgets=$$(printf '%s\n' 'proc unknown {args} {}' 'set SIGNOFF_MODE func' \
-	    'source $(X16_FLAT_ENGINE_SDC)' 'puts "$$read $$result $$reset $$test"' | tclsh 2>/dev/null); \
+	    'source $(X16_FLAT_ENGINE_SDC)' 'puts "$(foreach name,$(X16_FLAT_BUDGET_NAMES),$$$(name))"' | tclsh 2>/dev/null); \
 	  set -- $$budgets; \
-	  read=$${1:-}; result=$${2:-}; reset=$${3:-}; test=$${4:-}; \
-	  read=$(or $(X16_FLAT_READ_BUDGET),$$read); result=$(or $(X16_FLAT_RESULT_BUDGET),$$result); \
-	  reset=$(or $(X16_FLAT_RESET_BUDGET),$$reset); test=$(or $(X16_FLAT_TEST_BUDGET),$$test); \
-	  for budget in "$$read" "$$result" "$$reset" "$$test"; do \
+	  $(foreach name,$(X16_FLAT_BUDGET_NAMES),$(name)=$(or $(X16_FLAT_BUDGET_$(name)),$${1:-}); shift 2>/dev/null;) \
+	  for budget in $(foreach name,$(X16_FLAT_BUDGET_NAMES),"$$$(name)"); do \
 	    echo "$$budget" | grep -Eq '^[0-9]+(\.[0-9]+)?$$' || \
-	      { echo "x16-flat-timing: engine budgets '$$read $$result $$reset $$test' are not numbers; set X16_FLAT_*_BUDGET"; exit 1; }; \
+	      { echo "x16-flat-timing: engine budgets '$$budgets' are not numbers; set X16_FLAT_BUDGET_*"; exit 1; }; \
 	  done; \
-	  echo "x16-flat-timing: budgets read $$read, result $$result, reset $$reset, test $$test ps"; \
+	  echo "x16-flat-timing: budgets (ps)$(foreach name,$(X16_FLAT_BUDGET_NAMES), $(name) $$$(name))"; \
 	  for corner in slow fast; do \
 	    if [ $$corner = slow ]; then libs='$(CLOCK_SLOW_LIBS)'; spef=SS; else libs='$(CLOCK_FAST_LIBS)'; spef=FF; fi; \
 	    blocks=""; for engine in $(X16_ENGINE_RUNS); do \
