@@ -1,10 +1,11 @@
 # CI OF THE 96-CHANNEL PART
 # The extra bench held to its generator, the bench at 16 lanes, every
-# level through detailed routing, sign-off's early check on each level's
+# level through detailed routing (the top's route held to no router
+# violation and a wire on every net), sign-off's early check on each level's
 # placed layout, equivalence of each level, and the released part held to
 # Release 1.1.
 X16_CI_STEPS = compare-released x16-roi-bench-check x16-bench-signoff x16-engines-final x16-early-vedge x16-early-hedge \
-  x16-top-route x16-early-top x16-equivalence
+  x16-top-route x16-top-route-check x16-early-top x16-equivalence
 
 X16_CI_DIR = $(BUILD)/x16/ci
 X16_BENCH_OUT ?= $(BUILD)/x16/signoff_bench

@@ -146,11 +146,10 @@ x16-top-cts: x16-top-inputs
 x16-top-grt: x16-top-inputs
 	$(X16_TOP_ORFS) $(X16_TOP_RESULTS)/5_1_grt.odb
 
-# While the top is open, a route that leaves nets unfinished stops the
-# flow's route stage after the hook has saved its database. The target then
-# takes that route on to 5_route.odb, as x16-top-final does, prints the
-# router's counts (make x16-top-route-check) and passes; the route check
-# itself fails it once the top routes clean.
+# A route that leaves nets unfinished stops the flow's route stage after
+# the hook has saved its database. The target then takes that route on to
+# 5_route.odb, as x16-top-final does, and prints the router's counts; CI's
+# own step x16-top-route-check fails on them, since the top routes clean.
 x16-top-route: x16-top-inputs
 	@status=0; $(X16_TOP_ORFS) route || status=$$?; \
 	  if [ $$status -ne 0 ]; then \
@@ -251,8 +250,8 @@ x16-top-picture: $(X16_TOP_LAYOUT)/$(X16_TOP_PICTURE_STAGE).def
 	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_picture.py $< $(X16_TOP_PICTURE) $(PICTURE_LEFS) $(X16_TOP_ENGINE_LEFS)
 
 # ROUTED LAYOUT CHECK
-# As for the engines: a wire on every net and no router violation. CI takes
-# it once the top routes clean.
+# As for the engines: a wire on every net and no router violation. CI runs
+# it after the top's route.
 .PHONY: x16-top-route-check
 x16-top-route-check:
 	@mkdir -p $(X16_TOP_CHECK_DIR)
