@@ -354,7 +354,7 @@ Review of the 96-channel first pass
 The first pass's records were read as a senior implementation review, and
 the revised plan was read once more against the requirements and the
 records. Eleven findings came out of it. The last column gives the run or
-test named for each and its outcome so far (records r18 and r19).
+test named for each and its outcome so far (records r18 to r21).
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +389,9 @@ test named for each and its outcome so far (records r18 and r19).
        matches 1.1. Bench checks on every group's record pass and were
        seen to fail on a faulted copy. The record could not be registered
        a cycle earlier without look-ahead records in the strength unit;
-       not done. No new RTL freeze: the gate is not met.
+       not done. No new RTL freeze: the gate was not met at global route,
+       and the top's starting utilization (67.0% against 60 +- 5) moves
+       only with its cell area (r21).
    * - E3
      - Engine lanes ran round all four edges, so a third of the pins faced
        away from their windows, about 100 um off.
@@ -411,8 +413,14 @@ test named for each and its outcome so far (records r18 and r19).
        them on 5_1_grt).
      - Engine pin classes after global route (r19): worst -80.7 ps
        (horizontal engine's P samples), -76.6 ps (its Q samples), -67.7
-       ps (vertical engine's ``edge_valid``). Not within budget yet. Flat
-       timing not run on the new layout.
+       ps (vertical engine's ``edge_valid``); -60.0 ps on f21ff96 (r21).
+       The gate was not met there; the top was routed all the same after
+       the ten candidates of r19 and the two of r21, and after the ECO
+       stage sign-off passes at +0.3 ps (5a4b84b). Flat timing (r21): the
+       whole design meets setup and hold, and three boundary budgets are
+       missed (``edge_valid`` of each engine by 197 to 304 ps, one result
+       of the horizontal engine by 7.2 ps); ``edge_valid`` feeds a read
+       register alone, so a later budget at both levels is open.
    * - E5
      - The horizontal engine's results fed the loop, the skid and the
        above-row store at once.
@@ -443,8 +451,11 @@ test named for each and its outcome so far (records r18 and r19).
        and M7 grid stays at 25.24% and 26.80%, so their headroom below
        30% (168 and 181 tracks) stays with the signals.
      - Placed estimate: 20.4 to 16.2 mV under the horizontal engine and
-       25.4 to 23.3 mV under the vertical one. Sign-off ``ir`` and the
-       summed drop not run on the new layout.
+       25.4 to 23.3 mV under the vertical one. Routed (r21): with the core
+       grid's M6 kept off the engines sign-off read 3.77%; with it back
+       2.61% VDD and 2.53% VSS, and the summed drop passes (worst 2.99%,
+       the horizontal engine's VDD). Power by level: engines 31.99 and
+       31.91 mW, top 219.99 mW in all.
    * - E8
      - Engine clock leads set at the tree moved about 30 ps after routing
        and scale differently from the engines' trees.
@@ -453,8 +464,12 @@ test named for each and its outcome so far (records r18 and r19).
        extracted layout at SS and FF.
      - On the committed layout's global route the leads are 36.0 and
        35.2 ps too long at SS and 15.9 and 17.6 ps at FF; the resize
-       leaves +16.1/+5.6 and +14.7/+6.8 ps. Not yet run on a routed
-       layout; clock report not run.
+       leaves +16.1/+5.6 and +14.7/+6.8 ps. On the routed layout of
+       5a4b84b (r21) it leaves +0.7/-0.8 ps (horizontal) and +3.1/+2.7 ps
+       (vertical) at SS/FF. Clock report: the engines' registers start
+       4 to 10 ps ahead of the mean; skew 56.1 ps at SS against the
+       project's 30 ps (open, three attempts); sign-off's window at the
+       port registers is met.
    * - E9
      - At a release only the design's bench counts, and it catches 11 of
        19 control mutants of each engine.
@@ -477,6 +492,7 @@ test named for each and its outcome so far (records r18 and r19).
      - Each engine's CI build fails on a router violation or a net without
        wires; the top joins once it routes clean. The power was traced.
      - ``route_check.tcl`` passes on both engines and fails on the first
-       pass's top (20,303 violations). The top's r16 run read the vertical
+       pass's top (20,303 violations); it passes on the routed top of
+       r21 and is a CI step of the top now. The top's r16 run read the vertical
        engine's sign-off report of build A while naming build C's GDS, and
        sign-off counts a block's power only from a run on the same GDS.

@@ -250,6 +250,26 @@ follows the table.
      - n/a
      - 0 and 0
      - n/a
+   * - r21 96-channel top routed (layout A), sign-off
+     - b6abdc9 (checkout f21ff96)
+     - sign-off (FAIL: ir 3.77%, two slew pins; other fails were stale pending rows)
+     - 88,554 synthesized
+     - +0.9 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 30,324 (final)
+     - 0
+     - 41,778
+   * - r21 96-channel top routed (layout B), sign-off
+     - b6abdc9 (checkout 5a4b84b)
+     - sign-off (SIGNOFF PASS, 29 passed)
+     - 88,554 synthesized
+     - +0.3 (sign-off)
+     - 0
+     - +4.6 (sign-off, FF)
+     - 38,421 (final)
+     - 0
+     - 41,778
 
 The 96-channel part's records are ``r15_x16_first_synthesis.rst``,
 ``x16_budgets.rst`` (engine boundary budgets from Release 1.1's selects),
@@ -260,4 +280,6 @@ and through detailed routing), ``x16_bench.rst`` (the bench at 16 lanes),
 ``r16_x16_first_pass.rst``, ``r17_x16_lock_and_levels.rst`` and
 ``r18_x16_baseline.rst`` (the top rebuilt from a clean checkout) and
 ``r19_x16_floorplan_and_pins.rst`` (pins, copies and floorplan at global
-route) and ``r20_x16_engines.rst`` (both engines again).
+route), ``r20_x16_engines.rst`` (both engines again) and
+``r21_x16_top_routed.rst`` (the top routed, through the ECO stage and
+sign-off).
