@@ -247,4 +247,17 @@ buffers) and 25,281 um2 of SRAMs in 67,657 um2 of core less the engines.
 The outline is fixed, so the figure moves only with the top's cell area;
 no attempt was made here.
 
+Reproduction
+------------
+
+``.ci/run`` from a clean clone of 7eaccb3 (empty HOME, lock beside the
+checkout) passed 16 of 16 steps in 57.2 minutes. Its top was rebuilt from
+synthesis at 8 threads and routed clean (121,500 signal nets, no router
+violation), and the DEF of its routed top (5_route, exported with
+``tools/export.tcl``) has the same MD5 as that of the signed-off build
+(3c7a1a3fd187ee674bd24c1deb15f24c); its engines' final DEFs match those of
+the engines' signed-off builds (16187267... and 63d80323...). CI does not
+run the top's ECO stage or any whole sign-off, so those were not repeated
+on the clean clone.
+
 Pictures: ``doc/layout_x16.png`` (layout B after the ECO stage).
