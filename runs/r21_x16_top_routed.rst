@@ -198,7 +198,7 @@ it 7.2 ps after its budget. In both engines ``edge_valid`` goes through one
 AND with the reset into the read stage's valid register alone
 (``rtl/dbf_vedge.sv``, read stage), so it is a pin that may take a later
 budget at both levels; that needs the engine constraints changed and both
-engines laid out and signed off again, which was not done in this session.
+engines laid out and signed off again, which has not been done.
 The result pin's driver is the engine's own output buffer: the engine met
 its budget by 30 ps in its own run, and the top's load on that net is
 heavier than the engine constraints' output load.
