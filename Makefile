@@ -296,7 +296,9 @@ gate-enables:
 
 # Full sign-off from a clean checkout
 # The flow is rebuilt to GDS, the sign-off command runs as installed, and
-# then every own check runs whatever failed before it.
+# then every own check runs whatever failed before it. The 96-channel part
+# follows (x16-signoff, in flow/x16/handoff.mk), and the target fails if
+# either part failed.
 SIGNOFF_OUT ?= $(BUILD)/signoff/burbot_dbf
 # --record renews runs/signoff.csv, --release judges the release bars
 SIGNOFF_FLAGS ?=
@@ -313,6 +315,9 @@ signoff:
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	  done; \
+	  echo "signoff: 24-channel part failed:$${failed:- none}"; \
+	  echo "== x16-signoff"; \
+	  $(MAKE) --no-print-directory x16-signoff || failed="$$failed x16-signoff"; \
 	  echo "signoff: failed:$${failed:- none}"; \
 	  test -z "$$failed"
 
@@ -392,6 +397,10 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_MODEL_SDC = $(HANDOFF_WORK)/burbot_dbf_undriven.sdc
 HANDOFF_VIEWS = burbot_dbf.lef burbot_dbf_ss.lib burbot_dbf_ff.lib
 VIEWS_DIR = $(PROJECT_ROOT)/views
+# The released part ships SS and FF models. A level that also ships a TT
+# model adds tt and names its libraries in HANDOFF_TYPICAL_LIBS.
+HANDOFF_CORNERS ?= ss ff
+HANDOFF_TYPICAL_LIBS ?=
 
 .PHONY: handoff handoff-check handoff-views
 handoff:
@@ -410,9 +419,13 @@ handoff:
 	  $(PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/scripts/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
 	@grep '^handoff_views:' $(HANDOFF_WORK)/views.log || true
-	@for corner in ss ff; do \
-	  if [ $$corner = ss ]; then libs='$(CLOCK_SLOW_LIBS)'; spef='$(HANDOFF_SPEF)'; \
-	  else libs='$(CLOCK_FAST_LIBS)'; spef=$(HANDOFF_DIR)/burbot_dbf_ss.spef; fi; \
+	@for corner in $(HANDOFF_CORNERS); do \
+	  case $$corner in \
+	    ss) libs='$(CLOCK_SLOW_LIBS)'; spef='$(HANDOFF_SPEF)' ;; \
+	    tt) libs='$(HANDOFF_TYPICAL_LIBS)'; spef=$(HANDOFF_DIR)/burbot_dbf_ss.spef ;; \
+	    *) libs='$(CLOCK_FAST_LIBS)'; spef=$(HANDOFF_DIR)/burbot_dbf_ss.spef ;; \
+	  esac; \
+	  test -n "$$libs" || { echo "handoff: no libraries for the $$corner corner"; exit 1; }; \
 	  echo "handoff: $$corner model and parasitics"; \
 	  HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_SDC=$(HANDOFF_MODEL_SDC) \
 	    HANDOFF_SPEF_SOURCE=$$spef HANDOFF_SPEF=$(HANDOFF_DIR)/burbot_dbf_$$corner.spef \

@@ -5,6 +5,15 @@ proc setting {name} {
   return $::env($name)
 }
 
+# The model's arcs name the clock's port, which need not share its name
+proc clock_port {clock} {
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1} {
+    error "liberty_check: clock [get_name $clock] has [llength $sources] sources"
+  }
+  return [get_full_name [lindex $sources 0]]
+}
+
 # The path with the least slack of those that end at no port
 proc worst_inside {ends} {
   set worst ""
@@ -34,12 +43,17 @@ set_propagated_clock [all_clocks]
 read_spef [setting CHECK_SPEF]
 
 # The model's arcs hold no clock uncertainty, and are read at ideal edges
-# on the ports and at a known load.
+# on the ports and at a known load. The clock ports are the released part's
+# two unless CHECK_CLOCK_PORTS names others.
 set inputs [get_ports [setting CHECK_INPUTS]]
 set outputs [get_ports [setting CHECK_OUTPUTS]]
 set load [setting CHECK_LOAD]
+set clock_ports {core_clk axi_clk}
+if {[info exists ::env(CHECK_CLOCK_PORTS)] && $::env(CHECK_CLOCK_PORTS) ne ""} {
+  set clock_ports $::env(CHECK_CLOCK_PORTS)
+}
 set_clock_uncertainty 0 [all_clocks]
-set_input_transition 0 [concat $inputs [get_ports {core_clk axi_clk}]]
+set_input_transition 0 [concat $inputs [get_ports $clock_ports]]
 set_load $load $outputs
 puts "MODEL_CHECK corner $corner"
 puts "MODEL_CHECK load $load"
@@ -68,7 +82,7 @@ foreach port $inputs {
       } else {
         set margin [expr {$arrival - $slack}]
       }
-      puts [format "MODEL_CHECK %s %s %s %s %.3f %s" $check $name $edge [get_name $clock] $margin \
+      puts [format "MODEL_CHECK %s %s %s %s %.3f %s" $check $name $edge [clock_port $clock] $margin \
         [get_full_name [get_property $worst endpoint]]]
     }
   }
@@ -88,7 +102,7 @@ foreach port $outputs {
         puts "MODEL_CHECK none $name clock_to_output_$side $edge"
         continue
       }
-      set clock [get_name [get_property $worst startpoint_clock]]
+      set clock [clock_port [get_property $worst startpoint_clock]]
       puts [format "MODEL_CHECK clock_to_output_%s %s %s %s %.3f %s" $side $name $edge $clock \
         [get_property $worst arrival] [get_full_name [get_property $worst startpoint]]]
     }

@@ -376,10 +376,25 @@ x16-top-eco-stage:
 
 # HAND-OFF
 # The released hand-off recipe, into build/x16/top/handoff, with the
-# engines' models loaded beside the cells.
+# engines' models loaded beside the cells, and a TT model besides.
 X16_TOP_HANDOFF = $(X16_TOP_BUILD)/handoff
-.PHONY: x16-top-handoff
+X16_TOP_TYPICAL_LIBS = $(subst _SS_,_TT_,$(SS_LIBS)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+  $(foreach engine,$(X16_TOP_ENGINES),$(PROJECT_ROOT)/views/x16/dbf_$(engine)_tt.lib)
+.PHONY: x16-top-handoff x16-top-views
 x16-top-handoff:
 	@test '$(X16_TOP_VIEWS)' = final || { echo "x16-top-handoff: the top is built on early engine views"; exit 1; }
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(X16_TOP_HANDOFF) HANDOFF_DATABASE=$(X16_TOP_ECO_OUTPUT).odb \
-	  CLOCK_SLOW_LIBS='$(X16_TOP_SLOW_LIBS)' CLOCK_FAST_LIBS='$(X16_TOP_FAST_LIBS)' CPUS=$(X16_TOP_CPUS)
+	  CLOCK_SLOW_LIBS='$(X16_TOP_SLOW_LIBS)' CLOCK_FAST_LIBS='$(X16_TOP_FAST_LIBS)' CPUS=$(X16_TOP_CPUS) \
+	  HANDOFF_CORNERS='ss tt ff' HANDOFF_TYPICAL_LIBS='$(strip $(X16_TOP_TYPICAL_LIBS))'
+
+# Abstract and models into views/x16 under the part's name, to be committed
+X16_TOP_VIEW_FILES = burbot_dbf.lef burbot_dbf_ss.lib burbot_dbf_tt.lib burbot_dbf_ff.lib
+x16-top-views:
+	@for view in $(X16_TOP_VIEW_FILES); do \
+	  test -e $(X16_TOP_HANDOFF)/$$view || { echo "x16-top-views: no $(X16_TOP_HANDOFF)/$$view"; exit 1; }; \
+	done
+	mkdir -p $(X16_VIEWS_DIR)
+	@for view in $(X16_TOP_VIEW_FILES); do \
+	  cp $(X16_TOP_HANDOFF)/$$view $(X16_VIEWS_DIR)/$$(echo $$view | sed 's/^burbot_dbf/burbot_dbf_x16/'); \
+	done
+	@ls -l $(X16_VIEWS_DIR)/burbot_dbf_x16*
