@@ -295,6 +295,10 @@ foreach {instance spef} $blocks {
         set arrival 1e30
         set arrival_margin -1e30
       }
+      if {$arrival_margin < 0} {
+        puts [format "OVER %s %s %s %s %.2f %.2f %.2f %s %s" $corner $check $instance $direction \
+          $arrival $point $arrival_margin $boundary_name $driver_name]
+      }
       if {$worst_arrival eq "" || $arrival_margin < [lindex $worst_arrival 2]} {
         set worst_arrival [list $arrival $point $arrival_margin $boundary_name $driver_name]
       }

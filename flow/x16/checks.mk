@@ -122,6 +122,10 @@ FNR == 1 { corner = FILENAME ~ /slow.log$$/ ? "slow" : "fast"; check = corner ==
   printf "%-5s %-5s %s %-6s arrival %9.2f ps against %9.2f, margin %8.2f  %s (driver %s)\n", corner, check, $$4, $$5, $$6, $$7, $$8, $$9, $$10
   judge(corner ":" $$4 ":" $$5 ":budget", $$8, 0)
 }
+/^OVER / {
+  if (NF != 10 || $$2 != corner || $$3 != check || !number($$6) || !number($$7) || !number($$8)) { bad("can't parse"); next }
+  over[corner " " $$3 " " $$4 " " $$5]++
+}
 /^UNDECIDED / {
   if (NF != 6 || $$2 != corner || $$3 != check) { bad("can't parse"); next }
   print "x16-flat-timing: no driver arrival for " $$4 " (" $$6 "), its budget is undecided"
@@ -148,6 +152,7 @@ END {
       for (k in kinds) need(corner " " list[i] " " direction " " kinds[k], corner " " list[i] " " direction " " kinds[k] " line")
     }
   }
+  for (class in over) printf "%s: %d pins over budget (listed as OVER in the corner's log)\n", class, over[class]
   if (broken) { print "x16-flat-timing: FAIL, the logs are incomplete or unreadable"; exit 1 }
   if (failed != "") { print "x16-flat-timing: FAIL:" failed; exit 1 }
   print "x16-flat-timing: PASS"
