@@ -45,6 +45,25 @@ gds = "build/x16/hedge/flow/results/asap7/dbf_hedge/base/7_eco.gds"
 lib = { slow = "views/x16/dbf_hedge_ss.lib", typical = "views/x16/dbf_hedge_tt.lib", fast = "views/x16/dbf_hedge_ff.lib" }
 report = "build/x16/signoff/dbf_hedge/report.json"
 
+# HAND-OFF VIEWS
+# The committed abstract and models of the top against those that make
+# x16-top-handoff writes from the final database.
+[[rebuilt]]
+committed = "views/x16/burbot_dbf_x16.lef"
+built = "build/x16/top/handoff/burbot_dbf.lef"
+
+[[rebuilt]]
+committed = "views/x16/burbot_dbf_x16_ss.lib"
+built = "build/x16/top/handoff/burbot_dbf_ss.lib"
+
+[[rebuilt]]
+committed = "views/x16/burbot_dbf_x16_tt.lib"
+built = "build/x16/top/handoff/burbot_dbf_tt.lib"
+
+[[rebuilt]]
+committed = "views/x16/burbot_dbf_x16_ff.lib"
+built = "build/x16/top/handoff/burbot_dbf_ff.lib"
+
 # ROI FETCH CASE AT 16 LANES
 # The design's bench is held as released in 1.0, and its ROI fetch case
 # puts the fetch on a map write in the 4-lane schedule only. This copy of
