@@ -368,6 +368,10 @@ X16_TOP_ECO_STAMP = $(X16_TOP_ECO_OUTPUT).inputs
 # load limit: on f21ff96 the routed test-mode net of the vertical engine
 # ended 0.3% over its slew limit at SS in sign-off's run.
 X16_TOP_ECO_SLEW_MARGIN ?= 10
+# With the constraints read again after each round, the sample-input paths
+# that a round repairs reappear by a fraction of a picosecond when the next
+# reads the moved mean; the layout of f9ce995 closed in the fourth round.
+X16_TOP_ECO_ROUNDS = $(if $(filter command line,$(origin ECO_ROUNDS)),$(ECO_ROUNDS),6)
 .PHONY: x16-top-eco x16-top-eco-stage
 x16-top-eco:
 	@test -e $(X16_TOP_ECO_INPUT) || { echo "x16-top-eco: no routed database in $(X16_TOP_RESULTS)"; exit 1; }
@@ -378,8 +382,8 @@ x16-top-eco:
 	  ECO_SLOW_LIBS='$(X16_TOP_SLOW_LIBS)' ECO_FAST_LIBS='$(X16_TOP_FAST_LIBS)' \
 	  ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_THREADS=$(X16_TOP_CORES) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
-	  ECO_SLEW_MARGIN=$(X16_TOP_ECO_SLEW_MARGIN) ECO_CLOCK_TCL=$(X16_TOP_FLOW)/top_eco_clock.tcl X16_ENGINE_INSERTION_FILES='$(strip $(X16_TOP_INSERTION_FILES))' \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(X16_TOP_ECO_ROUNDS) \
+	  ECO_SLEW_MARGIN=$(X16_TOP_ECO_SLEW_MARGIN) ECO_REREAD_SDC=1 ECO_LIFT_CASE=test_mode ECO_CLOCK_TCL=$(X16_TOP_FLOW)/top_eco_clock.tcl X16_ENGINE_INSERTION_FILES='$(strip $(X16_TOP_INSERTION_FILES))' \
 	  $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/flow/eco.tcl > $(X16_TOP_ECO_LOG) 2>&1 || status=$$?; \
 	  grep '^eco.tcl:' $(X16_TOP_ECO_LOG); \
 	  test -e $(X16_TOP_ECO_OUTPUT).def || { tail -20 $(X16_TOP_ECO_LOG); exit 1; }; \
@@ -396,7 +400,7 @@ x16-top-eco:
 	  fi
 
 x16-top-eco-stage:
-	@hash="$$(cat $(X16_TOP_ECO_INPUT) $(X16_TOP_RESULTS)/6_final.spef $(PROJECT_ROOT)/flow/eco.tcl $(X16_TOP_FLOW)/top_eco_clock.tcl $(X16_TOP_INSERTION) $(ECO_SDC) $(X16_TOP_ENGINE_GDS) | sha256sum | cut -c1-64) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS) $(X16_TOP_ECO_SLEW_MARGIN)"; \
+	@hash="$$(cat $(X16_TOP_ECO_INPUT) $(X16_TOP_RESULTS)/6_final.spef $(PROJECT_ROOT)/flow/eco.tcl $(X16_TOP_FLOW)/top_eco_clock.tcl $(X16_TOP_INSERTION) $(ECO_SDC) $(X16_TOP_ENGINE_GDS) | sha256sum | cut -c1-64) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(X16_TOP_ECO_ROUNDS) $(X16_TOP_ECO_SLEW_MARGIN)"; \
 	  if [ -e $(X16_TOP_ECO_OUTPUT).gds ] && [ "$$(cat $(X16_TOP_ECO_STAMP) 2>/dev/null)" = "$$hash" ]; then \
 	    echo "x16-top-eco: $(X16_TOP_ECO_OUTPUT) is current"; \
 	  else \
