@@ -56,29 +56,19 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 set sample_inputs [get_ports {edge_p[*] edge_q[*]}]
-set valid_inputs [get_ports edge_valid]
-set record_inputs [get_ports {edge_chroma[*] edge_pass[*] edge_bs[*] edge_tc0[*] edge_alpha[*] edge_beta[*]}]
+set record_inputs [get_ports {edge_valid edge_chroma[*] edge_pass[*] edge_bs[*] edge_tc0[*] edge_alpha[*] edge_beta[*]}]
 set result_outputs [get_ports {result_p[*] result_q[*]}]
-set scan_inputs [get_ports {scan_in[*]}]
-set test_inputs [get_ports {scan_en test_mode}]
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 
 # BOUNDARY BUDGETS
-# The split of the released part's read-select and write-select paths, as
-# derived in the record "Engine boundary budgets from the Release 1.1
-# layout" (section Proposal). The top's read select gets 300 ps ahead of
-# the sample inputs, which also feed the lanes' decisions, and its record
-# repeaters 225 ps, and its write select takes 400 ps behind the results.
-# edge_valid goes only into the read stage's valid register, through one
-# AND with rst, so it takes 500 ps and leaves the engine 191 ps for a path
-# of about 100 ps. Each scan input comes straight from a port of the top,
-# whose own budget is half the period, and feeds only the first flop of
-# its chain, so it takes 550 ps. Shift mode times every port at 4 ns.
+# The designers' split of the released part's read-select and write-select
+# paths, as derived in the record "Engine boundary budgets from the Release
+# 1.1 layout" (section Proposal). The top's read select gets 300 ps ahead
+# of the sample inputs and its record repeaters 225 ps, and its write select
+# takes 400 ps behind the results. Shift mode times every port at 4 ns.
 if {$mode eq "shift"} {
   set sample_max 4000
   set sample_min 0
-  set valid_max 4000
-  set valid_min 0
-  set scan_max 4000
   set record_max 4000
   set record_min 0
   set result_max 4000
@@ -88,9 +78,6 @@ if {$mode eq "shift"} {
 } else {
   set sample_max 300
   set sample_min 10
-  set valid_max 500
-  set valid_min 10
-  set scan_max 550
   set record_max 225
   set record_min 10
   set result_max 400
@@ -102,15 +89,12 @@ if {$mode eq "flow"} {
   # Flow only: shift mode holds the inputs from 0 ps, 10 ps earlier than
   # the functional budgets, so hold repair works to that minimum.
   set sample_min 0
-  set valid_min 0
   set record_min 0
 }
 
 # READ STAGE
 set_input_delay {*}$core -max $sample_max $sample_inputs
 set_input_delay {*}$core -min $sample_min $sample_inputs
-set_input_delay {*}$core -max $valid_max $valid_inputs
-set_input_delay {*}$core -min $valid_min $valid_inputs
 set_input_delay {*}$core -max $record_max $record_inputs
 set_input_delay {*}$core -min $record_min $record_inputs
 
@@ -132,7 +116,5 @@ if {$mode eq "flow"} {
 }
 set_input_delay {*}$core -max $test_max $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_input_delay {*}$core -max $scan_max $scan_inputs
-set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max $test_max [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -865,8 +865,7 @@ Engine boundary
 
 Each engine's inputs go straight into its read registers and its results
 leave its result registers, so the boundary splits the read-select and
-write-select paths of the window buffer. The samples and the record also
-feed the lanes' decisions in the same cycle. The budgets are taken from those
+write-select paths of the window buffer. The budgets are taken from those
 paths in the 24-channel part's routed layout at 4 lanes (Release 1.1),
 with one mux level of about 45 ps added per factor of four in lanes for the
 wider selects and their wires. They count from the mean clock arrival at
@@ -883,34 +882,16 @@ the registers, as the port budgets do.
      - 300
      - 10
      - 391 less setup
-   * - edge record (one copy for each group of four lanes of
-       ``edge_chroma``, ``edge_pass``, ``edge_bs``, ``edge_tc0``,
+   * - edge record (``edge_valid``, and one copy for each group of four
+       lanes of ``edge_chroma``, ``edge_pass``, ``edge_bs``, ``edge_tc0``,
        ``edge_alpha``, ``edge_beta``)
      - 225
      - 10
      - 466 less setup, for the lane decisions
-   * - ``edge_valid``
-     - 500
-     - 10
-     - 191 less setup, for the read stage's valid register alone
-   * - ``scan_in``
-     - 550
-     - 0
-     - 141 less setup, for the first flop of the chain alone
    * - ``result_p``, ``result_q``
      - 400
      - 0
      - 291 from the clock to the pin
-
-``edge_valid`` passes one AND with ``rst`` into the read stage's valid
-register and nothing else, and each ``scan_in`` comes straight from a
-top port whose own budget is half the period and reaches one scan flop's
-SI, so both take later budgets at both levels (record r22). The samples
-cannot, because of the lanes' decisions. An engine's own model accepts any
-arrival that its inside paths leave room for, so the top's layout reads a
-copy of each engine's SS model whose input setup is raised to the budgets
-and whose results carry at most 30 fF. Sign-off and the hand-off views read
-the engines' own models, and the flat timing check judges the budgets.
 
 Lane i takes the record copy of group i / 4, and the window buffer loads
 every copy with the same record from a register of its own at that

@@ -98,9 +98,7 @@ proc eco_round {block output round} {
   # can leave a net just over a limit that placement and global route kept.
   set slew_margin [optional ECO_SLEW_MARGIN]
   if {$slew_margin ne ""} {
-    lift_constants
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-    restore_constants
   }
 
   # REPAIR
@@ -179,29 +177,6 @@ proc eco_round {block output round} {
   extract_parasitics -ext_model_file [setting ECO_RCX_RULES]
   write_spef $output.spef
   read_parasitics $output.spef
-
-  # Port budgets count from the mean clock arrival, which the round's
-  # repair and the lead trim move, so the constraints are read again.
-  if {[optional ECO_REREAD_SDC] ne ""} {
-    read_sdc [setting ECO_SDC]
-    read_parasitics $output.spef
-  }
-}
-
-# CONSTANTS LIFTED FOR SLEW
-# Ports that the constraints hold constant (ECO_LIFT_CASE) still switch in
-# another mode, and their trees keep the slew limits there, so the slew and
-# load repair runs with them free.
-proc lift_constants {} {
-  foreach port [optional ECO_LIFT_CASE] {
-    unset_case_analysis [get_ports $port]
-  }
-}
-
-proc restore_constants {} {
-  foreach port [optional ECO_LIFT_CASE] {
-    set_case_analysis 0 [get_ports $port]
-  }
 }
 
 # The kit has one set of extraction rules, and each corner reads the same
@@ -217,9 +192,7 @@ proc read_parasitics {spef} {
 proc needs_repair {} {
   set electrical 0
   if {[optional ECO_SLEW_MARGIN] ne ""} {
-    lift_constants
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    restore_constants
   }
   expr {[sta::worst_slack_cmd max] * 1e12 < [setting ECO_SETUP_MARGIN]
     || [sta::worst_slack_cmd min] * 1e12 < [setting ECO_HOLD_MARGIN] || $electrical > 0}

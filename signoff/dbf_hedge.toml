@@ -72,14 +72,13 @@ reason = "scan flops are swapped and stitched in layout; the RTL ties scan_out l
 # BOUNDARY BUDGETS
 # From the mean clock arrival at the engine's registers, as derived in the
 # record "Engine boundary budgets from the Release 1.1 layout" (section
-# Proposal), with edge_valid and the scan inputs later, since each feeds
-# one register alone. The first entry that matches binds, so the edge
-# record's fields stand ahead of the sample inputs, whose pattern also
-# takes edge_pass.
+# Proposal). The first entry that matches binds, so the edge record's
+# fields stand ahead of the sample inputs, whose pattern also takes
+# edge_pass.
 [[timing.port]]
 name = "edge_valid"
 modes = ["func"]
-input_ns = [0.010, 0.500]
+input_ns = [0.010, 0.225]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -143,14 +142,6 @@ load_ff = 5.0
 name = "result_*"
 modes = ["func"]
 output_ns = [0.0, 0.400]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0
-
-# SCAN INPUTS IN FUNCTIONAL MODE
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.550]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

@@ -33,14 +33,14 @@ X16_FLAT_DIR = $(X16_CHECK_DIR)/flat_timing
 
 # Budgets in ps, functional mode, as maximum and minimum delay. Left empty,
 # each is read from the engine constraints' variables of the same name
-# (samples, edge_valid, the edge record, results, reset, scan inputs, test).
-X16_FLAT_BUDGET_NAMES = sample_max sample_min valid_max valid_min record_max record_min result_max result_min reset_max scan_max test_max
+# (samples, the edge record, results, reset, test).
+X16_FLAT_BUDGET_NAMES = sample_max sample_min record_max record_min result_max result_min reset_max test_max
 $(foreach name,$(X16_FLAT_BUDGET_NAMES),$(eval X16_FLAT_BUDGET_$(name) ?=))
 # Port pattern, maximum and minimum delay for each group of engine pins; the
 # first pattern that matches a pin gives its budget.
 X16_FLAT_PORT_BUDGETS ?= edge_p* $$sample_max $$sample_min edge_q* $$sample_max $$sample_min \
-  edge_valid $$valid_max $$valid_min edge_* $$record_max $$record_min result_* $$result_max $$result_min rst $$reset_max 0 \
-  scan_in* $$scan_max 0 scan_* $$test_max 0 test_mode $$test_max 0
+  edge_* $$record_max $$record_min result_* $$result_max $$result_min rst $$reset_max 0 \
+  scan_* $$test_max 0 test_mode $$test_max 0
 # Drivers without parasitics are the unread ports and unloaded SRAM
 # outputs (32 in the released part); an engine file that does not match its
 # instance leaves thousands.

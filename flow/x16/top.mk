@@ -28,34 +28,6 @@ X16_TOP_ENGINE_FAST_LIBS = $(if $(filter final,$(X16_TOP_VIEWS)), \
   $(foreach engine,$(X16_TOP_ENGINES),$(X16_TOP_BUDGET_DIR)/dbf_$(engine)_fast.lib))
 X16_TOP_ENGINE_GDS = $(if $(filter final,$(X16_TOP_VIEWS)), \
   $(foreach engine,$(X16_TOP_ENGINES),$(BUILD)/x16/$(engine)/flow/results/asap7/dbf_$(engine)/base/7_eco.gds))
-# BUDGET-HELD MODELS
-# On final views the layout reads each engine's SS model with its input
-# setup raised to the engine's port budgets (flow/x16/top_budget_clip.py),
-# because the model alone allows the later arrivals that the engine's own
-# slack leaves, and the top's repair would spend them. The budgets come
-# from the engine constraints. Sign-off, the hand-off views and the
-# clock report read the engine's own models.
-X16_TOP_BUDGET_NAMES = sample_max valid_max record_max reset_max scan_max test_max
-# The results' late clock-to-output reaches the 291 ps that their budget
-# leaves at about 46 fF at SS, so the top may load them with 30 fF at most.
-X16_TOP_RESULT_MAX_LOAD ?= 30
-X16_TOP_FLOW_ENGINE_SLOW_LIBS = $(if $(filter final,$(X16_TOP_VIEWS)), \
-  $(foreach engine,$(X16_TOP_ENGINES),$(X16_TOP_BUDGET_DIR)/dbf_$(engine)_ss_budget.lib), \
-  $(X16_TOP_ENGINE_SLOW_LIBS))
-define X16_TOP_CLIP_RULE
-$(X16_TOP_BUDGET_DIR)/dbf_$(1)_ss_budget.lib: $(PROJECT_ROOT)/views/x16/dbf_$(1)_ss.lib $(PROJECT_ROOT)/views/x16/$(1)/insertion.txt \
-    $(X16_TOP_FLOW)/top_budget_clip.py $(X16_ENGINE_SDC)
-	@mkdir -p $(X16_TOP_BUDGET_DIR)
-	@set -- $$$$(printf '%s\n' 'proc unknown {args} {}' 'set SIGNOFF_MODE func' 'source $(X16_ENGINE_SDC)' \
-	    'puts "$(foreach name,$(X16_TOP_BUDGET_NAMES),$$$$$(name))"' | tclsh 2>/dev/null); \
-	  test $$$$# -eq $(words $(X16_TOP_BUDGET_NAMES)) || { echo "top_budget_clip: budgets '$$$$*' not read"; exit 1; }; \
-	  python3 $(X16_TOP_FLOW)/top_budget_clip.py --liberty $$< --insertion-file $(PROJECT_ROOT)/views/x16/$(1)/insertion.txt \
-	    --period-ps 712 --uncertainty-ps 21 --budget "edge_p*=$$$$1" --budget "edge_q*=$$$$1" --budget "edge_valid=$$$$2" \
-	    --budget "edge_*=$$$$3" --budget "rst=$$$$4" --budget "scan_in*=$$$$5" --budget "test_mode=$$$$6" \
-	    --max-load "result_*=$(X16_TOP_RESULT_MAX_LOAD)" --output $$@
-endef
-$(foreach engine,$(X16_TOP_ENGINES),$(eval $(call X16_TOP_CLIP_RULE,$(engine))))
-
 X16_TOP_INSERTION_FILES = $(if $(filter final,$(X16_TOP_VIEWS)), \
   $(foreach engine,$(X16_TOP_ENGINES),$(PROJECT_ROOT)/views/x16/$(engine)/insertion.txt), \
   $(foreach engine,$(X16_TOP_ENGINES),$(BUILD)/x16/$(engine)/insertion.txt))
@@ -119,7 +91,7 @@ X16_TOP_ORFS = $(X16_TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(X16_TOP_WORK) PROJECT_ROOT=$(PROJECT_ROOT) \
   DESIGN_CONFIG=$(X16_TOP_FLOW)/top/config.mk OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(X16_TOP_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' X16_TOP_NETLIST=$(X16_TOP_NETLIST) \
-  X16_TOP_ENGINE_LEFS='$(strip $(X16_TOP_ENGINE_LEFS))' X16_TOP_ENGINE_SLOW_LIBS='$(strip $(X16_TOP_FLOW_ENGINE_SLOW_LIBS))' \
+  X16_TOP_ENGINE_LEFS='$(strip $(X16_TOP_ENGINE_LEFS))' X16_TOP_ENGINE_SLOW_LIBS='$(strip $(X16_TOP_ENGINE_SLOW_LIBS))' \
   X16_TOP_ENGINE_FAST_LIBS='$(strip $(X16_TOP_ENGINE_FAST_LIBS))' X16_TOP_ENGINE_GDS='$(strip $(X16_TOP_ENGINE_GDS))' \
   X16_ENGINE_INSERTION_FILES='$(strip $(X16_TOP_INSERTION_FILES))' \
   -o $(X16_TOP_RESULTS)/1_2_yosys.v -o $(X16_TOP_RESULTS)/1_2_yosys.sdc $(FLOW_ARGS)
@@ -140,7 +112,7 @@ $(X16_TOP_RESULTS)/1_2_yosys.sdc: $(SDC)
 X16_TOP_STAGE_INPUTS = \
   1_synth:$(X16_TOP_RESULTS)/1_2_yosys.v 1_synth:$(X16_TOP_RESULTS)/1_2_yosys.sdc 1_synth:$(STACK_STAMP) \
   $(foreach file,$(X16_TOP_FLOW)/top/config.mk $(FLOW_FILE)/dont_use.tcl $(FLOW_FILE)/scan_swap.tcl $(X16_TOP_FLOW)/top_post_floorplan.tcl $(X16_TOP_INSERTION) \
-    $(FLOW_FILE)/pins.tcl $(X16_TOP_ENGINE_LEFS) $(X16_TOP_FLOW_ENGINE_SLOW_LIBS) $(X16_TOP_ENGINE_FAST_LIBS),2_1_floorplan:$(file)) \
+    $(FLOW_FILE)/pins.tcl $(X16_TOP_ENGINE_LEFS) $(X16_TOP_ENGINE_SLOW_LIBS) $(X16_TOP_ENGINE_FAST_LIBS),2_1_floorplan:$(file)) \
   2_2_floorplan_macro:$(FLOW_FILE)/floorplan.tcl 2_2_floorplan_macro:$(X16_TOP_FLOW)/top_floorplan.tcl \
   2_4_floorplan_pdn:$(X16_TOP_FLOW)/top_pdn.tcl 2_4_floorplan_pdn:$(X16_TOP_FLOW)/top_post_pdn.tcl \
   3_1_place_gp_skip_io:$(X16_TOP_FLOW)/top_scan_stitch.tcl \
@@ -149,7 +121,7 @@ X16_TOP_STAGE_INPUTS = \
     $(X16_TOP_FLOW)/top_scan_reorder.tcl $(PROJECT_ROOT)/tools/tools.mk $(X16_TOP_INSERTION),4_1_cts:$(file))
 
 .PHONY: x16-top-inputs x16-top-floorplan x16-top-place x16-top-cts x16-top-grt x16-top-route x16-top-final
-x16-top-inputs: $(STACK_STAMP) $(MACRO_CORNER_LIBS) $(X16_TOP_FLOW_ENGINE_SLOW_LIBS) $(X16_TOP_ENGINE_FAST_LIBS) \
+x16-top-inputs: $(STACK_STAMP) $(MACRO_CORNER_LIBS) $(X16_TOP_ENGINE_SLOW_LIBS) $(X16_TOP_ENGINE_FAST_LIBS) \
   $(X16_TOP_RESULTS)/1_2_yosys.v $(X16_TOP_RESULTS)/1_2_yosys.sdc
 	@for file in $(X16_TOP_ENGINE_LEFS); do test -e $$file || { echo "x16-top: no engine view $$file"; exit 1; }; done
 	@echo "x16-top: $(X16_TOP_VIEWS) engine views: $(strip $(X16_TOP_ENGINE_LEFS))"
@@ -225,7 +197,6 @@ $(X16_TOP_LAYOUT)/%.def: $(X16_TOP_RESULTS)/%.odb
 X16_TOP_TIMING_STAGE ?= 3_place
 X16_TOP_CHECK_DIR = $(X16_TOP_BUILD)/checks
 X16_TOP_SLOW_LIBS = $(CLOCK_SLOW_LIBS) $(X16_TOP_ENGINE_SLOW_LIBS)
-X16_TOP_FLOW_SLOW_LIBS = $(CLOCK_SLOW_LIBS) $(X16_TOP_FLOW_ENGINE_SLOW_LIBS)
 X16_TOP_FAST_LIBS = $(CLOCK_FAST_LIBS) $(X16_TOP_ENGINE_FAST_LIBS)
 .PHONY: x16-top-timing x16-top-ir
 x16-top-timing: $(X16_TOP_ENGINE_SLOW_LIBS) $(X16_TOP_ENGINE_FAST_LIBS)
@@ -255,10 +226,10 @@ X16_TOP_PINS_STAGE ?= 5_1_grt
 X16_TOP_CUTS_STAGE ?= 4_cts
 X16_TOP_CUTS_X ?= 140 181 249 309.5
 .PHONY: x16-top-pins x16-top-cuts
-x16-top-pins: $(X16_TOP_FLOW_ENGINE_SLOW_LIBS)
+x16-top-pins: $(X16_TOP_ENGINE_SLOW_LIBS)
 	@mkdir -p $(X16_TOP_CHECK_DIR)
 	PINREP_DATABASE=$(X16_TOP_RESULTS)/$(X16_TOP_PINS_STAGE).odb PINREP_SDC=$(X16_TOP_RESULTS)/$(X16_TOP_PINS_STAGE).sdc \
-	  PINREP_LIBS='$(X16_TOP_FLOW_SLOW_LIBS)' PINREP_RC_TCL=$(PLATFORM_DIR)/setRC.tcl PINREP_THREADS=$(X16_TOP_CORES) \
+	  PINREP_LIBS='$(X16_TOP_SLOW_LIBS)' PINREP_RC_TCL=$(PLATFORM_DIR)/setRC.tcl PINREP_THREADS=$(X16_TOP_CORES) \
 	  PINREP_CSV=$(X16_TOP_CHECK_DIR)/pins_$(X16_TOP_PINS_STAGE).csv \
 	  $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/scripts/engine_pin_report.tcl > $(X16_TOP_CHECK_DIR)/pins_$(X16_TOP_PINS_STAGE).log 2>&1 \
 	  || { tail -20 $(X16_TOP_CHECK_DIR)/pins_$(X16_TOP_PINS_STAGE).log; exit 1; }
@@ -368,10 +339,6 @@ X16_TOP_ECO_STAMP = $(X16_TOP_ECO_OUTPUT).inputs
 # load limit: on f21ff96 the routed test-mode net of the vertical engine
 # ended 0.3% over its slew limit at SS in sign-off's run.
 X16_TOP_ECO_SLEW_MARGIN ?= 10
-# With the constraints read again after each round, the sample-input paths
-# that a round repairs reappear by a fraction of a picosecond when the next
-# reads the moved mean; the layout of f9ce995 closed in the fourth round.
-X16_TOP_ECO_ROUNDS = $(if $(filter command line,$(origin ECO_ROUNDS)),$(ECO_ROUNDS),6)
 .PHONY: x16-top-eco x16-top-eco-stage
 x16-top-eco:
 	@test -e $(X16_TOP_ECO_INPUT) || { echo "x16-top-eco: no routed database in $(X16_TOP_RESULTS)"; exit 1; }
@@ -382,8 +349,8 @@ x16-top-eco:
 	  ECO_SLOW_LIBS='$(X16_TOP_SLOW_LIBS)' ECO_FAST_LIBS='$(X16_TOP_FAST_LIBS)' \
 	  ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_THREADS=$(X16_TOP_CORES) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(X16_TOP_ECO_ROUNDS) \
-	  ECO_SLEW_MARGIN=$(X16_TOP_ECO_SLEW_MARGIN) ECO_REREAD_SDC=1 ECO_LIFT_CASE=test_mode ECO_CLOCK_TCL=$(X16_TOP_FLOW)/top_eco_clock.tcl X16_ENGINE_INSERTION_FILES='$(strip $(X16_TOP_INSERTION_FILES))' \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
+	  ECO_SLEW_MARGIN=$(X16_TOP_ECO_SLEW_MARGIN) ECO_CLOCK_TCL=$(X16_TOP_FLOW)/top_eco_clock.tcl X16_ENGINE_INSERTION_FILES='$(strip $(X16_TOP_INSERTION_FILES))' \
 	  $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/flow/eco.tcl > $(X16_TOP_ECO_LOG) 2>&1 || status=$$?; \
 	  grep '^eco.tcl:' $(X16_TOP_ECO_LOG); \
 	  test -e $(X16_TOP_ECO_OUTPUT).def || { tail -20 $(X16_TOP_ECO_LOG); exit 1; }; \
@@ -400,7 +367,7 @@ x16-top-eco:
 	  fi
 
 x16-top-eco-stage:
-	@hash="$$(cat $(X16_TOP_ECO_INPUT) $(X16_TOP_RESULTS)/6_final.spef $(PROJECT_ROOT)/flow/eco.tcl $(X16_TOP_FLOW)/top_eco_clock.tcl $(X16_TOP_INSERTION) $(ECO_SDC) $(X16_TOP_ENGINE_GDS) | sha256sum | cut -c1-64) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(X16_TOP_ECO_ROUNDS) $(X16_TOP_ECO_SLEW_MARGIN)"; \
+	@hash="$$(cat $(X16_TOP_ECO_INPUT) $(X16_TOP_RESULTS)/6_final.spef $(PROJECT_ROOT)/flow/eco.tcl $(X16_TOP_FLOW)/top_eco_clock.tcl $(X16_TOP_INSERTION) $(ECO_SDC) $(X16_TOP_ENGINE_GDS) | sha256sum | cut -c1-64) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS) $(X16_TOP_ECO_SLEW_MARGIN)"; \
 	  if [ -e $(X16_TOP_ECO_OUTPUT).gds ] && [ "$$(cat $(X16_TOP_ECO_STAMP) 2>/dev/null)" = "$$hash" ]; then \
 	    echo "x16-top-eco: $(X16_TOP_ECO_OUTPUT) is current"; \
 	  else \

@@ -261,33 +261,6 @@ source [file join $x16_flow top_test_mode_tree.tcl]
 # that start with an engine chain from the engine's scan output.
 source [file join $x16_flow top_scan_reorder.tcl]
 
-# RESET SYNCHRONIZER LEAD
-# The core reset synchronizer launches the paths to the sample ready on the
-# west edge and the filtered valid on the east edge, which the output
-# budgets leave 228 and 371 ps from the mean arrival. Its two flops are
-# moved from their leaf net to the net that feeds the leaf buffer, about
-# one buffer ahead of the other registers, within sign-off's 30 ps window
-# at the port registers.
-set reset_flops [get_cells {u_core_rst_sync/stage1$_DFF_P_ u_core_rst_sync/stage2$_DFF_P_}]
-if {[llength $reset_flops] != 2} {
-  error "top_post_cts: the core reset synchronizer has [llength $reset_flops] flops, not 2"
-}
-set reset_before [lmap cell $reset_flops { clock_arrival [clock_pin $cell] slow }]
-foreach cell $reset_flops {
-  set iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
-  set leaf [[$iterm getNet] getFirstOutput]
-  if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
-    error "top_post_cts: [get_full_name $cell] is not clocked by a tree buffer"
-  }
-  set feed [[[$leaf getInst] findITerm A] getNet]
-  $iterm disconnect
-  $iterm connect $feed
-}
-estimate_parasitics -placement
-set reset_after [lmap cell $reset_flops { clock_arrival [clock_pin $cell] slow }]
-puts [format "top_post_cts: core reset synchronizer clocked at %.1f ps at SS, %.1f ps before its lead" \
-  [mean $reset_after] [mean $reset_before]]
-
 # Port budgets count from the built tree's mean arrival, so the constraints
 # are read again now that the clocks are propagated.
 set ::clock_tree_built 1
