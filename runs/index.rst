@@ -270,6 +270,36 @@ follows the table.
      - 38,421 (final)
      - 0
      - 41,778
+   * - r22 trial T4: later edge_valid and scan_in budgets, top held to the budgets
+     - b6abdc9 (checkout f9ce995)
+     - sign-off of the top (FAIL: setup at 142 sample-input ports, slew at 17 clock-gate test pins; stopped), engines SIGNOFF PASS
+     - 88,554 synthesized
+     - -4.3 (sign-off)
+     - -0.22
+     - passed (sign-off)
+     - 37,758
+     - 0
+     - 41,778
+   * - r22 trial T5: T4 with the ECO stage reading the constraints each round
+     - b6abdc9 (checkout 0245006)
+     - sign-off of the top (slack fails: setup at 47 sample-input ports; the run had not ended when recorded), engines SIGNOFF PASS
+     - 88,554 synthesized
+     - -2.0 (sign-off)
+     - -0.03
+     - passed (sign-off)
+     - 37,758
+     - 0
+     - 41,778
+   * - r22 rebuilt r21 layout (delivered)
+     - b6abdc9 (checkout 0d9f778)
+     - sign-off of both engines and the 24-channel part with the release bars (SIGNOFF PASS); the top's run stopped after 10 checks had passed
+     - 88,554 synthesized
+     - +0.3 (r21 sign-off)
+     - 0
+     - +4.6 (r21 sign-off, FF)
+     - 35,640
+     - 0
+     - 41,778
 
 The 96-channel part's records are ``r15_x16_first_synthesis.rst``,
 ``x16_budgets.rst`` (engine boundary budgets from Release 1.1's selects),
@@ -282,4 +312,6 @@ and through detailed routing), ``x16_bench.rst`` (the bench at 16 lanes),
 ``r19_x16_floorplan_and_pins.rst`` (pins, copies and floorplan at global
 route), ``r20_x16_engines.rst`` (both engines again) and
 ``r21_x16_top_routed.rst`` (the top routed, through the ECO stage and
-sign-off).
+sign-off) and ``r22_x16_engine_budgets.rst`` (every level rebuilt and
+signed off again, engine pins over budget, and the trial of later budgets
+and a top held to them).
