@@ -496,3 +496,79 @@ test named for each and its outcome so far (records r18 to r21).
        r21 and is a CI step of the top now. The top's r16 run read the vertical
        engine's sign-off report of build A while naming build C's GDS, and
        sign-off counts a block's power only from a run on the same GDS.
+
+Review of the engine budget change
+----------------------------------
+
+The later budgets of ``edge_valid`` and ``scan_in``, the budget-held
+engine models of the top's layout and the early clock of the core reset
+synchronizer (record r22) were read against the requirements, the
+specification, the RTL and the constraints by a reviewer who had no part
+in them, with the trial layout's global-route reports. The last column
+gives the outcome on the layout of T5 (record r22: engines of 3a420b6, top
+of f9ce995 and 0245006), which was taken back (bd6f4b2) because the top's
+sign-off read setup 2.0 ps short at 47 sample-input ports. The findings
+stand for the next pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and outcome
+   * - B1
+     - The vertical engine's ``edge_valid`` comes from a cone of 40
+       registers 138 um from its pin, and at global route it still
+       misses 500 ps by 44.1 ps with the held models.
+     - serious
+     - None taken yet: the routed layout is the judge. A pin on the edge
+       that faces the cone, or a fence for the issue logic beside the
+       pin, would be the fix.
+     - Routed, on sign-off's parasitics: 469.2 ps against 500 ps, met.
+   * - B2
+     - The vertical engine's ``scan_in`` ports lie about 178 um from its
+       pins, and at global route they miss 550 ps by up to 18.5 ps.
+     - minor
+     - None taken yet, as for B1.
+     - Routed, on sign-off's parasitics: no ``scan_in`` pin over budget.
+   * - B3
+     - Each engine's insertion delay is measured with the engine
+       constraints' driving cell on ``clk``, about 20 ps at SS, while
+       its models are written without it, so the held setup floors are
+       about 4.5 ps looser than the budgets.
+     - minor
+     - None taken yet; the flat check reads the registers' own
+       arrivals, so it is not affected.
+     - Open.
+   * - B4
+     - The 30 fF load limit on the results sits at the budget: two
+       results of the horizontal engine reach 291 ps at 29.0 to 30.9 fF.
+     - minor
+     - A limit from each pin's own table, about 25 fF for the worst.
+     - Open: the flat check counts results of the horizontal engine
+       over budget (record r22).
+   * - B5
+     - The model script failed only when no input matched any budget, so
+       a misspelt pattern passed.
+     - minor
+     - Every pattern must match a pin.
+     - ``flow/x16/top_budget_clip.py`` stops on
+       ``scan_inn*``.
+   * - B6
+     - The reset synchronizer's early clock is not held to sign-off's
+       window at the port registers.
+     - minor
+     - Sign-off's clocks check judges it.
+     - Sign-off's clocks check on T5 had not ended when this was
+       written. The project's clock report read the port registers 35.5
+       ps from the mean against 35.6 ps.
+   * - B7
+     - The specification's boundary table and the engines' sign-off
+       port entries still gave ``edge_valid`` the record's 225 ps.
+     - minor
+     - Both updated in 3a420b6, and taken back with it.
+     - ``signoff run --only sdc`` on both engines with the new entries
+       passed (record r22).
