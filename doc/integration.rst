@@ -4,14 +4,15 @@ Burbot-DBF integration notes
 Burbot-DBF is delivered as one hardened block, ``burbot_dbf``, of 340 x 212
 um on the seven-metal ASAP7 stack (M1 to M7), with 36 SRAM macros inside.
 These notes give what the SoC must provide around it and what it gets. Port
-behaviour is in the Burbot-DBF interface note.
+behaviour is in the Burbot-DBF interface note. The 96-channel part, the same
+RTL at 16 lanes, has notes of its own (96-channel part).
 
-Every measured figure below comes from run r13, the clean ``make signoff``
-of commit 2929feb, unless a row names another run. It built the layout from
-the RTL and flow of commit 5f2a98f, and the sign-off command passed it. The abstract and
-Liberty models in ``views/`` are identical to the ones that it built. Of
-the project's own checks in the same run, only the clock report failed, on
-the ``core_clk`` skew (see Clocks).
+Every measured figure of the 24-channel part below comes from run r13, the
+clean ``make signoff`` of commit 2929feb, unless a row names another run. It
+built the layout from the RTL and flow of commit 5f2a98f, and the sign-off
+command passed it. The abstract and Liberty models in ``views/`` are
+identical to the ones that it built. Of the project's own checks in the same
+run, only the clock report failed, on the ``core_clk`` skew (see Clocks).
 
 Capacity
 --------
@@ -665,10 +666,619 @@ ordinary inputs. In functional use ``scan_en``, ``test_mode`` and
 constraints have no capture mode (``scan_en`` 0 with ``test_mode`` 1), so no
 capture timing is signed off.
 
+96-channel part
+---------------
+
+The 96-channel part is the same RTL at 16 lanes per engine, elaborated with
+the design define ``DBF_LANES=16``, and takes 12 cycles per macroblock pair.
+At about 144,000 cells it is over the 110,000 cells that sign-off handles in
+one level. It is therefore built as a top ``burbot_dbf_x16`` (module
+``burbot_dbf``) with the two edge engines as hardened blocks inside it. The
+SoC sees one block with the ports, clocks, modes, resets and port budgets of
+the 24-channel part, on a larger outline. The part is not released.
+
+The figures of this part come from two sign-off runs. Run r20 signed off
+both engines at commit ef5e6f7, and run r21 signed off the top at commit
+5a4b84b, whose layout is that of commits 629bddd and e9a4458. A figure from
+any other run names it.
+
+.. list-table:: Levels and sign-off
+   :header-rows: 1
+
+   * - Figure
+     - top ``burbot_dbf_x16``
+     - ``dbf_vedge`` (``u_vedge``)
+     - ``dbf_hedge`` (``u_hedge``)
+   * - run and commit
+     - r21, 5a4b84b
+     - r20, ef5e6f7
+     - r20, ef5e6f7
+   * - die
+     - 362 x 226 um
+     - 99.36 x 64.8 um
+     - 99.36 x 64.8 um
+   * - cells synthesized
+     - 88,554
+     - 31,934
+     - 32,080
+   * - signal layers
+     - M2 to M7
+     - M2 to M5, supply straps on M6
+     - M2 to M5, supply straps on M6
+   * - sign-off, both modes
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 27 checks passed
+     - SIGNOFF PASS, 27 checks passed
+   * - setup / hold, worst
+     - +0.33 ps at SS / +4.6 ps at FF
+     - +29.8 / +3.6 ps
+     - +30.0 / +3.6 ps
+   * - project's own checks
+     - floorplan (utilization) and clock report fail, the rest pass
+     - all pass
+     - all pass
+
+The die is a 1.6:1 rectangle with a core of 359.84 x 223.84 um, sized at
+60% of the first synthesis of all three levels (Burbot-DBF specification,
+96-channel part, Outline). The engines stand in orientation R0 at the two
+ends of the middle band, between the south and north SRAM bands, the
+vertical engine at the west end and the horizontal engine at the east end.
+The window buffer lies between them.
+
+Capacity
+~~~~~~~~
+
+.. list-table:: Throughput at 1.404 GHz, run r21
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - lanes per engine
+     - 16
+     - ``FIGURE lanes``, the bench's workload in run r21
+   * - cycles per macroblock pair, steady state
+     - 12.00
+     - ``FIGURE pair_cycles``, the same run
+   * - cycles per macroblock pair over whole frames of 60 x 5 macroblocks
+     - 13.40
+     - ``FIGURE frame_pair_cycles``, the same run
+   * - pairs per second at 12 cycles
+     - 117.0 M
+     - 1.404 GHz / 12
+   * - pairs per second for 96 channels of 4K30
+     - 93.3 M
+     - 96 x 30 x 240 x 135 macroblocks
+
+The 96-channel rate leaves 20% of the steady-state rate for frame starts and
+stalls. The SoC must not route more than 96 channels of 4K30, or the
+equivalent macroblock rate, to the block.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make x16-top-handoff`` builds the top's views into
+``build/x16/top/handoff`` from the database of the top's ECO stage, with the
+engines' GDS merged into the top's. ``make x16-vedge-handoff`` and ``make
+x16-hedge-handoff`` build the engines' views into ``build/x16/vedge/handoff``
+and ``build/x16/hedge/handoff``. Only the abstracts, the Liberty models and
+the engines' insertion delays are kept in ``views/x16``. ``make
+x16-top-views`` copies the top's abstract and models there under the part's
+name. GDS, DEF, netlists and SPEF are rebuilt from the checkout, because
+built netlists and GDS are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Top
+     - Engines
+     - In ``views/x16``
+   * - merged GDS
+     - ``burbot_dbf.gds``, with both engines inside
+     - ``dbf_vedge.gds``, ``dbf_hedge.gds``
+     - no
+   * - DEF
+     - ``burbot_dbf.def``
+     - ``dbf_vedge.def``, ``dbf_hedge.def``
+     - no
+   * - abstract
+     - ``burbot_dbf_x16.lef``
+     - ``dbf_vedge.lef``, ``dbf_hedge.lef``
+     - yes
+   * - Liberty, SS, TT and FF
+     - ``burbot_dbf_x16_ss.lib``, ``burbot_dbf_x16_tt.lib``,
+       ``burbot_dbf_x16_ff.lib``
+     - ``dbf_vedge_ss.lib``, ``dbf_vedge_tt.lib``, ``dbf_vedge_ff.lib``
+       and the same for ``dbf_hedge``
+     - yes
+   * - insertion delay
+     -
+     - ``vedge/insertion.txt``, ``hedge/insertion.txt``
+     - yes
+   * - netlist
+     - ``burbot_dbf.v`` without supplies, ``burbot_dbf_pg.v`` with them
+     - ``dbf_vedge.v``, ``dbf_hedge.v``
+     - no
+   * - SPEF
+     - ``burbot_dbf_ss.spef``, and TT and FF files that copy the SS
+       parasitics
+     - ``dbf_vedge.spef``, ``dbf_hedge.spef``
+     - no
+   * - integration constraints
+     - ``burbot_dbf.sdc``
+     -
+     - no
+
+The top's netlist holds the engines as instances, and a flat netlist of
+the part also needs the engines' netlists. Every Liberty model is written
+in its own session from the constraints without driving cells, as for the
+24-channel part. Each level's sign-off compares the committed abstract and
+models with those that its build makes. ``make x16-handoff-check`` holds
+the SS and FF models of every level to the layout's own port timing, as
+``make handoff-check`` does for the 24-channel part. On the rebuilt layouts
+of run r22 (the layouts of r20 and r21) the engines' 48 sampled arcs agree
+within 0.45 ps and the top's 68 within 0.94 ps.
+
+Pins, bumps and routing over the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top has the ports and pin sides of the 24-channel part. The same pin
+script places each interface on the edge that faces its partner, and keeps
+the north pins within 120 um about the middle of that edge (x = 121 to
+241 um on this die). Run r18 counted the same 1,371 signal ports on this
+top. The extents of the pins along each edge are not recorded for this part.
+
+.. list-table:: Signal pins by edge (the 24-channel part's count, run r13, for the same ports)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Interfaces
+   * - west
+     - M4
+     - 653
+     - sample input 523, parameter input 130
+   * - east
+     - M4
+     - 542
+     - filtered output
+   * - north
+     - M5
+     - 176
+     - AXI4-Lite, ``scan_in``, ``scan_out``, both clocks, both resets,
+       ``scan_en``, ``test_mode``
+   * - south
+     -
+     - 0
+     -
+
+``VDD`` and ``VSS`` are pins on M7, straps 0.544 um wide with one of each
+net every 5 um. The block uses every layer from M1 to M7 and nothing is
+drawn above M7 (run r21, routing). The SoC has no metal above M7, and no
+SoC wire may cross the block.
+
+The outline assumes that the SoC lands bumps for each rail on the block's
+M7 straps on a 50 um grid, with four more bumps of each net over the
+engines. Sign-off places one ideal source per bump on the nearest M7 strap
+of its net, 39 per rail.
+
+.. list-table:: Bumps per rail (the sign-off sources of run r21)
+   :header-rows: 1
+
+   * - Bumps
+     - x (um)
+     - y (um)
+     - Per rail
+   * - grid, seven columns by five rows
+     - 31 + 50i, i = 0 to 6
+     - 13 + 50j, j = 0 to 4
+     - 35
+   * - over the vertical engine
+     - 81 and 131
+     - 138
+     - 2
+   * - over the horizontal engine
+     - 231 and 281
+     - 138
+     - 2
+
+``VDD`` lands 1.72 um and ``VSS`` 1.08 um east of each bump's x. The grid
+leaves no core edge more than 12 um beyond a bump row. The four bumps over
+the engines were added because most of the top's drop under each engine was
+the engine's own current at its feed (Burbot-DBF design review, Review of
+the 96-channel first pass, E7). On the placed estimate of run r19 they took
+the ``VDD`` drop under the horizontal engine from 20.4 to 16.2 mV and under
+the vertical engine from 25.4 to 23.3 mV.
+
+Clocks
+~~~~~~
+
+The clocks, their uncertainty and derates, and the rule that ``axi_clk``
+reaches the pins with its rising edges aligned to those of ``core_clk`` are
+those of the 24-channel part (Clocks above). The SoC must balance its own
+tree to the insertion delay below, which the Liberty models carry in their
+arcs from the clock pins.
+
+.. list-table:: Clock insertion delay of the top, run r21 (layout of 5a4b84b)
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Mean arrival at the registers (ps), sign-off
+     - Skew (ps), the project's clock report
+   * - SS
+     - ``core_clk``
+     - 379.4
+     - 56.1
+   * - FF
+     - ``core_clk``
+     - 248.7
+     - 46.5
+
+Sign-off measured 51.5 ps of ``core_clk`` skew and put the port registers
+within 17.2 ps of the mean, against its bound of 35.6 ps (5% of the
+period). The clock report misses the project's own 30 ps target (see Open
+items). The record gives no minimum or maximum arrival and no ``axi_clk``
+figures for this part.
+
+Each engine's clock pin (``clk``) is taken off the top's tree and hung on a
+tap that leads the window registers by the engine's insertion delay, so that
+the engine's registers line up with the top's. The ECO stage resizes those
+leads on the extracted layout. On the layout of run r21 they ended +0.7 and
+-0.8 ps (horizontal engine) and +3.1 and +2.7 ps (vertical engine) off their
+aims at SS and FF.
+
+.. list-table:: Engine insertion delay from ``clk`` to the registers (the committed views, signed off in run r20)
+   :header-rows: 1
+
+   * - Engine
+     - Corner
+     - Registers
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps), run r20
+   * - ``dbf_vedge``
+     - SS
+     - 2,497
+     - 135.7
+     - 138.9
+     - 141.9
+     - 6.2
+   * - ``dbf_vedge``
+     - FF
+     - 2,497
+     - 82.6
+     - 85.5
+     - 87.9
+     - 6.2
+   * - ``dbf_hedge``
+     - SS
+     - 2,497
+     - 135.8
+     - 140.1
+     - 144.4
+     - 8.3
+   * - ``dbf_hedge``
+     - FF
+     - 2,497
+     - 84.0
+     - 88.0
+     - 91.5
+     - 7.5
+
+Port budgets
+~~~~~~~~~~~~
+
+The top uses the constraints and port budgets of the 24-channel part (Port
+budgets above), counted from the mean clock arrival at the port registers,
+with a BUFx4 LVT driver on every input and 5 fF on every output. Sign-off's
+slack check passed all 36 of its items in both modes. Its record gives the
+worst slack over all endpoints, and no slack per interface.
+
+.. list-table:: Timing at sign-off, run r21 (layout of 5a4b84b)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup, functional mode, SS
+     - +0.33 ps
+   * - setup, functional mode, TT and FF
+     - +73.8 ps and +105.3 ps
+   * - setup, shift mode
+     - +1.53 ns
+   * - hold at SS, TT and FF
+     - +25.3 ps, +15.7 ps and +4.6 ps
+   * - port registers from the mean clock arrival
+     - 17.2 ps (bound 35.6 ps)
+   * - slack of each interface
+     - not recorded
+   * - flat across the levels, setup at SS
+     - +1.72 ps, ``smp_in_data[409]`` to its capture register
+   * - flat across the levels, hold at FF
+     - +4.60 ps, a scan link in the output port
+
+The flat run (``make x16-flat-timing``) times the three signed-off netlists
+with their parasitics as one design. Its worst setup path starts at the
+sample input, which therefore has 1.72 ps to spare at SS in that run. The
+record gives no figure for the other interfaces.
+
+Power
+~~~~~
+
+.. list-table:: Power grid of the top
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - M1, M2
+     - followpins on every row, 0.018 um
+   * - M5
+     - 0.408 um every 2.7 um, 1.2 um over the SRAMs down to their M4 supply
+       bars
+   * - M6
+     - 0.416 um, one pair of ``VDD`` and ``VSS`` every 4.17 um, a pair
+       across each row of the bump grid, also over the engines between
+       their own M6 supply straps
+   * - M7
+     - 0.544 um, one strap of each net every 5 um, the block's supply pins,
+       connected down to the engines' M6 supply pins
+
+Each engine's supply pins are 15 M6 straps of each net, 0.416 um wide
+across the engine's core on a 4.17 um pitch. The top's straps take 25.24%
+of the M6 tracks and 26.80% of M7 against the limit of 30% (run r21). The
+engines take 24.67% of their M6 tracks and none of M7 (run r20).
+
+Static IR drop was analyzed by sign-off at the kit's typical corner (0.7 V),
+with ideal sources at the bumps above. The SRAMs enter it through the kit's
+abstract view, which has a typical corner alone, plus the limits' 1.5 mW
+each, and the power and drop figures below are therefore estimates. The
+engines' drop comes from their own sign-off runs. The part's drop per rail
+is the top's drop inside an engine's outline plus that engine's own worst
+drop, against 3% (Burbot-DBF specification, 96-channel part, Power and
+scan).
+
+.. list-table:: Static IR drop, runs r21 (top) and r20 (engines), estimates
+   :header-rows: 1
+
+   * - Where
+     - Rail
+     - Top
+     - Engine
+     - Sum
+     - Limit
+   * - top, worst
+     - ``VDD``
+     - 18.3 mV (2.61%)
+     -
+     -
+     - 3%
+   * - top, worst
+     - ``VSS``
+     - 2.53%
+     -
+     -
+     - 3%
+   * - ``u_vedge``
+     - ``VDD``
+     - 15.58 mV
+     - 2.31 mV
+     - 17.89 mV (2.56%)
+     - 21.00 mV
+   * - ``u_vedge``
+     - ``VSS``
+     - 16.08 mV
+     - 2.08 mV
+     - 18.16 mV (2.59%)
+     - 21.00 mV
+   * - ``u_hedge``
+     - ``VDD``
+     - 18.29 mV
+     - 2.63 mV
+     - 20.92 mV (2.99%)
+     - 21.00 mV
+   * - ``u_hedge``
+     - ``VSS``
+     - 17.71 mV
+     - 2.25 mV
+     - 19.96 mV (2.85%)
+     - 21.00 mV
+
+The sums are the lines of ``make x16-summed-drop`` in run r21, which passes
+with 0.08 mV left on the horizontal engine's ``VDD``. The record gives no
+worst point for the top. The supplies are ideal at the bumps, and the SoC's
+own drop up to the bumps adds to these figures. At the horizontal engine the
+part leaves almost none of the 3% for it, which the chip's IR budget must
+take into account.
+
+Power was measured in functional mode at TT, the top on the bench's
+workload and each engine on its own bench's workload. Shift-mode power is
+not recorded.
+
+.. list-table:: Power in functional mode at TT, estimates
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Source
+   * - top, standard cells
+     - 83.11 mW
+     - run r21, 219.99 mW less the 136.88 mW of the macros
+   * - 36 SRAMs
+     - 72.98 mW, of which 54.0 mW is the limits' 1.5 mW each
+     - run r21, the macros less the two engines
+   * - ``u_vedge``
+     - 31.99 mW
+     - run r20
+   * - ``u_hedge``
+     - 31.91 mW
+     - run r20
+   * - total
+     - 219.99 mW
+     - run r21
+
+Test
+~~~~
+
+The part keeps the 32 scan chains on the same ports, each from
+``scan_in[k]`` to ``scan_out[k]``, with at most 1,500 flops per chain. Each
+engine has four chains, one per group of four lanes, whose inputs the RTL
+takes from ``scan_in[3:0]`` (vertical engine) and ``scan_in[7:4]``
+(horizontal engine). Top chains 0 to 7 therefore start inside an engine and
+continue through top flops from the engine's ``scan_out`` pin. Chain 8
+holds the ``axi_clk`` flops, and the other chains share the rest of the
+top's ``core_clk`` flops. The scan shift simulation passes through the
+chains at every level (runs r20 and r21). The records of those runs give no
+chain lengths, and the longest chain of the signed-off layout is not
+recorded.
+
+The modes, the use of ``scan_en`` and ``test_mode`` and the absence of a
+signed-off capture mode are those of the 24-channel part (Test above). The
+engines have their own ``scan_en`` and ``test_mode`` pins, driven from the
+top's.
+
+Engine boundary
+~~~~~~~~~~~~~~~
+
+The engines sit inside the block, and their budgets bind the levels
+rather than the SoC. Each engine's inputs go straight into its read
+registers and its results leave its result registers. The budgets count
+from the mean clock arrival at the engine's registers, with a BUFx4 LVT
+driver on every input and 5 fF on every output. They stand in the
+Burbot-DBF specification (96-channel part, Engine boundary) and were
+derived in the record "Engine boundary budgets from the Release 1.1 layout"
+(Proposal). In shift mode every engine port has 4 ns with a minimum of 0.
+
+.. list-table:: Engine budgets in functional mode
+   :header-rows: 1
+
+   * - Pins
+     - Kind
+     - Max (ps)
+     - Min (ps)
+     - Left inside the engine at SS
+     - Flat across the levels, run r21
+   * - ``edge_p``, ``edge_q``
+     - input delay
+     - 300
+     - 10
+     - 391 ps less setup
+     - not recorded by pin class
+   * - edge record (``edge_valid``, and one copy for each group of four
+       lanes of ``edge_chroma``, ``edge_pass``, ``edge_bs``, ``edge_tc0``,
+       ``edge_alpha``, ``edge_beta``)
+     - input delay
+     - 225
+     - 10
+     - 466 ps less setup
+     - missed, ``edge_valid`` arrives at 528.9 ps (vertical) and 421.7 ps
+       (horizontal)
+   * - ``result_p``, ``result_q``
+     - output delay
+     - 400
+     - 0
+     - 291 ps from the clock to the pin
+     - met by the vertical engine, missed by the horizontal one at
+       ``result_q[85]`` (298.2 ps)
+   * - ``rst``
+     - input delay
+     - 356
+     - 0
+     -
+     - not recorded by pin class
+   * - ``scan_en``, ``test_mode``, ``scan_in``, and ``scan_out``
+     - input and output delay
+     - 356
+     - 0
+     -
+     - not recorded by pin class
+
+Each engine met all of these budgets in its own sign-off (run r20). ``rst``
+comes from a register of the top behind its synchronizer and is timed as
+data in every mode.
+
+.. list-table:: Engine signal pins by edge (the committed abstracts, signed off in run r20)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Contents
+     - Pins
+     - Least pitch (um)
+   * - west
+     - M4
+     - samples Q of lanes 15 to 0, each group's record copy after its
+       lanes, clock, reset, test and scan pins in the middle
+     - 717
+     - 0.048
+   * - east
+     - M4
+     - results P of lanes 15 to 0
+     - 512
+     - 0.096
+   * - north
+     - M5
+     - samples P and results Q of lanes 0 to 7
+     - 512
+     - 0.096
+   * - south
+     - M5
+     - samples P and results Q of lanes 8 to 15
+     - 512
+     - 0.096
+
+Fixed for integration
+~~~~~~~~~~~~~~~~~~~~~
+
+The layout and its sign-off rest on the following. A change to any of them
+needs the levels that it touches laid out and signed off again.
+
+* The outline of 362 x 226 um, fixed at the part's RTL freeze, with the
+  engines at the ends of the middle band in orientation R0.
+* The pin sides and layers, and the bump plan with its 39 bumps per rail.
+  The drop figures hold only with the bumps at the places given.
+* The engines' views in ``views/x16`` and their insertion delays. The top's
+  tree leads each engine's clock pin by that delay, and a new engine view
+  needs the top's tree, ECO stage and sign-off again.
+* The seven-metal stack, with nothing above M7.
+* The clock structure. ``core_clk`` and ``axi_clk`` reach the pins with
+  their rising edges aligned, the SoC's tree is balanced to the insertion
+  delay above, and the engines' clock leads inside the top stay as built.
+* The port budgets of the 24-channel part.
+
+Open items
+~~~~~~~~~~
+
+Each of the following stands with its figure in the project's list of open
+sign-off items, except the setup margin and the edge order.
+
+* Flat timing across the levels. The whole design meets setup and hold flat,
+  but engine budgets are missed at SS. Counted pin by pin (run r22), 89
+  inputs of the vertical engine and 553 inputs and 11 results of the
+  horizontal engine are over budget: samples by up to 175 ps, ``edge_valid``
+  by 316 ps, ``scan_in`` by 129 ps, the record by 46 ps and the results by
+  11 ps. A trial with later budgets for ``edge_valid`` and ``scan_in`` and
+  a top layout held to the budgets took this to 21 pins and 15.3 ps, with
+  both engines signed off, but the top's sign-off read setup 2.0 ps short at
+  47 sample-input ports, so it is not the delivered layout (run r22).
+* The top's clock skew by the project's clock report, 56.1 ps at SS and 46.5
+  ps at FF against its own 30 ps, after three attempts (run r21). Sign-off's
+  window at the port registers is met.
+* The top's starting utilization, 67.0% of the core less the engines against
+  60 +- 5%. The outline is fixed and the engines take their footprint at
+  60%, and the figure moves only with the top's cell area.
+* The top's setup margin at sign-off is +0.33 ps at SS. Any change to the
+  top's layout, an ECO included, must be timed again at SS before it is
+  handed off.
+* The edge order, which stays open with the owner of the requirements
+  (below).
+
 Open question: edge order
 -------------------------
 
-The block filters all vertical edges of a picture before any horizontal edge,
+Both parts filter all vertical edges of a picture before any horizontal edge,
 as HEVC does, because H.264's per-macroblock order cannot reach one
 macroblock pair per 12 cycles with the fixed three-cycle loop between
 dependent edges. The two orders give different samples near macroblock
