@@ -217,7 +217,7 @@ early.
 Its engines end SIGNOFF PASS with ``--release`` (28 passed each; the
 vertical engine after its wire length was recorded again, 1.7953e+05 to
 1.8326e+05 um): setup +21.1 and +20.9 ps, hold +2.0 and +6.0 ps, power
-32.07 and 31.85 mW. ``signoff run --only sdc`` with the new port entries
+32.07 and 31.84 mW. ``signoff run --only sdc`` with the new port entries
 (3a420b6) passes at both. Own checks of both engines pass (SLVT 20.32% and
 20.33%, footprint 62.2% and 62.0%).
 
@@ -311,12 +311,16 @@ its wire length had moved 3.9% from the record)::
             fail setup/func/SS: -0.002002 ns (at least 0), smp_in_data[481] to u_in_port.smp_capture[481]$_DFF_P_/D; 47 of 87218 endpoints miss, by 0.0336 ns in all
     PASS  power        4 of 4 items passed
     PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
 
-with every other check that had ended passing (lock, size, placement,
-structure, grid, crossings, rtl, macros, bench, coverage, parasitics,
-corners). The drc, routing, ir, clocks, mutants, levels and record checks
-were still running when this record was written, so the run's verdict is
-not given here.
+with every other check that had ended passing (lock, design, size,
+placement, structure, grid, crossings, rtl, macros, bench, coverage,
+parasitics, corners). After 115 minutes the clocks, sdc, constrained,
+exceptions, levels and record checks had not reported, so the run's
+verdict is not given here; with slack failed it cannot be SIGNOFF PASS.
 
 The two engines' runs are those of T4 above (the same engines). Own checks
 of T5's top: scan shift (32 chains), xcheck, SLVT 13.42%, grid (M6 25.24%,
