@@ -1,4 +1,4 @@
-// Reference model of the deblocking filter, in picture order.
+// Reference model of the deblocking filter, in the edge order of H.264.
 package dbf_model_pkg;
 
   // OFFSET SET
@@ -449,19 +449,16 @@ package dbf_model_pkg;
       end
     endfunction
 
-    // PICTURE ORDER FILTER
-    // Every vertical edge first, then every horizontal edge, on this frame's pictures.
+    // MACROBLOCK ORDER FILTER
+    // Macroblocks in raster order, each its luma vertical then horizontal edges, then chroma likewise.
+    // Every edge reads the samples that earlier edges wrote, those of earlier macroblocks included.
     function void filter(dbf_offset_set_t offsets);
       for (int layer = 0; layer < 2; layer++) begin
         for (int mby = 0; mby < height; mby++) begin
           for (int mbx = 0; mbx < width; mbx++) begin
             for (int e = 0; e < 4; e++) if (mbx > 0 || e > 0) filter_edge(layer, mbx, mby, 1, 0, e, offsets);
-            for (int e = 0; e < 2; e++) if (mbx > 0 || e > 0) filter_edge(layer, mbx, mby, 1, 1, e, offsets);
-          end
-        end
-        for (int mbx = 0; mbx < width; mbx++) begin
-          for (int mby = 0; mby < height; mby++) begin
             for (int e = 0; e < 4; e++) if (mby > 0 || e > 0) filter_edge(layer, mbx, mby, 0, 0, e, offsets);
+            for (int e = 0; e < 2; e++) if (mbx > 0 || e > 0) filter_edge(layer, mbx, mby, 1, 1, e, offsets);
             for (int e = 0; e < 2; e++) if (mby > 0 || e > 0) filter_edge(layer, mbx, mby, 0, 1, e, offsets);
           end
         end

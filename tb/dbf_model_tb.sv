@@ -29,7 +29,7 @@ module dbf_model_tb;
   endtask
 
   // MACROBLOCK ORDER
-  // H.264 order, each macroblock's vertical then horizontal edges, for the corner comparison.
+  // H.264 order, each macroblock's vertical then horizontal edges, written apart from the model.
   class dbf_frame_mb_order extends dbf_frame;
     function void filter_mb_order(dbf_offset_set_t offsets);
       for (int layer = 0; layer < 2; layer++) begin
@@ -255,8 +255,8 @@ module dbf_model_tb;
     end
 
     // EDGE ORDER AT A MACROBLOCK CORNER
-    // Macroblock n (2,0) has bS 2 on its row-4 and row-8 edges and n+1 (3,0) is intra. Picture
-    // order and macroblock order must differ near that corner and nowhere else.
+    // Macroblock n (2,0) has bS 2 on its row-4 and row-8 edges and n+1 (3,0) is intra, so that
+    // picture order would differ near the corner. The model must give H.264's macroblock order.
     mb_frame = new();
     plain_frame(mb_frame, 4, 1, 40);
     for (int layer = 0; layer < 2; layer++) begin
@@ -284,18 +284,13 @@ module dbf_model_tb;
     mb_frame.filter_mb_order(zero_offsets);
     differences = 0;
     for (int row = 0; row < 16; row++)
-      for (int column = 0; column < 64; column++)
-        if (frame.luma[frame.luma_index(0, row, column)] != mb_frame.luma[mb_frame.luma_index(0, row, column)]) begin
+      for (int column = 0; column < 64; column++) begin
+        if (frame.luma[frame.luma_index(0, row, column)] != mb_frame.luma[mb_frame.luma_index(0, row, column)])
           differences++;
-          if (row > 11 || column < 40)
-            expect_value($sformatf("order difference away from the corner, row %0d column %0d", row, column), 1, 0);
-        end
-    checks++;
-    if (differences == 0) begin
-      errors++;
-      $display("MODEL MISMATCH the two edge orders agree at the corner case");
-    end
-    $display("corner case: %0d luma samples differ between picture and macroblock order", differences);
+        expect_value($sformatf("macroblock order at the corner, row %0d column %0d", row, column),
+                     frame.luma[frame.luma_index(0, row, column)], mb_frame.luma[mb_frame.luma_index(0, row, column)]);
+      end
+    $display("corner case: %0d luma samples differ from macroblock order", differences);
 
     // PORT ROUND TRIP
     random = new(7);
