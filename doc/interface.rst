@@ -9,7 +9,9 @@ at the ports and registers. The filter itself, the unit structure and the
 timing budgets are in the Burbot-DBF specification.
 
 All data ports are on ``core_clk``. A transfer happens on a rising edge of
-``core_clk`` where valid and ready are both 1. Bytes are packed little end
+``core_clk`` where valid and ready are both 1. Once ``flt_out_valid`` is 1,
+it and the beat with its sidebands stay unchanged until the transfer, unless a
+core reset intervenes. Bytes are packed little end
 first: byte ``b`` of a beat is ``data[8*b+7:8*b]``.
 
 Ports
@@ -204,10 +206,16 @@ Ports
      -
      - Scan chain outputs (0 in the RTL, chains are stitched in layout)
 
-Every input meets a flop at the boundary and every output comes from a flop.
-The ready and valid outputs are the only exception: each is the AND of its
-flop and the inverted reset of its domain, so no transfer completes while the
-logic behind the port is in reset. ``scan_en``, ``test_mode`` and
+Every output comes from a flop. The ready and valid outputs are the only
+exception: each is the AND of its flop and the inverted reset of its domain,
+so no transfer completes while the logic behind the port is in reset. The
+sample and parameter inputs, with their valid, load capture flops directly,
+and the AXI address and data inputs go straight into flops that the handshake
+enables. Six inputs pass through handshake
+logic first: ``flt_out_ready`` selects hold or load in every bit of the
+output register and in its valid and skid flags, and ``s_axi_awvalid``,
+``s_axi_wvalid``, ``s_axi_arvalid``, ``s_axi_bready`` and ``s_axi_rready``
+pass through the slave's handshake logic into enables and ready flops. ``scan_en``, ``test_mode`` and
 ``scan_in`` are held at 0 in functional use.
 
 Frame sequence
@@ -218,7 +226,7 @@ sent in raster order, and for each macroblock position the base layer comes
 first. Width is 4 to 240 macroblocks and height 1 to 135.
 
 On the parameter input a frame is one frame header beat, then the region beats
-of both layers (base layer regions first), then one macroblock descriptor of
+of both layers, then one macroblock descriptor of
 four beats for each macroblock, base before enhancement at each position.
 
 On the sample input a frame is six beats for each macroblock, base before
@@ -231,10 +239,11 @@ amount; the block stalls the one that is ahead.
 Frame alignment
 ~~~~~~~~~~~~~~~
 
-A frame starts when the head of the parameter input is a frame header and the
-head of the sample input is a beat with ``smp_in_sof``. If their frame numbers
-are equal, the frame is filtered. If not, the input whose number is behind
-discards beats up to its next frame start, and the comparison is made again.
+A frame starts when the head of the parameter input is a frame header, the
+head of the sample input is a beat with ``smp_in_sof``, and their frame
+numbers are equal. If the numbers differ, no frame starts, and the input
+whose number is behind discards beats up to its next frame start, and the
+comparison is made again.
 With ``s`` the sample frame number and ``p`` the header's, the parameter
 input is behind when ``(s - p) mod 256`` is 1 to 127, and the sample input is
 behind when it is 128 to 255. A new frame starts only once the strength unit
@@ -245,9 +254,14 @@ beat inside the frame is not read. The frame's sample part ends with the
 last beat of the last macroblock pair.
 
 Beats that arrive on either input while no frame is open, and that are not a
-frame start, are discarded. After a core reset both inputs therefore discard
-until their next frame start, and the frame numbers bring them back to the
-same frame even if one input had already moved into the next one.
+frame start, are discarded. Each input's part of a frame closes with its own
+last beat, and from then on that input discards every beat that is not a
+frame start. After a core reset both inputs therefore discard until their
+next frame start, and the frame numbers bring them back to the same frame
+even if one input had already moved into the next one, provided that both
+inputs carry the same frames, each frame's number is 1 to 127 above the
+previous frame's (modulo 256), and ``smp_in_sof`` is set only on the first
+beat of a frame.
 
 Sample beats
 ~~~~~~~~~~~~
@@ -318,7 +332,9 @@ Bits ``[1:0]`` give the beat type.
      - 0
 
 The region beats follow the header in one list, whose length is the sum of
-the two counts. Bit 2 of each region gives its layer. A macroblock's class is
+the two counts. Bit 2 of each region gives its layer. The counts give only
+the list's length. Regions of the two layers may come in any order, and the
+block keeps the last 8 of each layer. A macroblock's class is
 that of the last region of its layer, in list order, that contains it, and 0
 if none does. A region with ``x0 > x1`` or ``y0 > y1`` contains nothing, and
 a region may reach past the frame, where it has no effect.
@@ -448,7 +464,8 @@ Write strobes are ignored: every write replaces the whole register.
      - 0
      - the same for ROI class ``c``, 0 to 3, both layers
 
-Other offsets read 0 with OKAY and ignore writes with OKAY. Unused bits read 0.
+Writes to ``ID`` and ``FRAMES`` are ignored with OKAY. Other offsets read 0
+with OKAY and ignore writes with OKAY. Unused bits read 0.
 
 Offset set and commit
 ~~~~~~~~~~~~~~~~~~~~~
