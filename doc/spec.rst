@@ -70,8 +70,9 @@ Thresholds
 
 For luma, ``qPav = (QPp + QPq + 1) >> 1`` from the luma QPs of the two
 macroblocks. For chroma each QP is first mapped by
-``QPc = QPC[Clip3(0, 51, QPy + chroma_offset)]``, with the chroma QP offset of
-the frame header, and ``qPav`` is the rounded average of the two ``QPc``.
+``QPc = QPC[Clip3(0, 51, QPy + chroma_offset)]`` (H.264, Table 8-15), with
+the chroma QP offset of the frame header, and ``qPav`` is the rounded
+average of the two ``QPc``.
 
 ``indexA = Clip3(0, 51, qPav + offsetA)`` and
 ``indexB = Clip3(0, 51, qPav + offsetB)``, where each offset is the sum of the
@@ -81,7 +82,7 @@ register offsets come from the committed set (see the interface note).
 ``alpha = ALPHA[indexA]``, ``beta = BETA[indexB]``, and for bS 1 to 3
 ``tc0 = TC0[indexA][bS - 1]``.
 
-.. list-table:: Threshold tables (H.264, Tables 8-15 and 8-16)
+.. list-table:: Threshold tables (H.264, Tables 8-16 and 8-17)
    :header-rows: 1
 
    * - index
@@ -788,9 +789,11 @@ to 59.9%.
   west edge. The sample input's ready has 712 - 463 - 21 = 228 ps from the
   clock and the filtered output's valid 712 - 320 - 21 = 371 ps, so the gate
   copy for the west ports is short and the east one has the die's width.
-* Power: followpins on M1 and M2, straps on M5, M6 and M7 at 5.4 um pitch
-  (M6 0.416 um and M7 0.544 um wide, about 20% and 25% of their tracks),
-  and M5 straps at 2.7 um over each SRAM down to its M4 supply bars.
+* Power: followpins on M1 and M2, M5 straps 0.408 um wide every 2.7 um
+  (1.2 um wide over each SRAM, down to its M4 supply bars), M6 straps
+  0.416 um wide in VDD and VSS pairs every 4.1667 um straddling the bump
+  rows, and M7 straps 0.544 um wide every 5.0 um. The grid takes 25.4% of
+  the M6 tracks and 26.9% of the M7 tracks (run r13).
 
 96-channel part
 ---------------
