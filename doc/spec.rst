@@ -25,19 +25,13 @@ luma edge 0, and chroma edge 4 matches luma edge 8.
 Edge order
 ~~~~~~~~~~
 
-We filter every vertical edge of a picture before any horizontal edge, and the
-horizontal pass reads vertically filtered samples. Vertical edges are filtered
-left to right along each row of macroblocks, horizontal edges top to bottom
-down each column of macroblocks. Every edge reads the samples as left by the
-edges before it. This is the order that HEVC uses, and it is the only one that
-gives one macroblock pair every 12 cycles with a three-cycle loop between
-dependent edges: in H.264's per-macroblock order, each macroblock adds a chain
-of six dependent edge segments, or 18 cycles per pair.
-
-The two orders give different samples near macroblock corners, and the filter
-is in the decoding loop. Whether SVAC streams are encoded for this order is an
-open question for the owner of the requirements, and the integration notes
-list it.
+We filter in the order of H.264, clause 8.7. Macroblocks are taken in
+increasing address. Within a macroblock the luma vertical edges are filtered
+left to right, then the luma horizontal edges top to bottom, and each chroma
+plane likewise. Every edge reads the samples as left by the edges before it,
+those of earlier macroblocks included. Note that macroblock ``n``'s
+horizontal edges change its columns 12 to 15 before macroblock ``n+1``'s left
+edge reads them as ``p`` samples.
 
 Edges on the picture boundary are not filtered.
 

@@ -300,6 +300,16 @@ follows the table.
      - 35,640
      - 0
      - 41,778
+   * - r23 edge order of H.264 in the model, bench on the picture-order RTL
+     - 8ee897f, model and self-test of b50c16a
+     - model self-test (MODEL PASS), bench (BENCH FAIL in 9 of 9 runs, 140 frames differ)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The 96-channel part's records are ``r15_x16_first_synthesis.rst``,
 ``x16_budgets.rst`` (engine boundary budgets from Release 1.1's selects),
