@@ -497,6 +497,32 @@ module dbf_bs
     result[1].luma_edge.b = clip_index(stage_qp_above, stage_qp, stage_offset_b);
     result[1].chroma_edge.a = clip_index(stage_qpc_above, stage_qpc, stage_offset_a);
     result[1].chroma_edge.b = clip_index(stage_qpc_above, stage_qpc, stage_offset_b);
+    for (int k = 0; k < 4; k++) begin
+      result[1].bs[k][3] = 3'd0;
+    end
+  end
+
+  // CORNER SEGMENTS
+  // Segment 3 of each horizontal edge (luma columns 12 to 15, chroma columns
+  // 6 and 7) is filtered by the vertical engine on the last column strip,
+  // before the next macroblock's left edge reads that strip, so it travels
+  // with the vertical records and the horizontal records carry bS 0 there.
+  typedef struct packed {
+    logic [3:0][2:0] bs;
+    index_pair_t     luma_edge;
+    index_pair_t     chroma_edge;
+  } corner_t;
+
+  corner_t corner_result;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      corner_result.bs[k] = stage_bs_h[k][3];
+    end
+    corner_result.luma_edge.a = clip_index(stage_qp_above, stage_qp, stage_offset_a);
+    corner_result.luma_edge.b = clip_index(stage_qp_above, stage_qp, stage_offset_b);
+    corner_result.chroma_edge.a = clip_index(stage_qpc_above, stage_qpc, stage_offset_a);
+    corner_result.chroma_edge.b = clip_index(stage_qpc_above, stage_qpc, stage_offset_b);
   end
 
   // RECORD QUEUES AND EMITTERS
@@ -523,6 +549,7 @@ module dbf_bs
     localparam int AW = (side == 0) ? 1 : 2;
 
     mb_result_t      entry [2][DEPTH];
+    corner_t         corner_entry [2][DEPTH];
     logic [AW:0]     write_ptr [2];
     logic [AW:0]     luma_ptr [2];
     logic [AW:0]     chroma_ptr [2];
@@ -564,6 +591,18 @@ module dbf_bs
         end
 
         assign entry[l][e] = stored;
+
+        if (side == 0) begin : g_corner
+          corner_t corner_stored;
+
+          always_ff @(posedge entry_clk) begin
+            corner_stored <= corner_result;
+          end
+
+          assign corner_entry[l][e] = corner_stored;
+        end else begin : g_no_corner
+          assign corner_entry[l][e] = '0;
+        end
       end
     end
 
@@ -579,6 +618,7 @@ module dbf_bs
     // The engines' ready comes from a flop.
     for (genvar l = 0; l < 2; l++) begin : g_luma
       mb_result_t  head;
+      corner_t     corner_head;
       logic        available;
       logic        issue;
       logic        issue_flush;
@@ -590,6 +630,7 @@ module dbf_bs
       logic        record_en;
       logic        record_clk;
       logic [1:0]  k;
+      logic        corner;
       index_pair_t index;
       logic [3:0][2:0] bs;
       logic [14:0] tc0_row;
@@ -597,13 +638,24 @@ module dbf_bs
       dbf_edge_t   record_q;
 
       assign head = entry[l][luma_ptr[l][AW-1:0]];
+      assign corner_head = corner_entry[l][luma_ptr[l][AW-1:0]];
       assign available = luma_ptr[l] != write_ptr[l];
       assign free = ~valid | record_ready[side][l];
       assign issue = active & available & free & ~done & ~flush_due;
       assign issue_flush = flush_due & free;
-      assign last_mb = (head.mbx == last_x) & (head.mby == last_y) & (k == 2'd3);
-      assign index = (k == 2'd0) ? head.luma_edge : head.luma_inner;
-      assign bs = head.bs[k];
+      assign last_mb = (head.mbx == last_x) & (head.mby == last_y) & (k == 2'd3) & (corner | (side == 1));
+
+      // Side 0 sends the four vertical edges, then the four corner segments.
+      always_comb begin
+        if (k != 2'd0) begin
+          index = head.luma_inner;
+        end else if (corner) begin
+          index = corner_head.luma_edge;
+        end else begin
+          index = head.luma_edge;
+        end
+        bs = corner ? {4{corner_head.bs[k]}} : head.bs[k];
+      end
       assign tc0_row = TC0[index.a];
 
       always_comb begin
@@ -613,7 +665,8 @@ module dbf_bs
         outgoing.mby = head.mby;
         outgoing.k = k;
         outgoing.flush = 1'b0;
-        outgoing.first = (side == 0) & (head.mbx == 8'd0) & (head.mby == 8'd0) & (k == 2'd0);
+        outgoing.corner = corner;
+        outgoing.first = (side == 0) & ~corner & (head.mbx == 8'd0) & (head.mby == 8'd0) & (k == 2'd0);
         outgoing.top = (side == 1) & (head.mby == 8'd0);
         outgoing.bottom = (side == 1) & (head.mby == last_y);
         outgoing.frame = frame_number;
@@ -643,6 +696,7 @@ module dbf_bs
         if (rst | frame_start) begin
           luma_ptr[l] <= '0;
           k <= 2'd0;
+          corner <= 1'b0;
           flush_due <= 1'b0;
           done <= 1'b0;
           valid <= 1'b0;
@@ -651,7 +705,10 @@ module dbf_bs
           if (issue) begin
             k <= k + 2'd1;
             if (k == 2'd3) begin
-              luma_ptr[l] <= luma_ptr[l] + 1'b1;
+              corner <= (side == 0) & ~corner;
+              if (corner | (side == 1)) begin
+                luma_ptr[l] <= luma_ptr[l] + 1'b1;
+              end
             end
             if (last_mb) begin
               flush_due <= side == 0;
@@ -688,8 +745,10 @@ module dbf_bs
     // each, and a flush record for each layer at frame end.
     begin : g_chroma
       mb_result_t  head;
+      corner_t     corner_head;
       logic        layer;
       logic        k;
+      logic        corner;
       logic        available;
       logic        issue;
       logic        issue_flush;
@@ -708,13 +767,30 @@ module dbf_bs
       dbf_edge_t   record_q;
 
       assign head = entry[layer][chroma_ptr[layer][AW-1:0]];
+      assign corner_head = corner_entry[layer][chroma_ptr[layer][AW-1:0]];
       assign available = chroma_ptr[layer] != write_ptr[layer];
       assign free = ~valid | record_ready[side][2];
       assign issue = active & available & free & ~done & ~flush_due;
       assign issue_flush = flush_due & free;
-      assign last_mb = (head.mbx == last_x) & (head.mby == last_y) & layer & k;
-      assign index = k ? head.chroma_inner : head.chroma_edge;
-      assign bs = k ? head.bs[2] : head.bs[0];
+      assign last_mb = (head.mbx == last_x) & (head.mby == last_y) & layer & k & (corner | (side == 1));
+
+      // Side 0 sends both layers' vertical edges, then both layers' corner
+      // segments, so that a macroblock edge's segment finds its above strip
+      // already read.
+      always_comb begin
+        if (k) begin
+          index = head.chroma_inner;
+        end else if (corner) begin
+          index = corner_head.chroma_edge;
+        end else begin
+          index = head.chroma_edge;
+        end
+        if (corner) begin
+          bs = {4{k ? corner_head.bs[2] : corner_head.bs[0]}};
+        end else begin
+          bs = k ? head.bs[2] : head.bs[0];
+        end
+      end
       assign tc0_row = TC0[index.a];
 
       always_comb begin
@@ -724,7 +800,8 @@ module dbf_bs
         outgoing.mby = head.mby;
         outgoing.k = {1'b0, k};
         outgoing.flush = 1'b0;
-        outgoing.first = (side == 0) & (head.mbx == 8'd0) & (head.mby == 8'd0) & ~k;
+        outgoing.corner = corner;
+        outgoing.first = (side == 0) & ~corner & (head.mbx == 8'd0) & (head.mby == 8'd0) & ~k;
         outgoing.top = (side == 1) & (head.mby == 8'd0);
         outgoing.bottom = (side == 1) & (head.mby == last_y);
         outgoing.frame = frame_number;
@@ -757,6 +834,7 @@ module dbf_bs
           chroma_ptr[1] <= '0;
           layer <= 1'b0;
           k <= 1'b0;
+          corner <= 1'b0;
           flush_due <= 1'b0;
           flush_layer <= 1'b0;
           done <= 1'b0;
@@ -766,8 +844,13 @@ module dbf_bs
           if (issue) begin
             k <= ~k;
             if (k) begin
-              chroma_ptr[layer] <= chroma_ptr[layer] + 1'b1;
               layer <= ~layer;
+              if ((side == 0) & layer) begin
+                corner <= ~corner;
+              end
+              if (corner | (side == 1)) begin
+                chroma_ptr[layer] <= chroma_ptr[layer] + 1'b1;
+              end
             end
             if (last_mb) begin
               flush_due <= side == 0;

@@ -23,6 +23,7 @@ package dbf_pkg;
     logic [7:0]      mby;
     logic [1:0]      k;
     logic            flush;
+    logic            corner;     // horizontal edge on the last column strip, in the vertical window
     logic            first;
     logic            top;
     logic            bottom;

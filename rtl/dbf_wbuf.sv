@@ -281,6 +281,9 @@ module dbf_wbuf
   logic [1:0] vstream;
   logic       vchroma;
   logic       vlayer;
+  logic       vcorner;
+  logic       corner_above_ok;
+  logic [3:0] above_fresh;
   logic [1:0] vpass [3];
   logic [1:0] vpass_slot [4];
   logic       vpass_last;
@@ -308,10 +311,11 @@ module dbf_wbuf
   assign vpass_slot[1] = vpass[1];
   assign vpass_slot[2] = vpass[2];
   assign vpass_slot[3] = vpass[2];
-  assign vpass_last = (vpass_slot[slot] == 2'(PASSES - 1));
+  assign vcorner = vrec.corner;
+  assign vpass_last = (vpass_slot[slot] == 2'(PASSES - 1)) | vcorner;
 
   always_comb begin
-    if (vrec.flush) begin
+    if (vrec.flush | vcorner) begin
       vq_present = 1'b1;
     end else if (vchroma) begin
       vq_present = &chroma_in_valid[vlayer];
@@ -368,7 +372,11 @@ module dbf_wbuf
   end
 
   assign vcol_free = vfree_early | (hissue & (hstream == vstream) & vfree_same);
-  assign vissue = vrec_present & vrec_valid_slot[slot] & vq_present & vcol_free;
+  // A corner segment takes no input strip and writes no shared tiles. Its
+  // macroblock edge reads the above strip, which must already be this
+  // macroblock's when the segment's operands are fetched.
+  assign vissue = vrec_present & vrec_valid_slot[slot]
+                & (vcorner ? ((vrec.k != 2'd0) | corner_above_ok) : (vq_present & vcol_free));
 
   // A record is taken in the cycle after its last pass issues, which keeps
   // the issue decision off the ready output. It leaves before the next copy
@@ -399,7 +407,7 @@ module dbf_wbuf
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_place <= 4'd0;
-    end else if (vissue & ~vrec.first & vpass_last & (vcol_slot == (vchroma ? 2'd1 : 2'd3))) begin
+    end else if (vissue & ~vrec.first & ~vcorner & vpass_last & (vcol_slot == (vchroma ? 2'd1 : 2'd3))) begin
       fill_place[vstream] <= ~fill_place[vstream];
     end
   end
@@ -418,10 +426,10 @@ module dbf_wbuf
       if (smp_take & smp_beat[2]) begin
         chroma_in_valid[smp_layer][smp_beat[0]] <= 1'b1;
       end
-      if (vissue & vpass_last & ~vrec.flush & ~vchroma) begin
+      if (vissue & vpass_last & ~vrec.flush & ~vcorner & ~vchroma) begin
         luma_in_valid[vlayer][vrec.k] <= 1'b0;
       end
-      if (vissue & vpass_last & ~vrec.flush & vchroma & vrec.k[0]) begin
+      if (vissue & vpass_last & ~vrec.flush & ~vcorner & vchroma & vrec.k[0]) begin
         chroma_in_valid[vlayer] <= 2'd0;
       end
     end
@@ -449,6 +457,13 @@ module dbf_wbuf
   logic [32*LANES-1:0]    vq_fetch;
   logic [3:0]             vp_next [LANE_GROUPS];
   logic [4*PASSES-1:0]    vp_pick [LANES];
+  logic                   corner_next;          // the coming slot's record is a corner segment
+  logic [1:0]             corner_k_next;
+  logic [1:0]             corner_stream_next;
+  logic [127:0]           corner_p_next;
+  logic [127:0]           corner_q_next;
+  logic [127:0]           corner_p;
+  logic [LANES-1:0]       corner_use;
 
   for (genvar k = 0; k < 4; k++) begin : g_vsource
     assign vq_source[0][k] = luma_in[0][k];
@@ -505,7 +520,9 @@ module dbf_wbuf
 
     always_comb begin
       vp_next[group] = 4'd0;
-      if (group_slot_next[group] == 2'd2) begin
+      if (vrec_slot[group_slot_next[group]].corner) begin
+        vp_next[group] = 4'd0;
+      end else if (group_slot_next[group] == 2'd2) begin
         vp_next[group][2 + vrec_data[2].layer] = 1'b1;
       end else begin
         vp_next[group][{1'b0, group_slot_next[group][0]}] = 1'b1;
@@ -559,7 +576,9 @@ module dbf_wbuf
     end
 
     always_comb begin
-      if (vq_luma_hit[LANE_GROUP]) begin
+      if ((lane < 4) && corner_next) begin
+        fetched = corner_q_next[32*(lane%4) +: 32];
+      end else if (vq_luma_hit[LANE_GROUP]) begin
         fetched = head_luma;
       end else if (chroma_hit) begin
         fetched = head_chroma;
@@ -573,10 +592,11 @@ module dbf_wbuf
 
     always_ff @(posedge clk) begin
       vq_fetch[32*lane +: 32] <= fetched;
+      corner_use[lane] <= (lane < 4) && corner_next;
     end
 
     always_comb begin
-      vrd_p[32*lane +: 32] = '0;
+      vrd_p[32*lane +: 32] = corner_p[32*(lane%4) +: 32] & {32{corner_use[lane]}};
       for (int g = 0; g < PASSES; g++) begin
         for (int stream = 0; stream < 4; stream++) begin
           vrd_p[32*lane +: 32] = vrd_p[32*lane +: 32]
@@ -630,6 +650,8 @@ module dbf_wbuf
 
   // VERTICAL PIPELINE
   logic       v1_valid;
+  logic       v1_corner;
+  logic [1:0] v1_k;
   logic [1:0] v1_stream;
   logic [1:0] v1_pass;
   logic       v1_last;
@@ -642,6 +664,8 @@ module dbf_wbuf
   logic [7:0] v1_mbx;
   logic       v1_top_row;
   logic       v2_valid;
+  logic       v2_corner;
+  logic [1:0] v2_k;
   logic [1:0] v2_stream;
   logic [1:0] v2_pass;
   logic       v2_last;
@@ -661,17 +685,21 @@ module dbf_wbuf
   end
 
   always_ff @(posedge clk) begin
+    v1_corner   <= vcorner;
+    v1_k        <= vrec.k;
     v1_stream   <= vstream;
     v1_pass     <= vpass_slot[slot];
     v1_last     <= vpass_last;
-    v1_write_p  <= ~vrec.flush;
-    v1_push     <= ~vrec.first;
+    v1_write_p  <= ~vrec.flush & ~vcorner;
+    v1_push     <= ~vrec.first & ~vcorner;
     v1_col_slot <= vcol_slot;
     v1_place    <= fill_place[vstream];
     v1_first_pass   <= (vpass_slot[slot] == 2'd0);
-    v1_second_strip <= ~vrec.flush & (vrec.k == 2'd1);
+    v1_second_strip <= ~vrec.flush & ~vcorner & (vrec.k == 2'd1);
     v1_mbx          <= vrec.mbx;
     v1_top_row      <= (vrec.mby == 8'd0);
+    v2_corner   <= v1_corner;
+    v2_k        <= v1_k;
     v2_stream   <= v1_stream;
     v2_pass     <= v1_pass;
     v2_last     <= v1_last;
@@ -682,27 +710,60 @@ module dbf_wbuf
   end
 
   // VERTICAL WRITE SELECT
+  // The P strip is held as four quads of four lanes, each with its own gate.
+  // An edge loads its Q result into the quads of its pass. A corner segment
+  // writes its P and Q results back across the rows it read, keeping the
+  // chroma columns that it does not filter.
   for (genvar stream = 0; stream < 4; stream++) begin : g_vwrite
-    for (genvar g = 0; g < PASSES; g++) begin : g_group
-      logic p_gclk;
-      logic p_load;
+    localparam bit CHROMA = (stream >= 2);
 
-      assign p_load = v2_valid & v2_write_p & (v2_stream == 2'(stream)) & (v2_pass == 2'(g));
+    for (genvar quad = 0; quad < 4; quad++) begin : g_quad
+      localparam int PASS = quad / (LANES / 4);
+      localparam int OFFSET = quad % (LANES / 4);
+      localparam int ROW_QUAD = CHROMA ? (quad % 2) : quad;
+
+      logic         gclk;
+      logic         edge_load;
+      logic         corner_p_load;
+      logic         corner_q_load;
+      logic [127:0] corner_source;
+      logic [127:0] data;
+      logic [127:0] held;
+
+      assign edge_load = v2_valid & v2_write_p & (v2_stream == 2'(stream)) & (v2_pass == 2'(PASS));
+      assign corner_p_load = v2_valid & v2_corner & (v2_stream == 2'(stream)) & ({1'b0, v2_k} == 3'(ROW_QUAD + 1));
+      assign corner_q_load = v2_valid & v2_corner & (v2_stream == 2'(stream)) & (v2_k == 2'(ROW_QUAD));
+      assign corner_source = corner_p_load ? vres_p[127:0] : vres_q[127:0];
+
+      always_comb begin
+        data = held;
+        if (edge_load) begin
+          data = vres_q[128*OFFSET +: 128];
+        end else begin
+          for (int row = 0; row < 4; row++) begin
+            for (int c = 0; c < 4; c++) begin
+              if (!CHROMA) begin
+                data[32*row + 8*c +: 8] = corner_source[32*c + 8*row +: 8];
+              end else if (c >= 2) begin
+                data[32*row + 8*c +: 8] = corner_source[32*(2*(quad/2) + c - 2) + 8*row +: 8];
+              end
+            end
+          end
+        end
+      end
 
       dbf_clock_gate u_p_gate (
         .clk     (clk),
-        .en      (p_load | rst),
+        .en      (edge_load | corner_p_load | corner_q_load | rst),
         .test_en (test_mode),
-        .gclk    (p_gclk)
+        .gclk    (gclk)
       );
 
-      logic [GROUP-1:0] p_group;
-
-      always_ff @(posedge p_gclk) begin
-        p_group <= vres_q;
+      always_ff @(posedge gclk) begin
+        held <= data;
       end
 
-      assign p_strip[stream][GROUP*g +: GROUP] = p_group;
+      assign p_strip[stream][128*quad +: 128] = held;
     end
   end
 
@@ -917,8 +978,30 @@ module dbf_wbuf
 
   for (genvar stream = 0; stream < 4; stream++) begin : g_above_state
     logic returned;
+    logic corner_load;
 
     assign returned = rd_valid_pipe[2] & (rd_stream_pipe[2] == 2'(stream));
+
+    // The macroblock edge's corner segment writes its P result, the above
+    // rows of its four columns, back into the above register, where the
+    // horizontal engine reads them as they are.
+    assign corner_load = v2_valid & v2_corner & (v2_stream == 2'(stream)) & (v2_k == 2'd0);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        above_fresh[stream] <= 1'b0;
+      end else if (returned | (above_pop[stream] & ~above_read[stream])) begin
+        above_fresh[stream] <= 1'b1;
+      end else if (vissue & vcorner & (vrec.k == 2'd0) & (vstream == 2'(stream))) begin
+        above_fresh[stream] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(returned & corner_load));
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -942,25 +1025,53 @@ module dbf_wbuf
 
     dbf_clock_gate u_above_gate (
       .clk     (clk),
-      .en      (returned | rst),
+      .en      (returned | corner_load | rst),
       .test_en (test_mode),
       .gclk    (above_gclk)
     );
 
     if (stream < 2) begin : g_luma
       logic [511:0] strip;
+      logic [511:0] data;
+
+      always_comb begin
+        data = strip;
+        if (returned) begin
+          data = arow_rd_data;
+        end else begin
+          for (int row = 0; row < 4; row++) begin
+            for (int c = 0; c < 4; c++) begin
+              data[8*(16*row + 12 + c) +: 8] = vres_p[32*c + 8*row +: 8];
+            end
+          end
+        end
+      end
 
       always_ff @(posedge above_gclk) begin
-        strip <= arow_rd_data;
+        strip <= data;
       end
 
       assign above_luma[stream] = strip;
     end else begin : g_chroma
       // Only rows 2 and 3 of a chroma above strip are stored; rows 0 and 1 are zero.
       logic [255:0] half;
+      logic [255:0] data;
+
+      always_comb begin
+        data = half;
+        if (returned) begin
+          data = arow_rd_data[511:256];
+        end else begin
+          for (int row = 2; row < 4; row++) begin
+            for (int c = 0; c < 4; c++) begin
+              data[8*(16*(row - 2) + 8*(c/2) + 6 + c%2) +: 8] = vres_p[32*c + 8*row +: 8];
+            end
+          end
+        end
+      end
 
       always_ff @(posedge above_gclk) begin
-        half <= arow_rd_data[511:256];
+        half <= data;
       end
 
       assign above_chroma[stream-2] = half;
@@ -1299,6 +1410,91 @@ module dbf_wbuf
         end
       end
     end
+  end
+
+  // CORNER READ
+  // A corner segment runs on lanes 0 to 3 of the vertical engine, lane c on
+  // column c of its four, with the rows as p3 to p0 and q0 to q3. Both
+  // operands are fetched a cycle ahead. A result still in the write stage
+  // then is taken straight from the engine: the previous segment's Q rows
+  // are this one's P rows, and at 16 lanes the last vertical edge's Q strip
+  // holds the first segment's Q rows.
+  logic [127:0] corner_p_view [4][4];   // stream, segment
+  logic [127:0] corner_q_view [4][4];
+  logic         corner_p_bypass;
+  logic         corner_q_bypass;
+  logic [127:0] corner_q_engine;
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_corner_view
+    localparam bit CHROMA = (stream >= 2);
+
+    for (genvar k = 0; k < 4; k++) begin : g_k
+      for (genvar c = 0; c < 4; c++) begin : g_column
+        localparam int PLANE = c / 2;
+        localparam int BYTE = CHROMA ? 2 + c % 2 : c;
+
+        for (genvar row = 0; row < 4; row++) begin : g_row
+          localparam int Q_LANE = CHROMA ? 8*PLANE + (4*k + row) % 8 : 4*k + row;
+          localparam int P_LANE = CHROMA ? 8*PLANE + (4*k + 4 + row) % 8 : (4*k + 12 + row) % 16;
+          localparam int ABOVE_COLUMN = CHROMA ? 8*PLANE + 6 + c % 2 : 12 + c;
+
+          assign corner_q_view[stream][k][32*c + 8*row +: 8] = p_strip[stream][32*Q_LANE + 8*BYTE +: 8];
+          if (k == 0) begin : g_above
+            assign corner_p_view[stream][k][32*c + 8*row +: 8] = above_strip[stream][8*(16*row + ABOVE_COLUMN) +: 8];
+          end else begin : g_strip
+            assign corner_p_view[stream][k][32*c + 8*row +: 8] = p_strip[stream][32*P_LANE + 8*BYTE +: 8];
+          end
+        end
+      end
+    end
+  end
+
+  assign corner_stream_next = (group_slot_next[0] == 2'd2) ? {1'b1, vrec_data[2].layer} : {1'b0, group_slot_next[0][0]};
+  assign corner_next = vrec_slot[group_slot_next[0]].corner;
+  assign corner_k_next = vrec_slot[group_slot_next[0]].k;
+
+  assign corner_p_bypass = v2_valid & v2_corner & (v2_stream == corner_stream_next) & (corner_k_next != 2'd0);
+  assign corner_q_bypass = v2_valid & v2_write_p & (v2_stream == corner_stream_next);
+
+  if (PASSES == 1) begin : g_corner_engine
+    for (genvar c = 0; c < 4; c++) begin : g_column
+      for (genvar row = 0; row < 4; row++) begin : g_row
+        always_comb begin
+          if (corner_stream_next[1]) begin
+            corner_q_engine[32*c + 8*row +: 8] = vres_q[32*(8*(c/2) + 4*corner_k_next[0] + row) + 8*(2 + c%2) +: 8];
+          end else begin
+            corner_q_engine[32*c + 8*row +: 8] = vres_q[32*(4*corner_k_next + row) + 8*c +: 8];
+          end
+        end
+      end
+    end
+  end else begin : g_corner_no_engine
+    // With passes, the last vertical edge writes the first segment's Q rows
+    // three rounds before the segment issues.
+    assign corner_q_engine = '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst && corner_next && vrec_valid_slot[group_slot_next[0]]) begin
+        assert (!(corner_q_bypass & (corner_stream_next[1] ? ((v2_pass == 2'(corner_k_next)) | (v2_pass == 2'(corner_k_next) + 2'd2))
+                                                            : (v2_pass == corner_k_next))));
+      end
+    end
+  end
+
+  always_comb begin
+    corner_p_next = corner_p_view[corner_stream_next][corner_k_next];
+    corner_q_next = corner_q_view[corner_stream_next][corner_k_next];
+    if (corner_p_bypass) begin
+      corner_p_next = vres_q[127:0];
+    end
+    if (corner_q_bypass && (PASSES == 1)) begin
+      corner_q_next = corner_q_engine;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    corner_p        <= corner_p_next;
+    corner_above_ok <= above_fresh[corner_stream_next];
   end
 
   // HORIZONTAL PIPELINE
