@@ -155,7 +155,7 @@ module dbf_wbuf_checks
       v_pass_count <= '{default: '0};
       h_pass_count <= '{default: '0};
     end else begin
-      if (v_valid) v_pass_count[slot] <= (v_pass_count[slot] == 2'(PASSES - 1)) ? 2'd0 : v_pass_count[slot] + 2'd1;
+      if (v_valid) v_pass_count[slot] <= ((v_pass_count[slot] == 2'(PASSES - 1)) || vrec.corner) ? 2'd0 : v_pass_count[slot] + 2'd1;
       if (h_valid) h_pass_count[slot] <= (h_pass_count[slot] == 2'(PASSES - 1)) ? 2'd0 : h_pass_count[slot] + 2'd1;
     end
   end
@@ -227,7 +227,7 @@ module dbf_wbuf_checks
   endfunction
 
   always @(posedge clk) begin
-    if (reset_seen && !rst && v_valid && !vrec.flush) begin
+    if (reset_seen && !rst && v_valid && !vrec.flush && !vrec.corner) begin
       logic layer;
       layer = (slot == 2'd2) ? vrec.layer : slot[0];
       if (slot != 2'd2 && vrec.layer !== slot[0])
@@ -317,7 +317,7 @@ module dbf_wbuf_checks
         row_writes[layer][1].delete();
       end
     end else if (reset_seen) begin
-      if (v_valid && !vrec.flush && vrec.k == 2'd1 && v_pass_count[slot] == 2'd0 && vrec.mby != 8'd0) begin
+      if (v_valid && !vrec.flush && !vrec.corner && vrec.k == 2'd1 && v_pass_count[slot] == 2'd0 && vrec.mby != 8'd0) begin
         position_t reader;
         reader = '{mbx: vrec.mbx, mby: vrec.mby, frame: vrec.frame};
         row_readers[(slot == 2'd2) ? 2 + int'(vrec.layer) : int'(slot[0])].push_back(reader);
