@@ -356,10 +356,22 @@ select is a choice of stream. The filter's threshold compares run in the
 read stage and its final choice between filtered and unfiltered values in
 the write stage, so that each of the three stages fits the clock.
 
-Macroblock ``n``'s columns 13 to 15 are final only after macroblock ``n+1``'s
-left edge, so the horizontal engine works on ``n`` while the vertical engine
-works on ``n+1``. The strength unit runs at least one macroblock ahead of the
-vertical engine.
+Segment 3 of each horizontal edge of macroblock ``n`` (luma columns 12 to
+15, chroma columns 6 and 7 of each plane) must be filtered before
+macroblock ``n+1``'s left edge reads those columns as ``p`` samples. At that
+time they are the strip that waits as ``P`` in the vertical window, so the
+vertical engine filters them there as corner segments, after ``n``'s last
+vertical edge and before ``n+1``'s left edge, one segment per issue on lanes
+0 to 3. Lane ``c`` takes column ``c`` of the four, with the rows above the
+edge as ``p3`` to ``p0`` and those below as ``q0`` to ``q3``. The segments go
+top to bottom, so each reads the rows left by the one above it, and the
+segment of the macroblock edge reads its ``p`` rows from the above register
+and writes them back there. The horizontal engine filters the rest of each
+horizontal edge, with bS 0 on segment 3.
+
+Columns 13 to 15 of ``n`` are final only after ``n+1``'s left edge, so the
+horizontal engine works on ``n`` while the vertical engine works on ``n+1``.
+The strength unit runs at least one macroblock ahead of the vertical engine.
 
 Slot table
 ~~~~~~~~~~
@@ -368,23 +380,31 @@ One slot counter in the working buffer drives both engines. It repeats base
 luma, enhancement luma and chroma, one slot per cycle, and it never stalls.
 At ``LANES`` below 16 each edge takes ``16 / LANES`` passes in successive
 rounds of its stream's slot, and the stream's window moves after the last
-pass. At 4 lanes every slot has 16 passes per macroblock pair: four luma
-edges of four passes in each luma slot, and two chroma edges of each layer
-in the chroma slot. A pair therefore takes 3 x 16 = 48 cycles.
+pass. A corner segment takes one round at any lane count. At 4 lanes each
+luma slot has 20 issues per macroblock pair on the vertical side (four
+edges of four passes and four corner segments), and the chroma slot has
+two edges of four passes and two corner segments for each layer. The
+chroma slot sends both layers' vertical edges before their corner
+segments, so that each layer's above strip has been read when its
+macroblock edge's segment issues. A pair therefore takes 3 x 20 = 60
+cycles, and the vertical engine sets the pace.
 
 The table is a cycle trace of one pair in the steady state at 4 lanes. It
 comes from the bench's ``workload`` run (``+test=workload +seed=1``) in the
-simulator at commit a9af542, with a monitor bound into the design that
+simulator at commit 5243104, with a monitor bound into the design that
 printed the slot counter and the strobes of each unit in every cycle (the
 monitor is not part of the repository). The same run prints
-``FIGURE pair_cycles 48.00`` and ``FIGURE frame_pair_cycles 49.55``, the
-second over a whole frame with its start, top row and bottom row. Cycle 0 is
-core cycle 22,190 of the run, in which the vertical engine issues the first
-pass of macroblock ``n`` (column 30 of row 2 in the second frame).
+``FIGURE pair_cycles 60.00`` and ``FIGURE frame_pair_cycles 60.96``, the
+second over whole 60 x 5 frames with up to two regions per layer, with
+their start, top row and bottom row. Cycle 0 is core cycle 27,413 of the
+run, in which the vertical engine issues the first base luma pass of
+macroblock ``n`` (column 30 of row 2 in the second frame). The chroma slot
+started ``n`` a cycle earlier, as cycle 59 shows for ``n+1``.
 
 The notation is B and E for the layers, BL, EL, BC and EC for the streams,
 ``k`` for the edge at column or row ``4k``, ``p`` for the pass (lanes ``4p``
-to ``4p + 3`` of the edge) and ``kind`` as in the interface note (Filtered
+to ``4p + 3`` of the edge), ``c`` for the corner segment of horizontal edge
+``k`` (``c0`` to ``c3``) and ``kind`` as in the interface note (Filtered
 beats). A sample beat is shown in the cycle in which the working buffer
 takes it, and an above-row access in the cycle in which its SRAMs see the
 request.
@@ -392,100 +412,113 @@ request.
 =====  ====  ============  =============  ===============  ==============  ============
 Cycle  Slot  Sample beat   Vertical pass  Horizontal pass  Above-row SRAM  Output beat
 =====  ====  ============  =============  ===============  ==============  ============
-0      BL    B n Cr        BL n k0 p0     BL n-2 k3 p0     rd EC n-1       B n-2 kind 2
-1      EL    E n luma 0    EL n-1 k3 p2   EL n-2 k2 p2
-2      C     E n luma 1    BC n k0 p0     EC n-2 k1 p0
-3      BL    E n luma 2    BL n k0 p1     BL n-2 k3 p1
-4      EL                  EL n-1 k3 p3   EL n-2 k2 p3
-5      C     E n luma 3    BC n k0 p1     EC n-2 k1 p1
-6      BL    E n Cb        BL n k0 p2     BL n-2 k3 p2
-7      EL    E n Cr        EL n k0 p0     EL n-2 k3 p0                     E n-2 kind 2
-8      C                   BC n k0 p2     EC n-2 k1 p2
-9      BL                  BL n k0 p3     BL n-2 k3 p3
-10     EL    B n+1 luma 0  EL n k0 p1     EL n-2 k3 p1
-11     C                   BC n k0 p3     EC n-2 k1 p3
-12     BL                  BL n k1 p0     BL n-1 k0 p0     wr BL n-2       B n-2 kind 3
-13     EL                  EL n k0 p2     EL n-2 k3 p2
-14     C                   BC n k1 p0     BC n-1 k0 p0     wr EC n-2       E n-2 kind 4
-15     BL                  BL n k1 p1     BL n-1 k0 p1                     E n-2 kind 5
-16     EL                  EL n k0 p3     EL n-2 k3 p3
-17     C                   BC n k1 p1     BC n-1 k0 p1
+0      BL                  BL n k0 p0                      wr BL n-2       E n-2 kind 5
+1      EL                  EL n-1 c3      EL n-2 k3 p3                     B n-2 kind 3
+2      C                   BC n k0 p1
+3      BL                  BL n k0 p1
+4      EL                  EL n k0 p0                      wr EL n-2       E n-2 kind 3
+5      C                   BC n k0 p2
+6      BL                  BL n k0 p2
+7      EL                  EL n k0 p1
+8      C                   BC n k0 p3
+9      BL                  BL n k0 p3
+10     EL    B n+1 luma 0  EL n k0 p2
+11     C                   BC n k1 p0     BC n-1 k0 p0
+12     BL                  BL n k1 p0     BL n-1 k0 p0
+13     EL                  EL n k0 p3
+14     C                   BC n k1 p1     BC n-1 k0 p1
+15     BL                  BL n k1 p1     BL n-1 k0 p1
+16     EL                  EL n k1 p0     EL n-1 k0 p0
+17     C                   BC n k1 p2     BC n-1 k0 p2
 18     BL                  BL n k1 p2     BL n-1 k0 p2
-19     EL                  EL n k1 p0     EL n-1 k0 p0     wr EL n-2       E n-2 kind 3
-20     C                   BC n k1 p2     BC n-1 k0 p2
-21     BL                  BL n k1 p3     BL n-1 k0 p3
-22     EL    B n+1 luma 1  EL n k1 p1     EL n-1 k0 p1     rd BL n
-23     C                   BC n k1 p3     BC n-1 k0 p3
-24     BL                  BL n k2 p0     BL n-1 k1 p0     rd BC n         B n-1 kind 0
-25     EL                  EL n k1 p2     EL n-1 k0 p2
-26     C                   EC n k0 p0     BC n-1 k1 p0
+19     EL                  EL n k1 p1     EL n-1 k0 p1
+20     C                   BC n k1 p3     BC n-1 k0 p3
+21     BL                  BL n k1 p3     BL n-1 k0 p3     rd BC n
+22     EL    B n+1 luma 1  EL n k1 p2     EL n-1 k0 p2     rd BL n
+23     C                   EC n k0 p0     BC n-1 k1 p0
+24     BL                  BL n k2 p0     BL n-1 k1 p0                     B n-1 kind 0
+25     EL                  EL n k1 p3     EL n-1 k0 p3
+26     C                   EC n k0 p1     BC n-1 k1 p1     rd EL n
 27     BL                  BL n k2 p1     BL n-1 k1 p1
-28     EL                  EL n k1 p3     EL n-1 k0 p3
-29     C                   EC n k0 p1     BC n-1 k1 p1     rd EL n
+28     EL                  EL n k2 p0     EL n-1 k1 p0                     E n-1 kind 0
+29     C                   EC n k0 p2     BC n-1 k1 p2
 30     BL                  BL n k2 p2     BL n-1 k1 p2
-31     EL                  EL n k2 p0     EL n-1 k1 p0                     E n-1 kind 0
-32     C                   EC n k0 p2     BC n-1 k1 p2
+31     EL                  EL n k2 p1     EL n-1 k1 p1
+32     C                   EC n k0 p3     BC n-1 k1 p3
 33     BL                  BL n k2 p3     BL n-1 k1 p3
-34     EL    B n+1 luma 2  EL n k2 p1     EL n-1 k1 p1
-35     C                   EC n k0 p3     BC n-1 k1 p3
-36     BL                  BL n k3 p0     BL n-1 k2 p0                     B n-1 kind 1
-37     EL                  EL n k2 p2     EL n-1 k1 p2
-38     C                   EC n k1 p0     EC n-1 k0 p0     wr BC n-1       B n-1 kind 4
-39     BL                  BL n k3 p1     BL n-1 k2 p1                     B n-1 kind 5
-40     EL                  EL n k2 p3     EL n-1 k1 p3
-41     C                   EC n k1 p1     EC n-1 k0 p1
+34     EL    B n+1 luma 2  EL n k2 p2     EL n-1 k1 p2
+35     C                   EC n k1 p0     EC n-1 k0 p0     wr BC n-1       B n-1 kind 4
+36     BL                  BL n k3 p0     BL n-1 k2 p0                     B n-1 kind 5
+37     EL                  EL n k2 p3     EL n-1 k1 p3                     B n-1 kind 1
+38     C                   EC n k1 p1     EC n-1 k0 p1
+39     BL                  BL n k3 p1     BL n-1 k2 p1
+40     EL                  EL n k3 p0     EL n-1 k2 p0                     E n-1 kind 1
+41     C                   EC n k1 p2     EC n-1 k0 p2
 42     BL                  BL n k3 p2     BL n-1 k2 p2
-43     EL                  EL n k3 p0     EL n-1 k2 p0                     E n-1 kind 1
-44     C                   EC n k1 p2     EC n-1 k0 p2
-45     BL                  BL n k3 p3     BL n-1 k2 p3
-46     EL    B n+1 luma 3  EL n k3 p1     EL n-1 k2 p1
-47     C     B n+1 Cb      EC n k1 p3     EC n-1 k0 p3
+43     EL                  EL n k3 p1     EL n-1 k2 p1
+44     C                   EC n k1 p3     EC n-1 k0 p3
+45     BL                  BL n k3 p3     BL n-1 k2 p3     rd EC n
+46     EL    B n+1 luma 3  EL n k3 p2     EL n-1 k2 p2
+47     C     B n+1 Cb      BC n c0        EC n-1 k1 p0
+48     BL    B n+1 Cr      BL n c0        BL n-1 k3 p0                     B n-1 kind 2
+49     EL    E n+1 luma 0  EL n k3 p3     EL n-1 k2 p3
+50     C     E n+1 luma 1  BC n c1        EC n-1 k1 p1
+51     BL    E n+1 luma 2  BL n c1        BL n-1 k3 p1
+52     EL    E n+1 luma 3  EL n c0        EL n-1 k3 p0                     E n-1 kind 2
+53     C     E n+1 Cb      EC n c0        EC n-1 k1 p2
+54     BL    E n+1 Cr      BL n c2        BL n-1 k3 p2
+55     EL                  EL n c1        EL n-1 k3 p1
+56     C                   EC n c1        EC n-1 k1 p3
+57     BL                  BL n c3        BL n-1 k3 p3
+58     EL                  EL n c2        EL n-1 k3 p2
+59     C                   BC n+1 k0 p0                    wr EC n-1       E n-1 kind 4
 =====  ====  ============  =============  ===============  ==============  ============
 
-The trace shows where the 48 cycles go:
+The trace shows where the 60 cycles go:
 
-* Both engines issue in every cycle, so the slot ring is the bottleneck and
-  neither engine has slack. Over the bench's steady-state window (rows 1 to
-  3 of the second frame, 180 pairs in 8,640 cycles) the run has an issue on
-  both sides in every cycle, and the 48-cycle pattern repeats unchanged
+* The vertical engine issues in every cycle, so it is the bottleneck. Over
+  the bench's steady-state window (rows 1 to 3 of the second frame, 180
+  pairs in 10,800 cycles) the run has a vertical issue in every cycle and
+  a horizontal issue in 8,640, and the 60-cycle pattern repeats unchanged
   across row ends. Only the above-row reads of the top row drop out.
-* The horizontal engine works one macroblock behind the vertical engine, in
-  lockstep with it. In each stream it starts macroblock ``n-1`` in the cycle
-  after that macroblock's last column group is written, which is the
-  stream's next slot after the last pass of ``n``'s edge 0 (base luma at
-  cycle 12 after cycle 9). From then on each vertical pass that writes a
-  column group of ``n`` issues in the same cycle as the horizontal pass of
-  ``n-1`` that frees those tiles, which the buffer allows through its
-  same-cycle release. The shared buffer therefore has no slack either.
+* In each stream the corner segments of ``n`` follow its last vertical
+  edge and come before the left edge of ``n+1`` (base luma at cycles 48,
+  51, 54 and 57). The 12 corner segments of a pair take 12 cycles of the
+  vertical engine at any lane count.
+* The horizontal engine works one macroblock behind the vertical engine.
+  In each stream it starts macroblock ``n-1`` in the cycle after that
+  macroblock's last column group is written, which is the stream's next
+  slot after the last pass of ``n``'s edge 0 (base luma at cycle 12 after
+  cycle 9). From then on each vertical pass that writes a column group of
+  ``n`` issues in the same cycle as the horizontal pass of ``n-1`` that
+  frees those tiles, which the buffer allows through its same-cycle
+  release. The horizontal engine is idle in 12 cycles of each pair (0, 2
+  to 10, 13 and 59), the slots in which base luma, enhancement luma and
+  base chroma issue the left edge that it waits for.
 * The sample input waits for room. A base luma beat enters in the cycle
   after the last pass of the edge that empties its input strip (cycles 10,
   22, 34 and 46), and the chroma and enhancement beats follow in order,
-  each as soon as its strip is empty, 12 beats in 48 cycles. The vertical
-  engine never waits for samples in the window. The tightest margin is the
-  base Cr beat, which enters two cycles before the first chroma pass of its
-  macroblock.
-* A filtered beat leaves three cycles after the last pass of its edge, and a
-  chroma edge 1 gives its Cb and Cr beats in successive cycles, 12 beats in
-  48 cycles.
+  12 beats in 60 cycles. The vertical engine never waits for samples in
+  the window. The tightest margin is the base Cr beat, which enters 11
+  cycles before the first chroma pass of its macroblock.
+* A filtered beat leaves three cycles after the last pass of its edge, or
+  one cycle later behind a Cr beat (base kinds 1 and 3), and a chroma edge
+  1 gives its Cb and Cr beats in successive cycles, 12 beats in 60 cycles.
 * Each above-row SRAM group (the luma or chroma rows of one layer) sees one
-  read and one write per pair. Every read is requested 38 cycles before the
-  first horizontal pass that uses it.
-* The strength unit takes the descriptors of ``n+2`` at cycles 35 (base)
-  and 42 (enhancement). After each take the sequencer assembles the next
-  descriptor from four parameter beats (cycles 36 to 39 and 43 to 46), and
-  the side-information SRAMs see their reads and writes at cycles 36, 37, 43
-  and 44.
+  read and one write per pair. Every read is requested 26 cycles before the
+  corner segment that first uses it (8 for enhancement chroma) and 50
+  cycles before the first horizontal pass.
+* The strength unit takes the descriptors of ``n+2`` at cycles 1 (base)
+  and 56 (enhancement). After each take the sequencer assembles the next
+  descriptor from four parameter beats (cycles 3 to 6, and 58 to 1), and
+  the side-information SRAMs see their reads and writes at cycles 2, 3, 57
+  and 58.
 
-The table that stood here was traced at 16 lanes on the datapath's unit
-bench, before the collector and the row buffer were merged. Its slot
-numbers do not hold at 4 lanes, where every edge takes four rounds of its
-slot. It also started the horizontal engine on ``n-1`` at cycle 6, which the
-merged buffer cannot follow, because the vertical engine's edge 1 of ``n``
-at cycle 3 writes over the tiles that this pass reads. With ``LANES`` set to
-16 in a copy of ``dbf_pkg`` and nothing else changed, the same run prints
-``FIGURE pair_cycles 12.00``. Both engines, the sample input and the output
-are then busy in every cycle, and the horizontal engine starts ``n-1`` at
-cycle 3, in the same cycle as the vertical engine's edge 1 of ``n``.
+With ``DBF_LANES`` set to 16 the same run prints ``FIGURE pair_cycles
+24.00``. The vertical engine is then busy in every cycle, 12 with edges and
+12 with corner segments, and the horizontal engine, the sample input and
+the output in 12 of 24. The horizontal engine starts ``n-1`` at cycle 3, in
+the same cycle as the vertical engine's edge 1 of ``n``.
 
 Window occupancy
 ~~~~~~~~~~~~~~~~
@@ -502,14 +535,15 @@ Per stream, in strips of 64 samples:
    * - vertical input
      - 4
      - 2 (the Cb and Cr beats)
-     - Base strips wait 38 cycles for their first pass at 4 lanes, and all
-       four are full for 11 cycles of each pair (4 to 10 cycles and one
-       cycle at 16 lanes). Both chroma beats are live until the second
-       chroma edge.
+     - Base strips wait 50 cycles for their first pass at 4 lanes (23 at
+       16 lanes), and all four are full for 56 cycles of each pair (20 of
+       24 at 16 lanes). Both chroma beats are live until the second chroma
+       edge.
    * - vertical ``P``
      - 1
      - 1
-     - the left strip of the next edge
+     - the left strip of the next edge, in which the corner segments are
+       filtered
    * - tile buffer
      - 4
      - 2
@@ -523,20 +557,25 @@ Per stream, in strips of 64 samples:
    * - above strip
      - 1
      - 1/2
-     - requested 38 cycles before its first pass at 4 lanes (10 at 16
-       lanes)
+     - requested 8 to 26 cycles before the corner segment that first uses
+       it and writes it back at 4 lanes (7 at 16 lanes)
 
 That is 11 strips for each luma stream and 6.5 for each chroma stream, 35
-strips or 17,920 flops in all, plus the engines' stage registers. At 4
+strips or 17,920 flops in all, plus the engines' stage registers and a
+128-bit register for the ``p`` rows of a corner segment. At 4
 lanes three more registers per side hold the earlier passes of ``P``
 until the edge's one output transfer.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
 
-The strength unit drives each engine with edge records, one per edge (and one
-per flush step), on three valid/ready streams per engine: base luma,
-enhancement luma and chroma (base and enhancement chroma in macroblock order).
+The strength unit drives each engine with edge records, one per edge, one
+per corner segment on the vertical side and one per flush step, on three
+valid/ready streams per engine: base luma, enhancement luma and chroma
+(base and enhancement chroma in macroblock order). A vertical luma stream
+sends a macroblock's four edges and then its four corner segments, and the
+vertical chroma stream sends both layers' edges of a macroblock and then
+both layers' corner segments.
 The record type ``dbf_edge_t`` is declared in ``dbf_pkg``:
 
 .. list-table::
@@ -560,6 +599,10 @@ The record type ``dbf_edge_t`` is declared in ``dbf_pkg``:
    * - ``flush``
      - 1
      - vertical: no input strip; ``P`` leaves unfiltered (frame end)
+   * - ``corner``
+     - 1
+     - vertical: segment 3 of horizontal edge ``k``, filtered in ``P`` (and
+       the above register for ``k`` 0); no input strip, nothing leaves
    * - ``first``
      - 1
      - vertical: first strip of the frame in its stream; nothing leaves
@@ -574,7 +617,9 @@ The record type ``dbf_edge_t`` is declared in ``dbf_pkg``:
      - frame number, for the output sidebands
    * - ``bs``
      - 4 x 3
-     - bS of each segment, 0 where the segment is not filtered
+     - bS of each segment, 0 where the segment is not filtered; 0 in
+       segment 3 of a horizontal record, and segment 3's bS in all four of
+       a corner record
    * - ``alpha``, ``beta``
      - 8, 5
      - thresholds of the edge
@@ -584,7 +629,9 @@ The record type ``dbf_edge_t`` is declared in ``dbf_pkg``:
 
 Lane ``i`` of a luma edge is line ``i`` and belongs to segment ``i / 4``.
 Lane ``i`` of a chroma edge is Cb line ``i`` for ``i`` below 8 and Cr line
-``i - 8`` otherwise, and belongs to segment ``(i mod 8) / 2``.
+``i - 8`` otherwise, and belongs to segment ``(i mod 8) / 2``. A corner
+record uses lanes 0 to 3 only: luma columns 12 to 15, or columns 6 and 7
+of Cb (lanes 0 and 1) and of Cr (lanes 2 and 3).
 
 The sequencer tags sample beats for the working buffer. While a frame is open
 for samples, it presents the layer and the beat index (0 to 5) of the beat at
@@ -603,45 +650,53 @@ Throughput
      - Cycles at 16 lanes
      - Busy cycles at 4 lanes, traced
    * - vertical engine
+     - 128 luma and 64 chroma line filters, 12 corner segments
+     - 24
+     - 60 of 60
+   * - horizontal engine
      - 128 luma and 64 chroma line filters
      - 12
-     - 48 of 48
-   * - horizontal engine
-     - the same
-     - 12
-     - 48 of 48
+     - 48 of 60
    * - sample input
      - 768 bytes, 12 beats
      - 12
-     - 12 of 48
+     - 12 of 60
    * - filtered output
      - 12 beats (16 in the bottom row)
      - 12
-     - 12 of 48
+     - 12 of 60
    * - parameter input
      - 8 beats
      - 8
-     - 8 of 48
+     - 8 of 60
    * - each above-row SRAM
      - one read and one write of its layer
-     - 2 of 12
-     - 2 of 48
+     - 2 of 24
+     - 2 of 60
 
-At ``LANES`` lanes a pair takes ``192 / LANES`` cycles. The last column is
-counted from the trace of the workload run over the bench's steady-state
-window (see Slot table), which leaves out the bottom row. At 1.404 GHz and 12
-cycles the block filters 117 M pairs/s against 93.3 M for 96 channels of 4K30
-(240 x 135 macroblocks), which leaves 20% for frame starts and stalls.
+At ``LANES`` lanes a pair takes ``192 / LANES + 12`` cycles, because each of
+the 12 corner segments of a pair takes one vertical issue at any lane
+count. The last column is counted from the trace of the workload run over
+the bench's steady-state window (see Slot table), which leaves out the
+bottom row. The goal of one pair every 12 cycles at 16 lanes (48 at 4) is
+missed, since the vertical engine needs 24 cycles at 16 lanes and 60 at 4.
+The bottom macroblock row sends 16 beats per pair, fewer than the vertical
+engine's cycles at either lane count. The 16-lane rate is derived in
+96-channel part, Throughput.
 
 ``LANES`` is 4, because a lane costs about 1,500 cells at 712 ps and the
 windows do not shrink with it (runs r01 and r03): 16 lanes gave 141,500
 cells at the first synthesis and 4 lanes 104,600, then 96,800 after the
-windows were cut. A pair then takes 48 cycles (``FIGURE pair_cycles 48.00``
-in the workload run at commit a9af542), or 29.3 M pairs/s, which
-serves 24 channels of 4K30 (23.3 M pairs/s) with the same 20% to spare.
-The bottom macroblock row sends 16 beats per pair, so there the output port
-sets the pace at 16 cycles per pair at 16 lanes; at 4 lanes the filter's 48
-cycles still dominate.
+windows were cut. A pair then takes 60 cycles (``FIGURE pair_cycles
+60.00``, Slot table), or 23.4 M pairs/s at 1.404 GHz, 0.3% above the 23.3 M
+pairs/s of 24 channels of 4K30 (240 x 135 macroblocks). In the workload
+run's whole frames (``FIGURE frame_pair_cycles 60.96``, Slot table) the 120
+pairs of the top and bottom rows take 7,488 of the frame's 18,288 cycles,
+288 more than at 60 cycles each. Scaled with the frame's width, as an upper
+bound, a 240 x 135 frame takes 60 x 32,400 + 4 x 288 = 1,945,152 cycles, or
+60.04 cycles per pair, against the 60.19 that 24 channels allow. The part
+therefore serves 24 channels with 0.25% to spare, and a stall at its ports
+takes from that.
 
 Memories
 --------
@@ -795,8 +850,8 @@ to 59.9%.
 The 96-channel part is the same RTL at 16 lanes per engine, built with the
 design define ``DBF_LANES`` set to 16 in the design description of each of its
 levels. ``dbf_pkg`` keeps 4 lanes without the define, so the 24-channel part
-elaborates as before. A pair then takes 12 cycles, which serves 96 channels
-of 4K30 on the same clocks, modes, port names and port budgets.
+elaborates as before. A pair then takes 24 cycles (Throughput below), on
+the same clocks, modes, port names and port budgets.
 
 At about 144,000 cells the part is over the 110,000 cells that sign-off
 handles in one level, so the two edge engines are hardened blocks and the
@@ -835,17 +890,20 @@ start inside an engine and continue through top flops from the engine's
 Throughput
 ~~~~~~~~~~
 
-At 16 lanes the engines, the sample input and the filtered output are each
-busy 12 of 12 cycles in the steady state, so no unit may insert a bubble.
-The bench's ``workload`` run at 16 lanes prints ``FIGURE pair_cycles 12.00``
-over rows 1 to 3 of its 60 x 5 frames and ``FIGURE frame_pair_cycles
-13.82`` over a whole frame (``runs/x16_bench.rst``, bench of commit
-1dee21d). The 120 pairs of the top and bottom rows take 1,986 of the
-frame's 4,146 cycles, 546 more than at 12 cycles each: the frame start and
-the bottom row's 16 output beats per pair. Scaled with the frame's width,
-as an upper bound, a 240 x 135 frame takes 12 x 32,400 + 4 x 546 = 390,984
-cycles, or 12.07 cycles per pair, against the 15.0 that 96 channels of
-4K30 allow (1.404 GHz over 93.3 M pairs/s).
+At 16 lanes the vertical engine is busy 24 of 24 cycles in the steady state,
+12 with edges and 12 with corner segments, and the horizontal engine, the
+sample input and the filtered output 12 of 24 each. The bench's
+``workload`` run at 16 lanes (``+test=workload +seed=1``, simulator, commit
+5243104) prints ``FIGURE pair_cycles 24.00`` over rows 1 to 3 of its frames
+and ``FIGURE frame_pair_cycles 24.23`` over whole 60 x 5 frames with up to
+two regions per layer. The 120 pairs of the top and bottom rows take 2,949
+of the frame's 7,269 cycles, 69 more than at 24 cycles each, all in the
+frame start and top row, since the bottom row's 16 output beats per pair fit
+in 24 cycles. Scaled with the frame's width, as an upper bound, a 240 x 135
+frame takes 24 x 32,400 + 4 x 69 = 777,876 cycles, or 24.01 cycles per
+pair, against the 15.0 that 96 channels of 4K30 allow (1.404 GHz over 93.3
+M pairs/s). The part therefore serves 60 channels of 4K30, and the goal of
+96 is missed.
 
 Outline
 ~~~~~~~
