@@ -20,17 +20,23 @@ First review
      - Fix, or reason for none
      - Covered by
    * - R1
-     - Edge order. In H.264's per-macroblock order, macroblock n+1's left
-       edge reads n's columns 12 to 15 after n's horizontal edges, so with
-       bS 2 on n's row-4 edge and an intra n+1 the corner samples differ from
-       picture order.
+     - Edge order. The plan filtered every vertical edge of a picture before
+       any horizontal edge, so macroblock n+1's left edge read n's columns
+       12 to 15 before n's horizontal edges. With bS 2 on n's row-4 edge and
+       an intra n+1 the corner samples differ from H.264's order (14 in
+       the model self-test's corner case).
      - serious
-     - No change of order: per-macroblock order needs 18 cycles per pair with
-       the three-cycle loop. The specification defines picture order, the
-       model follows it, and the integration notes and README list SVAC
-       conformance of the order as open.
-     - ``filter`` (corner case against the picture-order model),
-       ``workload`` (pair cycles)
+     - Filter in H.264's order (specification, Edge order). Segment 3 of
+       each horizontal edge is filtered as a corner segment on lanes 0 to 3
+       of the vertical engine, between n's last vertical edge and n+1's
+       left edge, and the horizontal engine takes bS 0 there. The 12 corner
+       segments of a pair cost 12 vertical issues: 24 cycles per pair at 16
+       lanes and 60 at 4, against the goal of 12 and 48, which is missed
+       (specification, Throughput).
+     - ``filter`` (macroblock-corner frame against the model in H.264's
+       order), the model self-test (corner case against a macroblock-order
+       loop), ``workload`` (pair cycles). At 4 lanes the ``filter`` run
+       fails on its drain limit.
    * - R2
      - Window overflow at the hand-over between the vertical and horizontal
        windows slips the steady state to 15 cycles per pair.
@@ -202,17 +208,15 @@ serious fault was shown.
        the timing in the text leaves 2 cycles of slack, and no trace exists
        at 4 lanes.
      - minor
-     - Traced again at 4 lanes from the ``workload`` run in the simulator at
-       commit a9af542, with the slot counter and unit strobes printed every
-       cycle. The specification's section Slot table now holds the 48-cycle
-       trace of one pair and replaces the 16-lane table, which started the
-       horizontal engine one slot round late. Both engines issue in every
-       cycle, and each vertical pass that writes the shared buffer issues in
-       the same cycle as the horizontal pass that frees its tiles, so
-       neither the engines nor the buffer have slack.
-     - ``workload`` prints ``FIGURE pair_cycles`` 48.00 at 4 lanes, and the
-       traced run shows both engines busy in all 8,640 cycles of its
-       steady-state window
+     - Traced at 4 lanes from the ``workload`` run in the simulator, with
+       the slot counter and unit strobes printed every cycle. The
+       specification's section Slot table holds the trace of one pair at
+       commit 5243104. Each vertical pass that writes the shared buffer
+       issues in the same cycle as the horizontal pass that frees its
+       tiles, so the buffer has no slack.
+     - ``workload`` prints ``FIGURE pair_cycles`` 60.00 at 4 lanes, and the
+       traced run shows the vertical engine busy in all 10,800 cycles of
+       its steady-state window
 
 Review of the SRAM clock gates
 ------------------------------
@@ -427,10 +431,10 @@ test named for each and its outcome so far (records r18 to r21).
      - serious
      - At 16 lanes the skid and the above-row store take a copy one cycle
        later; the skid counts the beat in flight and holds 10 entries.
-     - Bench at 16 lanes: ``FIGURE pair_cycles 12.00``, frame 13.40.
-       Scoreboard from the copy register to ``flt_out`` with back-pressure
-       in the stress, filter and core reset runs passes, and fails when
-       the room leaves out the beat in flight.
+     - Bench at 16 lanes, all nine runs. Scoreboard from the copy
+       register to ``flt_out`` with back-pressure in the stress, filter and
+       core reset runs passes, and fails when the room leaves out the beat
+       in flight.
    * - E6
      - SRAM wrappers drifted into the middle band; held at their SRAMs,
        the above-row write stretched across the band.

@@ -13,14 +13,17 @@ built the layout from the RTL and flow of commit 5f2a98f, and the sign-off
 command passed it. The abstract and Liberty models in ``views/`` are
 identical to the ones that it built. Of the project's own checks in the same
 run, only the clock report failed, on the ``core_clk`` skew (see Clocks).
+That layout, like those of the 96-channel part, predates the RTL of commit
+5243104, which filters in H.264's edge order and has not been laid out or
+signed off. The Capacity figures of both parts are of that RTL.
 
 Capacity
 --------
 
 The edge engines have 4 lanes each (``LANES`` is 4, see the Burbot-DBF
 specification, Throughput), not the 16 that sized ``core_clk``. A macroblock
-pair takes 48 cycles, so one block serves 24 channels of 4K30 in both
-layers, not 96.
+pair takes 60 cycles, against the specification's goal of 48, so one block
+serves 24 channels of 4K30 in both layers, not 96.
 
 .. list-table:: Throughput at 1.404 GHz
    :header-rows: 1
@@ -30,24 +33,28 @@ layers, not 96.
      - Source
    * - lanes per engine
      - 4
-     - ``FIGURE lanes``, the bench's workload on the synthesized netlist,
-       run for sign-off's activity in run r13
+     - ``FIGURE lanes``, the bench's workload on the RTL of commit 5243104
+       (Burbot-DBF specification, Slot table)
    * - cycles per macroblock pair, steady state
-     - 48.00
+     - 60.00
      - ``FIGURE pair_cycles``, the same run
-   * - cycles per macroblock pair over whole frames
-     - 49.55
+   * - cycles per macroblock pair over whole 60 x 5 frames with up to two
+       regions per layer
+     - 60.96
      - ``FIGURE frame_pair_cycles``, the same run
-   * - pairs per second at 48 cycles
-     - 29.3 M
-     - 1.404 GHz / 48
+   * - cycles per macroblock pair over a 240 x 135 frame
+     - 60.04
+     - derived in the specification, Throughput
+   * - pairs per second at 60 cycles
+     - 23.4 M
+     - 1.404 GHz / 60
    * - pairs per second for 24 channels of 4K30
      - 23.3 M
      - 24 x 30 x 240 x 135 macroblocks
 
-The 24-channel rate leaves 20% of the steady-state rate for frame starts and
-stalls. The SoC must not route more than 24 channels of 4K30, or the
-equivalent macroblock rate, to the block.
+The 24-channel rate leaves 0.3% of the steady-state rate, and 0.25% over a
+240 x 135 frame, for stalls at the ports. The SoC must not route more than
+24 channels of 4K30, or the equivalent macroblock rate, to the block.
 
 Hand-off views
 --------------
@@ -670,7 +677,7 @@ capture timing is signed off.
 ---------------
 
 The 96-channel part is the same RTL at 16 lanes per engine, elaborated with
-the design define ``DBF_LANES=16``, and takes 12 cycles per macroblock pair.
+the design define ``DBF_LANES=16``, and takes 24 cycles per macroblock pair.
 At about 144,000 cells it is over the 110,000 cells that sign-off handles in
 one level. It is therefore built as a top ``burbot_dbf_x16`` (module
 ``burbot_dbf``) with the two edge engines as hardened blocks inside it. The
@@ -728,7 +735,7 @@ The window buffer lies between them.
 Capacity
 ~~~~~~~~
 
-.. list-table:: Throughput at 1.404 GHz, run r21
+.. list-table:: Throughput at 1.404 GHz
    :header-rows: 1
 
    * - Figure
@@ -736,23 +743,30 @@ Capacity
      - Source
    * - lanes per engine
      - 16
-     - ``FIGURE lanes``, the bench's workload in run r21
+     - the bench's workload at 16 lanes on the RTL of commit 5243104
+       (Burbot-DBF specification, 96-channel part, Throughput)
    * - cycles per macroblock pair, steady state
-     - 12.00
+     - 24.00
      - ``FIGURE pair_cycles``, the same run
-   * - cycles per macroblock pair over whole frames of 60 x 5 macroblocks
-     - 13.40
+   * - cycles per macroblock pair over whole 60 x 5 frames with up to two
+       regions per layer
+     - 24.23
      - ``FIGURE frame_pair_cycles``, the same run
-   * - pairs per second at 12 cycles
-     - 117.0 M
-     - 1.404 GHz / 12
+   * - cycles per macroblock pair over a 240 x 135 frame
+     - 24.01
+     - derived in the same section
+   * - pairs per second at 24 cycles
+     - 58.5 M
+     - 1.404 GHz / 24
    * - pairs per second for 96 channels of 4K30
      - 93.3 M
      - 96 x 30 x 240 x 135 macroblocks
 
-The 96-channel rate leaves 20% of the steady-state rate for frame starts and
-stalls. The SoC must not route more than 96 channels of 4K30, or the
-equivalent macroblock rate, to the block.
+The part reaches 63% of the 96-channel rate and serves 60 channels of 4K30
+in both layers, with 0.3% of the steady-state rate to spare. The
+specification's goal of 12 cycles per pair is missed (Open items). The SoC
+must not route more than 60 channels of 4K30, or the equivalent macroblock
+rate, to the block.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -1252,7 +1266,7 @@ Open items
 ~~~~~~~~~~
 
 Each of the following stands with its figure in the project's list of open
-sign-off items, except the setup margin and the edge order.
+sign-off items, except the setup margin and the throughput.
 
 * Flat timing across the levels. The whole design meets setup and hold flat,
   but engine budgets are missed at SS. Counted pin by pin (run r22), 89
@@ -1272,17 +1286,10 @@ sign-off items, except the setup margin and the edge order.
 * The top's setup margin at sign-off is +0.33 ps at SS. Any change to the
   top's layout, an ECO included, must be timed again at SS before it is
   handed off.
-* The edge order, which stays open with the owner of the requirements
-  (below).
-
-Open question: edge order
--------------------------
-
-Both parts filter all vertical edges of a picture before any horizontal edge,
-as HEVC does, because H.264's per-macroblock order cannot reach one
-macroblock pair per 12 cycles with the fixed three-cycle loop between
-dependent edges. The two orders give different samples near macroblock
-corners. The filter is in the decoding loop, so a stream whose encoder used
-H.264's order drifts until its next IDR picture. Whether SVAC streams are
-encoded for picture order is open with the owner of the requirements (the
-Burbot-DBF design review, First review, R1).
+* Throughput. In H.264's edge order the vertical engine also filters the
+  12 corner segments of each pair, so a pair takes 24 cycles at 16 lanes
+  against the specification's 12, and the part serves 60 channels of 4K30,
+  not 96 (Capacity). The 24-channel part takes 60 cycles against 48 and
+  keeps its 24 channels with 0.3% to spare. At 4 lanes the bench's
+  ``filter`` run fails, because its last frame (240 x 7) does not drain
+  within the run's 100,000-cycle limit at 60 cycles per pair.
