@@ -208,8 +208,10 @@ bench-signoff:
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BENCH_OUT)
 
 # Routing and timing results against signoff/pending
+# FLOW_GATE_ARGS can give a level of the 96-channel part its own pending key.
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/burbot_dbf/base
 GATE_FACTS = $(LAYOUT_DIR)/flow_gate.facts
+FLOW_GATE_ARGS ?=
 flow-gate: $(MACRO_CORNER_LIBS)
 	@mkdir -p $(LAYOUT_DIR)
 	@test -e $(RESULTS)/5_route.odb || { echo "flow-gate: no routed database in $(RESULTS)"; exit 1; }
@@ -218,7 +220,7 @@ flow-gate: $(MACRO_CORNER_LIBS)
 	  GATE_RC_TCL=$(PLATFORM_DIR)/setRC.tcl GATE_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  $(PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/scripts/flow_gate.tcl > $(GATE_FACTS) 2>&1 \
 	  || { tail -20 $(GATE_FACTS); exit 1; }
-	python3 $(PROJECT_ROOT)/scripts/flow_gate.py --logs $(FLOW_LOGS) --facts $(GATE_FACTS) --pending $(PENDING)
+	python3 $(PROJECT_ROOT)/scripts/flow_gate.py --logs $(FLOW_LOGS) --facts $(GATE_FACTS) --pending $(PENDING) $(FLOW_GATE_ARGS)
 
 # Every step runs, and the target fails if any of them failed. The released
 # part is built to its final stage, so that its routed DEF can be held to

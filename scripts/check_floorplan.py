@@ -52,11 +52,33 @@ ENGINE_DESIGNS = ("dbf_vedge", "dbf_hedge")
 
 results = []
 not_applicable = []
+pending = {"key": None, "rows": [], "used": set()}
 
 
-def report(name, passed, detail):
+def report(name, passed, detail, listable=True):
+    item = f"{pending['key']}/{name.replace(' ', '-')}"
+    listed = next((row for row in pending["rows"] if fnmatch.fnmatchcase(item, row)), None) \
+        if pending["key"] and listable and not passed else None
+    if listed:
+        pending["used"].add(listed)
+        results.append(True)
+        print(f"LISTED {name}: {detail} (signoff/pending: {listed})")
+        return
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+
+
+def read_pending(path):
+    rows = []
+    for number, line in enumerate(open(path), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        words = text.split(None, 1)
+        if len(words) < 2:
+            raise ValueError(f"{path}:{number}: a row needs a key and a reason")
+        rows.append(words[0])
+    return rows
 
 
 def skip(name, reason):
@@ -191,7 +213,19 @@ def main():
     parser.add_argument("--blocks", help="the stitcher's list of the chains that pass through hardened blocks")
     parser.add_argument("--block", action="append", default=[], metavar="INSTANCE=CSV",
                         help="chain list of a hardened block's own run")
+    parser.add_argument("--pending", help="signoff/pending, whose rows KEY/ITEM list a miss")
+    parser.add_argument("--key", help="own pending key of the level, such as x16-check-floorplan/top")
     args = parser.parse_args()
+
+    if bool(args.pending) != bool(args.key):
+        print("FAIL pending: --pending and --key go together")
+        return 1
+    if args.pending:
+        try:
+            pending.update(key=args.key, rows=read_pending(args.pending))
+        except (OSError, ValueError) as error:
+            print(f"FAIL pending: {error}")
+            return 1
 
     layers, masters = read_lefs(args.lef)
     units, die, rows, components, pins, blockages, nets, wire_layers = read_def(args.def_path)
@@ -569,6 +603,11 @@ def main():
            f"{TOP_LAYER}: {above or 'none'}, wires or pins above it: {wires_above + pins_above or 'none'}"
            + ("" if grid_layer == TOP_LAYER else
               f" (signals up to {signal_layer}, supply wires up to {grid_layer})"))
+
+    # STALE ROWS
+    for row in pending["rows"]:
+        if pending["key"] and row.startswith(f"{pending['key']}/") and row not in pending["used"]:
+            report(f"pending {row}", False, "the row lists a miss that is not seen; remove it", listable=False)
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed"

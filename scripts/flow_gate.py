@@ -14,10 +14,16 @@ CHECK_SETUP = re.compile(r"There (?:are|is) (\d+) (unconstrained endpoints?|uncl
 EMPTY_MATCH = re.compile(r"\[WARNING STA-\d+\] .*(?:not found|does nothing|is empty|matches nothing)")
 
 results = []
+used_rows = set()
 
 
-def report(name, passed, detail, listed=None):
+def report(name, passed, detail, listed=None, beyond=None):
     if not passed and listed:
+        used_rows.add(listed)
+        if beyond:
+            results.append(False)
+            print(f"FAIL {name}: {detail}, {beyond}")
+            return
         results.append(True)
         print(f"LISTED {name}: {detail} (signoff/pending: {listed})")
         return
@@ -26,7 +32,7 @@ def report(name, passed, detail, listed=None):
 
 
 def read_pending(path):
-    rows = []
+    rows = {}
     if not os.path.exists(path):
         return rows
     for number, line in enumerate(open(path), 1):
@@ -36,7 +42,7 @@ def read_pending(path):
         words = text.split(None, 1)
         if len(words) < 2:
             raise ValueError(f"{path}:{number}: a row needs a key and a reason")
-        rows.append(words[0])
+        rows[words[0]] = words[1]
     return rows
 
 
@@ -51,6 +57,24 @@ def listed(rows, check, kind=None):
     return None
 
 
+def listed_own(rows, prefix, item):
+    """The first pending row whose key, a pattern, matches PREFIX/ITEM."""
+    for key in rows:
+        if fnmatch.fnmatchcase(f"{prefix}/{item}", key):
+            return key
+    return None
+
+
+def beyond_figure(rows, row, value, unit, worse):
+    """Why VALUE is beyond the figure that the row ROW gives first in UNIT, or None."""
+    match = re.search(rf"(-?\d+(?:\.\d+)?) {unit}\b", rows[row])
+    if not match:
+        return f"and {row} gives no figure in {unit}"
+    if worse(value, float(match.group(1))):
+        return f"beyond the {match.group(1)} {unit} that {row} lists"
+    return None
+
+
 def read_metrics(path):
     with open(path) as metrics:
         return json.load(metrics)
@@ -61,6 +85,8 @@ def main():
     parser.add_argument("--logs", required=True, help="the flow's log folder")
     parser.add_argument("--facts", required=True, help="output of flow_gate.tcl on the routed database")
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--key", help="own pending key of a level, such as x16-flow-gate/top, whose rows "
+                                      "add /routing, /setup or /hold")
     args = parser.parse_args()
 
     try:
@@ -68,6 +94,22 @@ def main():
     except ValueError as error:
         print(f"FAIL pending: {error}")
         return 1
+
+    # A level of the 96-channel part is listed under its own key, since
+    # sign-off reads NAME:CHECK rows too, and would find the signed-off
+    # layout's slack met under a row that names the routed one.
+    def covered(check, kind=None):
+        if args.key:
+            return listed_own(rows, args.key, kind or check)
+        return listed(rows, check, kind)
+
+    # An own row holds the miss to the figure that it gives first, so that
+    # a landing that makes a listed miss worse fails until the row is
+    # brought up to date.
+    def beyond(row, value, unit, worse):
+        if not args.key or row is None:
+            return None
+        return beyond_figure(rows, row, value, unit, worse)
 
     # ROUTING REACHED
     route_log = os.path.join(args.logs, "5_2_route.log")
@@ -123,8 +165,9 @@ def main():
     else:
         count = int(metrics["detailedroute__route__drc_errors"])
         rules = re.findall(r"Violations left: (\d+ .*)", open(route_log, errors="replace").read())
+        row = covered("routing")
         report("router DRC", count == 0, f"{count} violations" + (f" ({'; '.join(rules)})" if rules else ""),
-               listed(rows, "routing"))
+               row, beyond(row, count, "violations", lambda now, then: now > then))
 
     # SLACK
     # The routed design is timed on its extracted wires at both corners.
@@ -134,11 +177,16 @@ def main():
         report("setup slack", False, f"no slack line in {args.facts}")
         report("hold slack", False, f"no slack line in {args.facts}")
     else:
-        setup, hold = (float(value) for value in facts["slack"][:2])
-        report("setup slack", setup >= 0, f"worst {setup:.1f} ps on the routed design, extracted",
-               listed(rows, "slack", "setup"))
-        report("hold slack", hold >= 0, f"worst {hold:.1f} ps on the routed design, extracted",
-               listed(rows, "slack", "hold"))
+        for kind, value in zip(("setup", "hold"), (float(value) for value in facts["slack"][:2])):
+            row = covered("slack", kind)
+            report(f"{kind} slack", value >= 0, f"worst {value:.1f} ps on the routed design, extracted",
+                   row, beyond(row, round(value, 1), "ps", lambda now, then: now < then))
+
+    # STALE ROWS
+    if args.key:
+        for key in rows:
+            if key.startswith(f"{args.key}/") and key not in used_rows:
+                report(f"pending {key}", False, "the row lists a miss that is not seen; remove it")
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

@@ -2,10 +2,12 @@
 # The extra bench held to its generator, the bench at 16 lanes, every
 # level through detailed routing (the top's route held to no router
 # violation and a wire on every net), sign-off's early check on each level's
-# placed layout, equivalence of each level, and the released part held to
-# Release 1.1.
+# placed layout, the flow gate and the floorplan and scan check at each
+# level, equivalence of each level, and the released part held to Release
+# 1.1.
 X16_CI_STEPS = compare-released x16-roi-bench-check x16-bench-signoff x16-engines-final x16-early-vedge x16-early-hedge \
-  x16-top-route x16-top-route-check x16-early-top x16-equivalence
+  x16-flow-gate-vedge x16-flow-gate-hedge x16-check-floorplan-vedge x16-check-floorplan-hedge \
+  x16-top-route x16-top-route-check x16-early-top x16-flow-gate-top x16-check-floorplan-top x16-equivalence
 
 X16_CI_DIR = $(BUILD)/x16/ci
 X16_BENCH_OUT ?= $(BUILD)/x16/signoff_bench
@@ -45,6 +47,33 @@ x16-early-vedge x16-early-hedge x16-early-top: x16-early-%:
 	EXPORT_DATABASE=$(X16_EARLY_RESULTS_$*)/3_place.odb EXPORT_DEF=$(X16_CI_DIR)/$*/3_place.def \
 	  $(PIN) $(EXPORT_COMMAND) > $(X16_CI_DIR)/$*/export.log 2>&1 || { tail -20 $(X16_CI_DIR)/$*/export.log; exit 1; }
 	cd $(PROJECT_ROOT) && signoff run $(X16_EARLY_CONFIG_$*) --early $(X16_CI_DIR)/$*/3_place.def --out $(X16_CI_DIR)/$*/early
+
+# FLOW GATE AND FLOORPLAN CHECK
+# The released part's flow gate on each level's routed database, and its
+# floorplan and scan check on the placed one. A miss passes only where
+# signoff/pending lists it under the level's own key (such as
+# x16-flow-gate/top/setup or x16-check-floorplan/top/utilization). A
+# listed slack or violation count still fails once it reads worse than the
+# first figure of its row, and a row under such a key that covers no miss
+# fails the step.
+X16_CI_LOGS_vedge = $(X16_vedge_LOGS)
+X16_CI_LOGS_hedge = $(X16_hedge_LOGS)
+X16_CI_LOGS_top = $(X16_TOP_LOGS)
+
+.PHONY: x16-flow-gate-vedge x16-flow-gate-hedge x16-flow-gate-top \
+  x16-check-floorplan-vedge x16-check-floorplan-hedge x16-check-floorplan-top
+
+x16-flow-gate-vedge x16-flow-gate-hedge x16-flow-gate-top: x16-flow-gate-%:
+	$(MAKE) --no-print-directory flow-gate RESULTS=$(X16_OWN_RESULTS_$*) FLOW_LOGS=$(X16_CI_LOGS_$*) \
+	  SDC=$(X16_OWN_SDC_$*) CLOCK_SLOW_LIBS='$(strip $(X16_OWN_SLOW_LIBS_$*))' \
+	  CLOCK_FAST_LIBS='$(strip $(X16_OWN_FAST_LIBS_$*))' LAYOUT_DIR=$(X16_CI_DIR)/$*/layout \
+	  FLOW_GATE_ARGS='--key x16-flow-gate/$*'
+
+x16-check-floorplan-vedge x16-check-floorplan-hedge x16-check-floorplan-top: x16-check-floorplan-%:
+	@test -e $(X16_OWN_RESULTS_$*)/3_place.odb || { echo "x16-check-floorplan-$*: no placed database in $(X16_OWN_RESULTS_$*)"; exit 1; }
+	$(MAKE) --no-print-directory RESULTS=$(X16_OWN_RESULTS_$*) LAYOUT_DIR=$(X16_CI_DIR)/$*/layout \
+	  $(X16_CI_DIR)/$*/layout/2_floorplan.def $(X16_CI_DIR)/$*/layout/3_place.def
+	$(call X16_FLOORPLAN_CHECK,$*,$(X16_CI_DIR)/$*/layout) --pending $(PENDING) --key x16-check-floorplan/$*
 
 x16-ci:
 	@passed=0; failed=""; for step in $(X16_CI_STEPS); do \

@@ -63,6 +63,14 @@ X16_OWN_CLOCK_ENV_top = CLOCK_BLOCKS='$(foreach engine,$(X16_OWN_ENGINES),dbf_$(
 
 X16_OWN_MAKE = $(MAKE) --no-print-directory CPUS=$(X16_OWN_CPUS) CHECK_SIM_THREADS=$(X16_OWN_THREADS)
 
+# FLOORPLAN CHECK
+# Level $(1), on the floorplan and placed DEFs in folder $(2). CI runs it
+# too (flow/x16/ci.mk).
+X16_FLOORPLAN_CHECK = python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(2)/3_place.def \
+  --floorplan-def $(2)/2_floorplan.def $(foreach lef,$(X16_OWN_LEFS_$(1)),--lef $(lef)) --config $(X16_OWN_CONFIG_$(1)) \
+  --chains $(firstword $(wildcard $(X16_OWN_RESULTS_$(1))/scan_chains_placed.csv) $(X16_OWN_RESULTS_$(1))/scan_chains.csv) \
+  $(if $(filter top,$(1)),$(X16_OWN_BLOCK_CHAINS))
+
 # CHECKS OF A LEVEL
 # Every layout check reads the level's final database. The floorplan check
 # reads the chain list of the placed design, and at the top the engines'
@@ -85,11 +93,7 @@ x16-own-slvt-share-$(1): x16-own-final-$(1)
 x16-own-check-floorplan-$(1): x16-own-final-$(1)
 	$$(X16_OWN_MAKE) RESULTS=$$(X16_OWN_RESULTS_$(1)) LAYOUT_DIR=$$(X16_OWN_DIR)/$(1)/layout \
 	  $$(X16_OWN_DIR)/$(1)/layout/2_floorplan.def $$(X16_OWN_DIR)/$(1)/layout/3_place.def
-	python3 $$(PROJECT_ROOT)/scripts/check_floorplan.py --def $$(X16_OWN_DIR)/$(1)/layout/3_place.def \
-	  --floorplan-def $$(X16_OWN_DIR)/$(1)/layout/2_floorplan.def $$(foreach lef,$$(X16_OWN_LEFS_$(1)),--lef $$(lef)) \
-	  --config $$(X16_OWN_CONFIG_$(1)) \
-	  --chains $$(firstword $$(wildcard $$(X16_OWN_RESULTS_$(1))/scan_chains_placed.csv) $$(X16_OWN_RESULTS_$(1))/scan_chains.csv) \
-	  $$(if $$(filter top,$(1)),$$(X16_OWN_BLOCK_CHAINS))
+	$$(call X16_FLOORPLAN_CHECK,$(1),$$(X16_OWN_DIR)/$(1)/layout)
 
 x16-own-grid-share-$(1): x16-own-final-$(1)
 	$$(X16_OWN_MAKE) grid-share RESULTS=$$(X16_OWN_RESULTS_$(1)) LAYOUT_DIR=$$(X16_OWN_DIR)/$(1)/layout
