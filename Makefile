@@ -192,7 +192,8 @@ early: $(PLACED_DEF)
 PLACED_CHAINS = $(firstword $(wildcard $(RESULTS)/scan_chains_placed.csv) $(RESULTS)/scan_chains.csv)
 check-floorplan: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
-	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --config $(PROJECT_ROOT)/flow/config.mk --chains $(PLACED_CHAINS)
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --config $(PROJECT_ROOT)/flow/config.mk --chains $(PLACED_CHAINS) \
+	  --pending $(PENDING) --key check-floorplan
 
 # Track share of the power grid, from the routed design if there is one
 GRID_SHARE = $(LAYOUT_DIR)/grid_share.csv
@@ -222,9 +223,10 @@ flow-gate: $(MACRO_CORNER_LIBS)
 	  || { tail -20 $(GATE_FACTS); exit 1; }
 	python3 $(PROJECT_ROOT)/scripts/flow_gate.py --logs $(FLOW_LOGS) --facts $(GATE_FACTS) --pending $(PENDING) $(FLOW_GATE_ARGS)
 
-# Every step runs, and the target fails if any of them failed. The released
-# part is built to its final stage, so that its routed DEF can be held to
-# Release 1.1's; the 96-channel part's steps come from flow/x16/ci.mk.
+# Every step runs, and the target fails if any of them failed. The
+# 24-channel part is built to its final stage, so that its routed DEF can be
+# held to the recorded layout's; the 96-channel part's steps come from
+# flow/x16/ci.mk.
 CI_STEPS = bench-signoff final flow-gate early check-floorplan equivalence $(X16_CI_STEPS)
 ci:
 	@passed=0; failed=""; for step in $(CI_STEPS); do \

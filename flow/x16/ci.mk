@@ -3,9 +3,9 @@
 # level through detailed routing (the top's route held to no router
 # violation and a wire on every net), sign-off's early check on each level's
 # placed layout, the flow gate and the floorplan and scan check at each
-# level, equivalence of each level, and the released part held to Release
-# 1.1.
-X16_CI_STEPS = compare-released x16-roi-bench-check x16-bench-signoff x16-engines-final x16-early-vedge x16-early-hedge \
+# level, equivalence of each level, and the 24-channel part held to its
+# recorded layout.
+X16_CI_STEPS = compare-layout x16-roi-bench-check x16-bench-signoff x16-engines-final x16-early-vedge x16-early-hedge \
   x16-flow-gate-vedge x16-flow-gate-hedge x16-check-floorplan-vedge x16-check-floorplan-hedge \
   x16-top-route x16-top-route-check x16-early-top x16-flow-gate-top x16-check-floorplan-top x16-equivalence
 

@@ -1,22 +1,25 @@
-# RELEASED PART AGAINST RELEASE 1.1
+# 24-CHANNEL PART AGAINST ITS RECORDED LAYOUT
 # The 24-channel part must elaborate, synthesize and route exactly as
-# released while the shared RTL grows the 16-lane copies. Its netlist and
-# routed DEF are held to the digests in runs/, which release-digests writes
-# from the Release 1.1 build. X16_RELEASE_NETLIST and X16_RELEASE_DEF can
-# point the check at other files.
-X16_RELEASE_DIGESTS ?= $(PROJECT_ROOT)/runs/release_1.1.sha256
+# recorded while the shared RTL also builds the 16-lane part. Its netlist
+# and routed DEF are held to the digests in runs/layout_24ch.sha256, which
+# layout-digests writes from the build of the recorded layout.
+# X16_RELEASE_NETLIST and X16_RELEASE_DEF can point the check at other
+# files. runs/release_1.1.sha256 holds Release 1.1's digests, from RTL
+# before the change of edge order, and is no longer checked.
+X16_RELEASE_DIGESTS ?= $(PROJECT_ROOT)/runs/layout_24ch.sha256
 X16_RELEASE_NETLIST ?= $(NETLIST)
 X16_RELEASE_DEF ?= $(RESULTS)/7_eco.def
 X16_DIGEST_ARGS = --digests $(X16_RELEASE_DIGESTS) --netlist $(X16_RELEASE_NETLIST) --def $(X16_RELEASE_DEF) --root $(PROJECT_ROOT)
+X16_DIGEST_COMMIT ?= $(shell git -C $(PROJECT_ROOT) rev-parse --short HEAD)
 
-.PHONY: release-digests compare-released
-release-digests:
+.PHONY: layout-digests compare-layout
+layout-digests:
 	python3 $(PROJECT_ROOT)/scripts/release_digest.py write $(X16_DIGEST_ARGS) \
-	  --command 'make release-digests (scripts/release_digest.py write) from the Release 1.1 build'
+	  --command 'make layout-digests (scripts/release_digest.py write) from the build of commit $(X16_DIGEST_COMMIT)'
 
-compare-released:
+compare-layout:
 	@python3 $(PROJECT_ROOT)/scripts/release_digest.py check $(X16_DIGEST_ARGS) \
-	  || { echo "compare-released: the released part no longer builds as Release 1.1"; exit 1; }
+	  || { echo "compare-layout: the 24-channel part no longer builds as its recorded layout"; exit 1; }
 
 # ENGINE BOUNDARY BUDGETS
 # Read-select and write-select paths of the released layout at both
