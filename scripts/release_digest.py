@@ -73,11 +73,11 @@ def check(args):
             continue
         found = digest(path)
         if found != expected:
-            print(f"release_digest: FAIL {TITLES[kind]} {path} differs from the release "
+            print(f"release_digest: FAIL {TITLES[kind]} {path} differs from the recorded digest "
                   f"(sha256 {found}, recorded {expected} for {source})")
             failed.append(kind)
         else:
-            print(f"release_digest: {TITLES[kind]} {path} matches the release (sha256 {found})")
+            print(f"release_digest: {TITLES[kind]} {path} matches the recorded digest (sha256 {found})")
 
     print(f"release_digest: {len(KINDS) - len(failed)} of {len(KINDS)} files match {args.digests}")
     return 1 if failed else 0
