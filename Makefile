@@ -223,11 +223,35 @@ flow-gate: $(MACRO_CORNER_LIBS)
 	  || { tail -20 $(GATE_FACTS); exit 1; }
 	python3 $(PROJECT_ROOT)/scripts/flow_gate.py --logs $(FLOW_LOGS) --facts $(GATE_FACTS) --pending $(PENDING) $(FLOW_GATE_ARGS)
 
+# SRAM check derates in every mode at both corners, on a small netlist
+# with the block's ports and one SRAM
+STA ?= sta
+SRAM_DERATE_SDC ?= $(SDC)
+SRAM_DERATE_FACTOR ?= 1.10
+SRAM_DERATE_DIR = $(BUILD)/sram_derate
+SRAM_DERATE_SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(MACRO_VIEWS)/fakeram_256x64_slow.lib
+SRAM_DERATE_FAST_LIBS = $(subst _SS_,_FF_,$(subst _slow,_fast,$(SRAM_DERATE_SLOW_LIBS)))
+.PHONY: check-sram-derate
+check-sram-derate: $(MACRO_CORNER_LIBS)
+	@mkdir -p $(SRAM_DERATE_DIR)
+	@failed=""; for mode in func shift flow; do \
+	  log=$(SRAM_DERATE_DIR)/$$mode.log; \
+	  SRAM_DERATE_MODE=$$mode SRAM_DERATE_SDC=$(SRAM_DERATE_SDC) SRAM_DERATE_FACTOR=$(SRAM_DERATE_FACTOR) \
+	    SRAM_DERATE_NETLIST=$(PROJECT_ROOT)/tests/cases/sram_derate.v \
+	    SRAM_DERATE_SLOW_LIBS='$(SRAM_DERATE_SLOW_LIBS)' SRAM_DERATE_FAST_LIBS='$(SRAM_DERATE_FAST_LIBS)' \
+	    $(STA) -no_init -no_splash -exit $(PROJECT_ROOT)/tests/sram_derate.tcl > $$log 2>&1 \
+	    && grep -q '^sram_derate: mode ' $$log || failed="$$failed $$mode"; \
+	  grep '^sram_derate: ' $$log | grep -v ' ok$$' || tail -5 $$log; \
+	done; \
+	echo "check-sram-derate: failed modes:$${failed:- none}"; \
+	test -z "$$failed"
+
 # Every step runs, and the target fails if any of them failed. The
 # 24-channel part is built to its final stage, so that its routed DEF can be
 # held to the recorded layout's; the 96-channel part's steps come from
 # flow/x16/ci.mk.
-CI_STEPS = bench-signoff final flow-gate early check-floorplan equivalence $(X16_CI_STEPS)
+CI_STEPS = bench-signoff final flow-gate early check-floorplan equivalence check-sram-derate $(X16_CI_STEPS)
 ci:
 	@passed=0; failed=""; for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
