@@ -717,7 +717,8 @@ any other run names it.
      - SIGNOFF PASS, 27 checks passed
      - SIGNOFF PASS, 27 checks passed
    * - setup / hold, worst
-     - +0.33 ps at SS / +4.6 ps at FF
+     - +0.33 ps at SS / +4.6 ps at FF (estimates: the SRAM has a typical
+       view only)
      - +29.8 / +3.6 ps
      - +30.0 / +3.6 ps
    * - project's own checks
@@ -998,13 +999,13 @@ worst slack over all endpoints, and no slack per interface.
    * - Check
      - Result
    * - setup, functional mode, SS
-     - +0.33 ps
+     - +0.33 ps (estimate: the SRAM has a typical view only)
    * - setup, functional mode, TT and FF
-     - +73.8 ps and +105.3 ps
+     - +73.8 ps and +105.3 ps (estimates, as above)
    * - setup, shift mode
-     - +1.53 ns
+     - +1.53 ns (estimate, as above)
    * - hold at SS, TT and FF
-     - +25.3 ps, +15.7 ps and +4.6 ps
+     - +25.3 ps, +15.7 ps and +4.6 ps (estimates, as above)
    * - port registers from the mean clock arrival
      - 17.2 ps (bound 35.6 ps)
    * - slack of each interface
@@ -1283,7 +1284,8 @@ sign-off items, except the setup margin and the throughput.
 * The top's starting utilization, 67.0% of the core less the engines against
   60 +- 5%. The outline is fixed and the engines take their footprint at
   60%, and the figure moves only with the top's cell area.
-* The top's setup margin at sign-off is +0.33 ps at SS. Any change to the
+* The top's setup margin at sign-off is +0.33 ps at SS (an estimate, since
+  the SRAM has a typical view only). Any change to the
   top's layout, an ECO included, must be timed again at SS before it is
   handed off.
 * Throughput. In H.264's edge order the vertical engine also filters the
