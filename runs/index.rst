@@ -310,6 +310,16 @@ follows the table.
      - n/a
      - n/a
      - n/a
+   * - r24 SRAM check derate, timed on the 24-channel part rebuilt at 3 threads
+     - 8ee897f (constraints of adba5e4 for the after figures)
+     - ECO stage; sign-off slack and electrical before and after the change (pass)
+     - 96,912 synthesized
+     - +13.85 (sign-off, after)
+     - 0
+     - +5.46 (sign-off, FF, after)
+     - 10,629 (global route)
+     - 0
+     - 42,514
 
 The 96-channel part's records are ``r15_x16_first_synthesis.rst``,
 ``x16_budgets.rst`` (engine boundary budgets from Release 1.1's selects),
