@@ -145,4 +145,105 @@ Not checked
 RTL
 ---
 
-The RTL change and its results follow.
+Commit 5243104 filters in H.264's order. Segment 3 of each horizontal edge
+(luma columns 12 to 15, chroma columns 6 and 7 of each plane) is filtered
+by lanes 0 to 3 of the vertical engine on the strip that waits in the
+vertical window, between macroblock ``n``'s last vertical edge and ``n+1``'s
+left edge. We call these the corner segments. The horizontal engine filters
+the rest of each edge with bS 0 on segment 3, after ``n+1``'s left edge,
+as before. The strength unit sends four luma and two chroma corner records
+per macroblock and layer on the vertical side, and the chroma slot sends
+both layers' vertical edges before their corner segments.
+
+A first version sent each chroma layer's corner segments right after its
+own vertical edges. The macroblock edge's segment then waited a round for
+its above strip, which the horizontal engine frees one round earlier, and
+the 16-lane workload took 35.95 cycles per pair (4 lanes: 65.95). Sending
+both layers' vertical edges first removed the wait.
+
+The bench with the model of b50c16a, all nine runs, in the simulator and
+again in Verilator as sign-off runs it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Runs passed
+     - ``pair_cycles``
+     - ``frame_pair_cycles``
+   * - 16
+     - 9 of 9
+     - 24.00 (was 12.00)
+     - 24.23 (was 13.40)
+   * - 4
+     - 8 of 9
+     - 60.00 (was 48.00)
+     - 60.96 (was 49.55)
+
+At 4 lanes the ``filter`` run checks 13 frames against the model without a
+difference and then ends ``traffic did not drain``: its last frame is 240 x
+7, 1,680 pairs, which need about 102,400 cycles at this rate, and the locked
+bench waits 100,000. The extra bench of the 96-channel part passes its four
+runs after its checks were taught the corner records (7237c6d).
+
+Both throughput goals are missed and listed as open items, with the failing
+4-lane ``filter`` run. The order is a property of the function, so the rate
+was not bought back by giving it up. In H.264's order each macroblock of a
+stream is a chain of eight dependent slots at 16 lanes, and at 4 lanes the
+corner segments take 4 of every 20 rounds of the vertical engine.
+
+Layouts
+-------
+
+Both parts were laid out again from the RTL of 5243104 and the constraints
+of ba06a72 (the SRAM check derate of record r24), at 8 threads. The engines
+of the 96-channel part do not change: their netlists and routed DEFs are
+those of r20, and the vertical engine ended SIGNOFF PASS again (28 passed,
+setup +29.8 ps, hold +3.6 ps, 31.99 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 24-channel part
+     - 96-channel top
+   * - cells at synthesis
+     - 103,101 (96,948 before)
+     - 95,741 beside the engines (88,592 before)
+   * - starting utilization (floorplan check)
+     - 66.0% (target 60 +- 5)
+     - 68.4% of the core less the engines (67.0% before)
+   * - setup / hold, routed, flow gate
+     - +22.4 / +4.2 ps
+     - -136.3 / -18.5 ps (-34.2 / -1.6 ps before)
+   * - ECO stage
+     - every check met its margin, nothing changed
+     - round 1: setup -187.6 ps (1,491 endpoints, TNS -51.9 ns), hold
+       +0.85 ps; stopped in round 2
+   * - router violations
+     - 0
+     - 0
+   * - longest scan chain
+     - 1,265
+     - 1,501 (at most 1,500)
+   * - equivalence of the routed netlist with the RTL
+     - EQUIVALENT
+     - EQUIVALENT
+
+The 24-channel part closes in the flow with margin. The 96-channel top does
+not. Its worst path runs from the window buffer's slot counter through the
+corner segments' 16-way operand select into the fetch registers, and at
+global-route estimates the read select to the horizontal engine (-193 ps),
+the reset fanout to the clock gates (-185 ps), the above registers (-162
+ps), the strength unit (-104 ps) and other paths (-107 ps) fail too. The
+above register now takes the vertical engine's corner results as well as
+the above-row store's data and feeds the horizontal engine, which pulls it
+between the engines, and the top's utilization rose to 68.4%. A fix needs
+the corner operand selects decoded a cycle earlier and the corner results
+kept beside the vertical engine, then a new top layout.
+
+The top's ECO stage repaired hold in its first round but left setup worse
+(-187.6 ps), so it was stopped in its second round after 65 minutes, to
+give the machine to the sign-off runs. The top was not signed off on this
+layout, and its own clock report, flat timing and summed drop were not
+run.
