@@ -325,10 +325,12 @@ test or run that covers the row and its outcome in the first full pass.
      - The per-lane-group copies that 16 lanes may need, done plainly in
        the shared RTL, move the released part's netlist.
      - serious
-     - Copies are sized by ``LANES / 4``, and the released part's
-       synthesized netlist and routed DEF are held to 1.1's.
-     - ``make compare-released`` (in CI): netlist and routed DEF equal to
-       1.1's digests, seen to fail on a changed byte. Placed timing of the
+     - Copies are sized by ``LANES / 4``, and the 24-channel part's
+       synthesized netlist and routed DEF are held to its recorded
+       layout's digests.
+     - ``make compare-layout`` (in CI): netlist and routed DEF equal to
+       ``runs/layout_24ch.sha256`` (1.1's digests until the change of edge
+       order), seen to fail on another file. Placed timing of the
        read and write selects at 16 lanes was ruled by wires (-308.8 and
        -346.4 ps placed, -78.0 and -28.1 ps after the tree,
        ``runs/x16_first_place.rst``), so no copy was added.
@@ -389,8 +391,8 @@ test named for each and its outcome so far (records r18 to r21).
        registers for each group of four lanes, sized ``LANES / 4``; each
        record copy drives its group's engine pins from a register.
      - Setup after global route -309.4 to -80.7 ps on the same floorplan
-       (r19, P5 to P7). ``compare-released``: the 24-channel netlist
-       matches 1.1. Bench checks on every group's record pass and were
+       (r19, P5 to P7). The 24-channel netlist matched 1.1's digests then
+       (now ``compare-layout``). Bench checks on every group's record pass and were
        seen to fail on a faulted copy. The record could not be registered
        a cycle earlier without look-ahead records in the strength unit;
        not done. No new RTL freeze: the gate was not met at global route,
