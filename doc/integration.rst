@@ -7,15 +7,18 @@ These notes give what the SoC must provide around it and what it gets. Port
 behaviour is in the Burbot-DBF interface note. The 96-channel part, the same
 RTL at 16 lanes, has notes of its own (96-channel part).
 
-Every measured figure of the 24-channel part below comes from run r13, the
-clean ``make signoff`` of commit 2929feb, unless a row names another run. It
-built the layout from the RTL and flow of commit 5f2a98f, and the sign-off
-command passed it. The abstract and Liberty models in ``views/`` are
-identical to the ones that it built. Of the project's own checks in the same
-run, only the clock report failed, on the ``core_clk`` skew (see Clocks).
-That layout, like those of the 96-channel part, predates the RTL of commit
-5243104, which filters in H.264's edge order and has not been laid out or
-signed off. The Capacity figures of both parts are of that RTL.
+The current design filters in H.264's edge order (RTL of commit 5243104),
+and its layout is that of record r23. It meets setup (+21.4 ps at SS) and
+hold (+6.8 ps at FF) at sign-off, both estimates since the SRAM has a
+typical view only, and its sign-off is open on throughput and on the
+bench's filter run (96-channel part, Open items). The figures of the
+24-channel part below come from that run where a row or table names r23.
+Tables that name run r13 give the layout of commit 5f2a98f (Release 1.1, in
+picture order), which the clean ``make signoff`` of commit 2929feb passed,
+and were not measured again on the new layout: pins and their layers, the
+models at the sampled ports, the static IR drop, power and the scan chain
+lengths. The abstract and Liberty
+models in ``views/`` are those of the r23 layout.
 
 Capacity
 --------
@@ -114,7 +117,7 @@ Each Liberty model is written in its own session from the constraints
 without driving cells, so that no arc takes in a library cell ahead of a
 port. The integration constraints keep the clocks, uncertainty, port delays,
 case analysis and exceptions, and leave out the drivers, loads and derates,
-which are the SoC's own (run r13 left out 616 ``set_load`` and 4
+which are the SoC's own (run r23 left out 616 ``set_load`` and 6
 ``set_timing_derate`` lines).
 
 ``make handoff-check`` times the layout itself at 17 ports (9 inputs and 8
@@ -123,7 +126,7 @@ compares every setup, hold and clock-to-output arc with the Liberty model.
 The tolerance is 2 ps, which covers reading the model's load tables between
 their points.
 
-.. list-table:: Liberty models against the layout, run r13 (layout of 5f2a98f)
+.. list-table:: Liberty models against the layout, run r23
    :header-rows: 1
 
    * - Corner
@@ -133,13 +136,13 @@ their points.
      - Result
    * - SS
      - 68
-     - 0.76 ps
+     - 0.62 ps
      - ``prm_in_ready``, late clock to output, rise
      - pass
    * - FF
      - 68
-     - 0.39 ps
-     - ``flt_out_valid``, late clock to output, fall
+     - 0.45 ps
+     - ``prm_in_ready``, late clock to output, rise
      - pass
 
 Pins and routing over the block
@@ -222,7 +225,7 @@ The block's ``axi_clk`` tree is built to the insertion delay of the
 balance its own clock tree to the insertion delay below, which the Liberty
 models also carry in their arcs from the clock pins.
 
-.. list-table:: Clock insertion delay, run r13 (layout of 5f2a98f)
+.. list-table:: Clock insertion delay, run r23 (make clock-report on the extracted layout)
    :header-rows: 1
 
    * - Corner
@@ -235,36 +238,36 @@ models also carry in their arcs from the clock pins.
      - Port registers from the mean (ps)
    * - SS
      - ``core_clk``
-     - 38,875
-     - 293.3
-     - 317.0
-     - 348.3
-     - 55.0
-     - 19.7 (bound 35.6)
+     - 39,172
+     - 307.0
+     - 321.5
+     - 359.6
+     - 52.6
+     - 11.5 (bound 35.6)
    * - SS
      - ``axi_clk``
      - 150
-     - 324.0
-     - 324.8
-     - 325.4
-     - 1.4
-     - 0.8 (bound 71.2)
+     - 330.6
+     - 333.7
+     - 334.4
+     - 3.8
+     - 3.1 (bound 71.2)
    * - FF
      - ``core_clk``
-     - 38,875
-     - 197.2
-     - 212.4
-     - 239.9
-     - 42.7
-     - 11.4 (bound 35.6)
+     - 39,172
+     - 200.9
+     - 213.6
+     - 233.6
+     - 32.8
+     - 12.7 (bound 35.6)
    * - FF
      - ``axi_clk``
      - 150
-     - 192.1
-     - 192.9
-     - 193.5
-     - 1.4
-     - 0.8 (bound 71.2)
+     - 197.1
+     - 199.6
+     - 200.6
+     - 3.5
+     - 2.5 (bound 71.2)
 
 The last column is the largest distance of a port register's clock arrival
 from the mean, against sign-off's bound of 5% of the period. The 1,196
@@ -277,10 +280,9 @@ Each SRAM's clock passes a clock gate in its wrapper that opens only in
 cycles with a request, so the SRAM sees a rising edge only when it reads or
 writes. The gate is clocked by a buffer hung on the ungated ``core_clk``
 tree, and the SRAM's clock pin still leads the wrapper's input registers.
-The clock tree step of run r13 placed the leads between 34.3 and 50.6 ps at
-FF (on estimated wires). On the routed layout the SRAM clock pins arrive on
-average 62.2 ps (SS) and 47.7 ps (FF) ahead of the mean register arrival in
-the table.
+On the routed layout of run r23 the SRAM clock pins arrive on average
+66.2 ps (SS) and 47.8 ps (FF) ahead of the mean register arrival in the
+table.
 
 Port budgets
 ------------
@@ -1281,13 +1283,16 @@ sign-off items, except the setup margin and the throughput.
 * The top's clock skew by the project's clock report, 56.1 ps at SS and 46.5
   ps at FF against its own 30 ps, after three attempts (run r21). Sign-off's
   window at the port registers is met.
-* The top's starting utilization, 67.0% of the core less the engines against
-  60 +- 5%. The outline is fixed and the engines take their footprint at
-  60%, and the figure moves only with the top's cell area.
-* The top's setup margin at sign-off is +0.33 ps at SS (an estimate, since
-  the SRAM has a typical view only). Any change to the
-  top's layout, an ECO included, must be timed again at SS before it is
-  handed off.
+* The top's timing on the RTL of 5243104. Laid out again (run r23), the top
+  routes clean but reads setup -136.3 ps and hold -18.5 ps before the ECO
+  stage, whose first round repaired hold and left setup at -187.6 ps. It
+  was not signed off, and the figures of this part above are those of run
+  r21's layout, on the RTL in picture order.
+* The top's starting utilization, 68.4% of the core less the engines
+  against 60 +- 5% (run r23; 67.0% in r21), and its longest scan chain,
+  1,501 flops against 1,500. The outline is fixed and the engines take
+  their footprint at 60%, and the utilization moves only with the top's
+  cell area.
 * Throughput. In H.264's edge order the vertical engine also filters the
   12 corner segments of each pair, so a pair takes 24 cycles at 16 lanes
   against the specification's 12, and the part serves 60 channels of 4K30,
