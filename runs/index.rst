@@ -310,6 +310,26 @@ follows the table.
      - n/a
      - n/a
      - n/a
+   * - r23 the 24-channel part in H.264's edge order
+     - RTL 5243104, constraints ba06a72
+     - flow, ECO stage unchanged; sign-off with ``--record``: gatesim failed on the filter run (then listed), bench, coverage and mutants open
+     - 103,101 synthesized
+     - +21.4 (sign-off, SS)
+     - 0
+     - +6.8 (sign-off, FF)
+     - n/a
+     - 0
+     - 43,384 (synthesis)
+   * - r23 the 96-channel top in H.264's edge order
+     - RTL 5243104, constraints ba06a72
+     - flow to routing; ECO stage stopped in round 2; not signed off
+     - 95,741 synthesized
+     - -136.3 (routed, flow gate)
+     - -60.8 (routed, flow)
+     - -18.5 (routed, flow gate)
+     - n/a
+     - 0
+     - 42,749 (synthesis)
    * - r24 SRAM check derate, timed on the 24-channel part rebuilt at 3 threads
      - 8ee897f (constraints of adba5e4 for the after figures)
      - ECO stage; sign-off slack and electrical before and after the change (pass)

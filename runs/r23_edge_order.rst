@@ -247,3 +247,37 @@ The top's ECO stage repaired hold in its first round but left setup worse
 give the machine to the sign-off runs. The top was not signed off on this
 layout, and its own clock report, flat timing and summed drop were not
 run.
+
+Sign-off
+--------
+
+* ``dbf_vedge``: SIGNOFF PASS, 28 passed (setup +29.8 ps, hold +3.6 ps,
+  31.99 mW).
+* ``dbf_hedge``: SIGNOFF PASS with ``--record``, 27 passed (setup +30.0
+  ps, hold +3.6 ps, 31.91 mW).
+* 24-channel part, ``--record``: lock, rebuilt, size, design, placement,
+  structure, grid, crossings, equiv, lvs, rtl, macros, electrical,
+  parasitics, slack, corners, drc, power, ir and routing passed. Bench,
+  coverage and mutants read open on their rows. Gatesim failed on the
+  filter run of both netlists, for the same drain limit, and was listed
+  after the run. Setup +21.4 ps at SS and hold +6.8 ps at FF in func mode
+  (SS 19.9, TT 14.3 ps hold), static drop 1.36% on VDD and 1.41% on VSS,
+  all estimates. A first run of this sign-off was killed by the machine's
+  memory limit while another sign-off, the top's ECO stage and an
+  extraction ran beside it.
+* The 96-channel top was not signed off on this layout.
+
+::
+
+    FAIL  gatesim      16 of 18 items passed, 2447 s
+            fail synth/test=filter,seed=4: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: BENCH ERROR at 92489156 ns (core cycle 129900): traffic did not drain
+    OPEN  bench        12 of 13 items passed, 760 s
+    PASS  slack        36 of 36 items passed, 3032 s
+    PASS  ir           2 of 2 items passed, 3720 s
+
+CI's steps were run one by one on these layouts, each passing with its
+rows in ``signoff/pending``: the 24-channel flow gate, early check,
+floorplan check, equivalence and SRAM check derate, ``compare-layout``, the
+extra bench check, the bench at 16 lanes (bench 13 of 13, coverage 4 of 4,
+mutants 2 of 2), each level's early check, flow gate, floorplan check and
+equivalence, and the top's route check. No whole ``.ci/run`` was made.
