@@ -312,7 +312,7 @@ follows the table.
      - n/a
    * - r23 the 24-channel part in H.264's edge order
      - RTL 5243104, constraints ba06a72
-     - flow, ECO stage unchanged; sign-off with ``--record``: gatesim failed on the filter run (then listed), bench, coverage and mutants open
+     - flow, ECO stage unchanged; sign-off with ``--record``: SIGNOFF FAIL, 24 passed, on gatesim's filter run (then listed), bench, coverage, mutants and goals open
      - 103,101 synthesized
      - +21.4 (sign-off, SS)
      - 0

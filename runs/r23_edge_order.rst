@@ -260,9 +260,12 @@ Sign-off
   parasitics, slack, corners, drc, power, ir and routing passed. Bench,
   coverage and mutants read open on their rows. Gatesim failed on the
   filter run of both netlists, for the same drain limit, and was listed
-  after the run. Setup +21.4 ps at SS and hold +6.8 ps at FF in func mode
-  (SS 19.9, TT 14.3 ps hold), static drop 1.36% on VDD and 1.41% on VSS,
-  all estimates. A first run of this sign-off was killed by the machine's
+  after the run. Exceptions, constrained, clocks and sdc passed, and goals
+  read open on the throughput row. The run ended SIGNOFF FAIL, 24 passed,
+  on gatesim alone, and was not run again with its rows. Setup +21.4 ps at
+  SS and hold +6.8 ps at FF in func mode (SS 19.9, TT 14.3 ps hold), static
+  drop 1.36% on VDD and 1.41% on VSS, power 123.55 mW, all estimates.
+  ``runs/signoff.csv`` holds its figures. A first run of this sign-off was killed by the machine's
   memory limit while another sign-off, the top's ECO stage and an
   extraction ran beside it.
 * The 96-channel top was not signed off on this layout.
