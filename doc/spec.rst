@@ -366,8 +366,10 @@ vertical edge and before ``n+1``'s left edge, one segment per issue on lanes
 edge as ``p3`` to ``p0`` and those below as ``q0`` to ``q3``. The segments go
 top to bottom, so each reads the rows left by the one above it, and the
 segment of the macroblock edge reads its ``p`` rows from the above register
-and writes them back there. The horizontal engine filters the rest of each
-horizontal edge, with bS 0 on segment 3.
+and writes them back there. At 16 lanes the corner columns of the above
+register are held in a register of their own, so that the rest of the above
+register has no path to or from the vertical engine. The horizontal engine
+filters the rest of each horizontal edge, with bS 0 on segment 3.
 
 Columns 13 to 15 of ``n`` are final only after ``n+1``'s left edge, so the
 horizontal engine works on ``n`` while the vertical engine works on ``n+1``.

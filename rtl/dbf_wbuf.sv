@@ -976,6 +976,14 @@ module dbf_wbuf
     rd_stream_pipe[2] <= rd_stream_pipe[1];
   end
 
+  // CORNER COLUMNS
+  // At 16 lanes the corner columns of each above strip (luma columns 12 to
+  // 15, chroma columns 6 and 7 of each plane) are held apart from the rest.
+  // They are the only columns that the corner segments read and write, so
+  // the rest of the above register has no path to or from the vertical
+  // engine.
+  logic [127:0] corner_above [4];       // corner columns by stream, as the segment reads them
+
   for (genvar stream = 0; stream < 4; stream++) begin : g_above_state
     logic returned;
     logic corner_load;
@@ -986,6 +994,46 @@ module dbf_wbuf
     // rows of its four columns, back into the above register, where the
     // horizontal engine reads them as they are.
     assign corner_load = v2_valid & v2_corner & (v2_stream == 2'(stream)) & (v2_k == 2'd0);
+
+    if (LANE_GROUPS == 1) begin : g_corner_in_strip
+      assign corner_above[stream] = '0;
+    end else begin : g_corner_columns
+      logic         columns_gclk;
+      logic [127:0] columns_data;
+      logic [127:0] columns;
+
+      dbf_clock_gate u_columns_gate (
+        .clk     (clk),
+        .en      (returned | corner_load | rst),
+        .test_en (test_mode),
+        .gclk    (columns_gclk)
+      );
+
+      // Rows 0 and 1 of a chroma strip are constant zero, as in the rest.
+      for (genvar c = 0; c < 4; c++) begin : g_column
+        for (genvar row = 0; row < 4; row++) begin : g_row
+          if (stream < 2) begin : g_luma_held
+            assign columns_data[32*c + 8*row +: 8] = returned ? arow_rd_data[8*(16*row + 12 + c) +: 8]
+                                                              : vres_p[32*c + 8*row +: 8];
+          end else if (row >= 2) begin : g_chroma_held
+            assign columns_data[32*c + 8*row +: 8] = returned ? arow_rd_data[256 + 8*(16*(row - 2) + 8*(c/2) + 6 + c%2) +: 8]
+                                                              : vres_p[32*c + 8*row +: 8];
+          end else begin : g_chroma_zero
+            assign columns_data[32*c + 8*row +: 8] = 8'd0;
+          end
+
+          if ((stream < 2) || (row >= 2)) begin : g_flop
+            always_ff @(posedge columns_gclk) begin
+              columns[32*c + 8*row +: 8] <= columns_data[32*c + 8*row +: 8];
+            end
+          end else begin : g_constant
+            assign columns[32*c + 8*row +: 8] = 8'd0;
+          end
+        end
+      end
+
+      assign corner_above[stream] = columns;
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -1025,7 +1073,7 @@ module dbf_wbuf
 
     dbf_clock_gate u_above_gate (
       .clk     (clk),
-      .en      (returned | corner_load | rst),
+      .en      (returned | ((LANE_GROUPS == 1) & corner_load) | rst),
       .test_en (test_mode),
       .gclk    (above_gclk)
     );
@@ -1051,7 +1099,20 @@ module dbf_wbuf
         strip <= data;
       end
 
-      assign above_luma[stream] = strip;
+      logic [511:0] view;
+
+      always_comb begin
+        view = strip;
+        if (LANE_GROUPS > 1) begin
+          for (int row = 0; row < 4; row++) begin
+            for (int c = 0; c < 4; c++) begin
+              view[8*(16*row + 12 + c) +: 8] = corner_above[stream][32*c + 8*row +: 8];
+            end
+          end
+        end
+      end
+
+      assign above_luma[stream] = view;
     end else begin : g_chroma
       // Only rows 2 and 3 of a chroma above strip are stored; rows 0 and 1 are zero.
       logic [255:0] half;
@@ -1074,7 +1135,20 @@ module dbf_wbuf
         half <= data;
       end
 
-      assign above_chroma[stream-2] = half;
+      logic [255:0] view;
+
+      always_comb begin
+        view = half;
+        if (LANE_GROUPS > 1) begin
+          for (int row = 2; row < 4; row++) begin
+            for (int c = 0; c < 4; c++) begin
+              view[8*(16*(row - 2) + 8*(c/2) + 6 + c%2) +: 8] = corner_above[stream][32*c + 8*row +: 8];
+            end
+          end
+        end
+      end
+
+      assign above_chroma[stream-2] = view;
     end
   end
 
@@ -1439,8 +1513,10 @@ module dbf_wbuf
           localparam int ABOVE_COLUMN = CHROMA ? 8*PLANE + 6 + c % 2 : 12 + c;
 
           assign corner_q_view[stream][k][32*c + 8*row +: 8] = p_strip[stream][32*Q_LANE + 8*BYTE +: 8];
-          if (k == 0) begin : g_above
+          if ((k == 0) && (LANE_GROUPS == 1)) begin : g_above
             assign corner_p_view[stream][k][32*c + 8*row +: 8] = above_strip[stream][8*(16*row + ABOVE_COLUMN) +: 8];
+          end else if (k == 0) begin : g_above_copy
+            assign corner_p_view[stream][k][32*c + 8*row +: 8] = corner_above[stream][32*c + 8*row +: 8];
           end else begin : g_strip
             assign corner_p_view[stream][k][32*c + 8*row +: 8] = p_strip[stream][32*P_LANE + 8*BYTE +: 8];
           end
