@@ -188,7 +188,8 @@ x16-$(1)-handoff:
 	done
 	$$(MAKE) --no-print-directory x16-$(1)-insertion
 
-# Abstract, models and insertion delays into views/x16, to be committed
+# Abstract, models, insertion delays and chain lengths into views/x16, to be
+# committed
 x16-$(1)-views:
 	@for view in dbf_$(1).lef dbf_$(1)_ss.lib dbf_$(1)_tt.lib dbf_$(1)_ff.lib; do \
 	  test -e $$(X16_$(1)_HANDOFF)/$$$$view || { echo "x16-$(1)-views: no $$(X16_$(1)_HANDOFF)/$$$$view"; exit 1; }; \
@@ -197,6 +198,9 @@ x16-$(1)-views:
 	mkdir -p $$(X16_VIEWS_DIR)/$(1)
 	cd $$(X16_$(1)_HANDOFF) && cp dbf_$(1).lef dbf_$(1)_ss.lib dbf_$(1)_tt.lib dbf_$(1)_ff.lib $$(X16_VIEWS_DIR)/
 	cp $$(X16_$(1)_DIR)/insertion.txt $$(X16_VIEWS_DIR)/$(1)/insertion.txt
+	@test -e $$(X16_$(1)_RESULTS)/scan_chains.csv || { echo "x16-$(1)-views: no $$(X16_$(1)_RESULTS)/scan_chains.csv"; exit 1; }
+	awk -F, 'NR > 1 { length_of[$$$$1]++ } END { print "chain,flops"; for (chain = 0; chain in length_of; chain++) print chain "," length_of[chain] }' \
+	  $$(X16_$(1)_RESULTS)/scan_chains.csv > $$(X16_VIEWS_DIR)/$(1)/scan_chains.csv
 
 # INSERTION DELAY
 # From the clk pin to the mean register clock pin at each corner, on the

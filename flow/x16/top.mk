@@ -32,6 +32,8 @@ X16_TOP_INSERTION_FILES = $(if $(filter final,$(X16_TOP_VIEWS)), \
   $(foreach engine,$(X16_TOP_ENGINES),$(PROJECT_ROOT)/views/x16/$(engine)/insertion.txt), \
   $(foreach engine,$(X16_TOP_ENGINES),$(BUILD)/x16/$(engine)/insertion.txt))
 X16_TOP_INSERTION = $(wildcard $(X16_TOP_INSERTION_FILES))
+X16_TOP_CHAIN_FILES = $(if $(filter final,$(X16_TOP_VIEWS)), \
+  $(foreach engine,$(X16_TOP_ENGINES),$(PROJECT_ROOT)/views/x16/$(engine)/scan_chains.csv))
 
 # Budget models for early views: the read budget (400 ps) and the result
 # budget (380 ps) of the engine's constraints, taken at the pins with the
@@ -93,7 +95,7 @@ X16_TOP_ORFS = $(X16_TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
   DONT_USE_CELLS='$(FLOW_DONT_USE)' X16_TOP_NETLIST=$(X16_TOP_NETLIST) \
   X16_TOP_ENGINE_LEFS='$(strip $(X16_TOP_ENGINE_LEFS))' X16_TOP_ENGINE_SLOW_LIBS='$(strip $(X16_TOP_ENGINE_SLOW_LIBS))' \
   X16_TOP_ENGINE_FAST_LIBS='$(strip $(X16_TOP_ENGINE_FAST_LIBS))' X16_TOP_ENGINE_GDS='$(strip $(X16_TOP_ENGINE_GDS))' \
-  X16_ENGINE_INSERTION_FILES='$(strip $(X16_TOP_INSERTION_FILES))' \
+  X16_ENGINE_INSERTION_FILES='$(strip $(X16_TOP_INSERTION_FILES))' X16_ENGINE_CHAIN_FILES='$(strip $(X16_TOP_CHAIN_FILES))' \
   -o $(X16_TOP_RESULTS)/1_2_yosys.v -o $(X16_TOP_RESULTS)/1_2_yosys.sdc $(FLOW_ARGS)
 
 $(X16_TOP_RESULTS)/1_2_yosys.v: $(X16_TOP_NETLIST)
@@ -107,15 +109,15 @@ $(X16_TOP_RESULTS)/1_2_yosys.sdc: $(SDC)
 # STAGE HASHES
 # As for the 24-channel part: each stage's inputs are hashed beside its
 # database, and a stage whose hash differs is deleted and redone with every
-# later stage. The engine views count at the floorplan, their insertion
-# delays at the clock tree.
+# later stage. The engine views count at the floorplan, their chain
+# lengths at the scan stitch and their insertion delays at the clock tree.
 X16_TOP_STAGE_INPUTS = \
   1_synth:$(X16_TOP_RESULTS)/1_2_yosys.v 1_synth:$(X16_TOP_RESULTS)/1_2_yosys.sdc 1_synth:$(STACK_STAMP) \
   $(foreach file,$(X16_TOP_FLOW)/top/config.mk $(FLOW_FILE)/dont_use.tcl $(FLOW_FILE)/scan_swap.tcl $(X16_TOP_FLOW)/top_post_floorplan.tcl $(X16_TOP_INSERTION) \
     $(FLOW_FILE)/pins.tcl $(X16_TOP_ENGINE_LEFS) $(X16_TOP_ENGINE_SLOW_LIBS) $(X16_TOP_ENGINE_FAST_LIBS),2_1_floorplan:$(file)) \
   2_2_floorplan_macro:$(FLOW_FILE)/floorplan.tcl 2_2_floorplan_macro:$(X16_TOP_FLOW)/top_floorplan.tcl \
   2_4_floorplan_pdn:$(X16_TOP_FLOW)/top_pdn.tcl 2_4_floorplan_pdn:$(X16_TOP_FLOW)/top_post_pdn.tcl \
-  3_1_place_gp_skip_io:$(X16_TOP_FLOW)/top_scan_stitch.tcl \
+  3_1_place_gp_skip_io:$(X16_TOP_FLOW)/top_scan_stitch.tcl $(foreach file,$(X16_TOP_CHAIN_FILES),3_1_place_gp_skip_io:$(file)) \
   $(foreach file,$(FLOW_FILE)/cts.tcl $(X16_TOP_FLOW)/top_test_mode_tree.tcl \
     $(X16_TOP_FLOW)/top_cts.tcl $(X16_TOP_FLOW)/top_post_cts.tcl $(X16_TOP_FLOW)/top_engine_clock.tcl \
     $(X16_TOP_FLOW)/top_scan_reorder.tcl $(PROJECT_ROOT)/tools/tools.mk $(X16_TOP_INSERTION),4_1_cts:$(file))
@@ -123,7 +125,7 @@ X16_TOP_STAGE_INPUTS = \
 .PHONY: x16-top-inputs x16-top-floorplan x16-top-place x16-top-cts x16-top-grt x16-top-route x16-top-final
 x16-top-inputs: $(STACK_STAMP) $(MACRO_CORNER_LIBS) $(X16_TOP_ENGINE_SLOW_LIBS) $(X16_TOP_ENGINE_FAST_LIBS) \
   $(X16_TOP_RESULTS)/1_2_yosys.v $(X16_TOP_RESULTS)/1_2_yosys.sdc
-	@for file in $(X16_TOP_ENGINE_LEFS); do test -e $$file || { echo "x16-top: no engine view $$file"; exit 1; }; done
+	@for file in $(X16_TOP_ENGINE_LEFS) $(X16_TOP_CHAIN_FILES); do test -e $$file || { echo "x16-top: no engine view $$file"; exit 1; }; done
 	@echo "x16-top: $(X16_TOP_VIEWS) engine views: $(strip $(X16_TOP_ENGINE_LEFS))"
 	@for stage in $$(echo '$(X16_TOP_STAGE_INPUTS)' | tr ' ' '\n' | grep . | cut -d: -f1 | uniq); do \
 	  files=$$(echo '$(X16_TOP_STAGE_INPUTS)' | tr ' ' '\n' | grep "^$$stage:" | cut -d: -f2-); \

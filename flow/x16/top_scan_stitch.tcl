@@ -67,8 +67,21 @@ proc center { box } {
 # The RTL passes top scan inputs straight to the engines' scan inputs. Each
 # such top chain starts with the engine's chain and goes on from the
 # engine's scan output through top flops to the top scan output of the same
-# index. The engine's flop count comes from its own chain list where the
-# engine has been built, else from X16_ENGINE_CHAIN_FLOPS.
+# index. The engine's flop count comes from the chain lengths committed
+# with its views, else from X16_ENGINE_CHAIN_FLOPS.
+set engine_lengths [dict create]
+foreach path $::env(X16_ENGINE_CHAIN_FILES) {
+  if { ![file exists $path] } {
+    continue
+  }
+  set master_name dbf_[file tail [file dirname $path]]
+  set channel [open $path]
+  foreach line [lrange [split [string trim [read $channel]] "\n"] 1 end] {
+    lassign [split $line ,] engine_index length
+    dict set engine_lengths $master_name $engine_index $length
+  }
+  close $channel
+}
 set engine_chains [dict create]
 for { set index 0 } { $index < $chain_count } { incr index } {
   set port [$block findBTerm "scan_in\[$index\]"]
@@ -89,17 +102,8 @@ for { set index 0 } { $index < $chain_count } { incr index } {
     }
     set master_name [[$inst getMaster] getName]
     set flops $::env(X16_ENGINE_CHAIN_FLOPS)
-    set x16_build [file normalize [file join $::env(RESULTS_DIR) .. .. .. .. .. ..]]
-    set engine_list [file join $x16_build [string map {dbf_ {}} $master_name] flow results asap7 $master_name base scan_chains.csv]
-    if { [file exists $engine_list] } {
-      set channel [open $engine_list]
-      set flops 0
-      foreach line [lrange [split [read $channel] "\n"] 1 end] {
-        if { [lindex [split $line ,] 0] eq $engine_index } {
-          incr flops
-        }
-      }
-      close $channel
+    if { [dict exists $engine_lengths $master_name] } {
+      set flops [dict get $engine_lengths $master_name $engine_index]
     }
     dict set engine_chains $index [dict create inst $inst head $head engine_index $engine_index flops $flops \
       location [center [$inst getBBox]]]

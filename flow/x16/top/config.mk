@@ -53,8 +53,11 @@ export POST_PDN_TCL = $(X16_TOP_SCRIPTS)/top_post_pdn.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(X16_TOP_SCRIPTS)/top_scan_stitch.tcl
 
-# Flops on each engine chain, for balancing the top chains that start with one.
+# Flops on each engine chain, for balancing the top chains that start with
+# one: the lengths committed with the final views, else the figure below.
 export X16_ENGINE_CHAIN_FLOPS ?= 624
+X16_ENGINE_CHAIN_FILES ?= $(PROJECT_ROOT)/views/x16/vedge/scan_chains.csv $(PROJECT_ROOT)/views/x16/hedge/scan_chains.csv
+export X16_ENGINE_CHAIN_FILES
 
 # CLOCK TREE
 # As the 24-channel part. The engines' clock pins are taken off the clock
