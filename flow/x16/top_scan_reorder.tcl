@@ -354,6 +354,24 @@ dict for {group indices} $groups {
     dict lappend leaves $leaf [list [list [expr { $x / $count }] [expr { $y / $count }]] $unit $count]
   }
 
+  # Leaves are cut west to east into pieces of at most 12 flops, so that
+  # the stripes balance to within a piece. With whole leaves the last
+  # stripe took the rounding of all the others and passed the limit.
+  set pieces [dict create]
+  dict for {leaf items} $leaves {
+    set piece 0
+    set size 0
+    foreach item [lsort -real -index {0 0} $items] {
+      if { $size > 0 && $size + [lindex $item 2] > 12 } {
+        incr piece
+        set size 0
+      }
+      dict lappend pieces "$leaf/$piece" $item
+      incr size [lindex $item 2]
+    }
+  }
+  set leaves $pieces
+
   # Whole leaves go to chains in stripes from west to east
   set leaf_list {}
   set total 0
