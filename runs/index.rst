@@ -340,6 +340,16 @@ follows the table.
      - 10,629 (global route)
      - 0
      - 42,514
+   * - r25 the 96-channel top with the above register's corner columns apart
+     - RTL ccf0724, flow 46e7863
+     - flow to routing; ECO stage not run; not signed off
+     - 96,022 synthesized
+     - -137.9 (routed, flow gate)
+     - -112.5 (global route)
+     - -21.9 (routed, flow gate)
+     - n/a
+     - 0
+     - 42,738 (synthesis)
 
 The 96-channel part's records are ``r15_x16_first_synthesis.rst``,
 ``x16_budgets.rst`` (engine boundary budgets from Release 1.1's selects),
@@ -354,4 +364,5 @@ route), ``r20_x16_engines.rst`` (both engines again) and
 ``r21_x16_top_routed.rst`` (the top routed, through the ECO stage and
 sign-off) and ``r22_x16_engine_budgets.rst`` (every level rebuilt and
 signed off again, engine pins over budget, and the trial of later budgets
-and a top held to them).
+and a top held to them), and ``r25_x16_top_corner_columns.rst`` (CI's own top layout, the
+scan reorder, and the top on the corner columns held apart).

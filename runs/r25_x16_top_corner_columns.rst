@@ -1,0 +1,149 @@
+r25 96-channel top: corner columns, CI's own top layout, scan reorder
+====================================================================
+
+The 96-channel top of record r23 missed timing, and CI's run of 84e3753
+failed on the top: its route ended with 54 router violations, and the flow
+gate and the floorplan check read other figures than the committed rows.
+This record covers why CI laid out another top, two fixes to the top's
+scan flow, the RTL change to the above register, and the new routed top.
+
+CI's top was another layout
+---------------------------
+
+CI's route reported 137,904 signal nets and 111,379 fill cells; the local
+layout of r23 had 139,591 and 109,585. We cloned 84e3753 to CI's path and
+built the top alone on cores 4-11 at 8 threads. Synthesis gave the local
+netlist byte for byte (also with an empty HOME), every stage up to global
+route had the local database digest (``5_1_grt`` ed0a0e92...), and the
+router's first five iterations counted the same violations (61,079,
+14,078, 2,129, 964, 436). The clone was stopped there.
+
+The difference is an input that no stage hashed. The top's scan stitch
+balanced its chains on each engine's chain list where the engine had been
+built in the same folder, and on 624 flops a chain otherwise. The local
+top of r23 was stitched while the engines were being rebuilt, before their
+lists existed, so its ``scan_chains_engines.csv`` lists 624 for all eight
+engine chains; the engines' lists hold 619 to 636. CI builds the engines
+first, so its stitch, and everything after it, differed.
+
+Commit 15bba34 commits each engine's chain lengths beside its views
+(``views/x16/<engine>/scan_chains.csv``, written by ``x16-<engine>-views``),
+has the stitch read them, and counts them among the stitch's stage inputs.
+The top stops if final views lack them.
+
+Scan reorder
+------------
+
+With the engines' real chain lengths, the reorder after the clock tree
+stopped on the layout of ccf0724: ``chain 31 has 1501 top flops``. It gave
+whole clock leaves to chains in stripes, and the last stripe took the
+rounding of all the others. Commit 46e7863 cuts each leaf west to east into
+pieces of at most 12 flops before the stripes are cut. The same layout then
+reordered to chains of 150 to 1,494 top flops, with 5,012 clock leaf
+changes along them, and the floorplan check reads a longest chain of 1,489
+flops with the engines' own lists. The row for a chain of 1,501 flops was
+removed from ``signoff/pending``.
+
+Corner columns
+--------------
+
+In r23 the above register took the vertical engine's corner results and fed
+the corner segments' P select, so the whole register was pulled between the
+engines. Commit ccf0724 holds the corner columns of each above strip (luma
+12 to 15, chroma 6 and 7 of each plane) in a register of their own at 16
+lanes, with its own clock gate, loaded from the above-row store and by the
+macroblock edge's corner segment. The rest of the above register loads from
+the store alone. The cycle behaviour is unchanged and no flop is added. A
+first version that kept a copy of the corner columns and staged the result
+a cycle needed 515 more flops, and the stitch then needed 33 chains of
+1,500 against 32, so it was replaced before any layout.
+
+The 4-lane netlist is byte-identical (MD5 03bf334b... before and after).
+At 16 lanes the bench passes all nine runs in the simulator with the checks
+of ``tests/x16_checks.sv`` bound in, and the ROI fetch case passes its
+filter run.
+
+Results
+-------
+
+Global route of the top, ``make x16-top-timing`` at SS (``5_1_grt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - r23 (5243104)
+     - r25 (ccf0724, 46e7863)
+     - trial T1
+   * - worst setup
+     - -201.5
+     - -183.2
+     - -260.4
+   * - setup TNS (ns), failing endpoints
+     - -127.6, 2,041
+     - -112.5, 2,174
+     - -80.3, 1,674
+   * - fetch (window buffer)
+     - -201.5
+     - -179.4
+     - -195.1
+   * - window buffer, other
+     - -161.8
+     - -183.2 (slot counter to the corner P register)
+     - -113.0
+   * - read select (to engine pins)
+     - -192.9
+     - -156.8
+     - -200.4 (corner P register to the vertical engine)
+   * - reset fanout
+     - -184.5
+     - -153.6
+     - -77.3
+   * - strength unit
+     - -103.7
+     - -121.6
+     - -88.7
+   * - other
+     - -106.8
+     - -164.0 (above-row store's write stage into the SRAM input register)
+     - -260.4 (the same path)
+
+Trial T1 decoded the corner segments' selects per stream, from a flop per
+stream that says its slot comes next and from each stream's own record
+port (the 4-lane netlist unchanged, nine bench runs passing). Its worst
+path moved to the above-row store and the corner P register moved away
+from the vertical engine, so it was not kept and not routed.
+
+The routed top of r25 (``make x16-top-route``, cores 4-11, 8 threads, 40
+minutes of routing) has 142,965 signal nets, none without wires, and no
+router violation. CI's steps on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``x16-top-route-check``
+     - PASS, 142,965 signal nets, 0 router violations
+   * - ``x16-flow-gate-top``
+     - 8 passed; setup -137.9 ps and hold -21.9 ps, both listed
+   * - ``x16-check-floorplan-top``
+     - 11 passed; utilization 68.4% listed, longest chain 1,489
+   * - ``x16-early-top``
+     - SIGNOFF PARTIAL, 5 passed (lock, placement, exceptions, constrained,
+       sdc), as the step expects
+   * - ``x16-equivalence``
+     - EQUIVALENT at all three levels
+
+Not done
+--------
+
+The top still misses setup by about 140 ps and hold by 22 ps on the routed
+layout. The ECO stage, the GDS, the views and the top's sign-off were not
+run on this layout, nor were its clock report, flat timing and summed drop.
+The picture ``doc/layout_x16.png`` is of this routed layout (``5_route``),
+before the ECO stage. The window buffer covers nearly all of the standard
+cell area between the two SRAM bands and both engines, so its selects and
+its reset span the die. The next steps are a smaller core utilization or a
+larger outline, and register stages on the window buffer's die-wide selects
+and reset, each judged at global route.
