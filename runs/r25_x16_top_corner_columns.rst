@@ -29,7 +29,10 @@ first, so its stitch, and everything after it, differed.
 Commit 15bba34 commits each engine's chain lengths beside its views
 (``views/x16/<engine>/scan_chains.csv``, written by ``x16-<engine>-views``),
 has the stitch read them, and counts them among the stitch's stage inputs.
-The top stops if final views lack them.
+The top stops if final views lack them. A clone of 6281aa6 at CI's path,
+with an empty HOME and no engine built, then routed the top of this record
+byte for byte (``5_route.odb`` 96125bb4..., every stage digest equal) and
+passed the route check with 142,965 signal nets and no router violation.
 
 Scan reorder
 ------------
@@ -63,6 +66,18 @@ At 16 lanes the bench passes all nine runs in the simulator with the checks
 of ``tests/x16_checks.sv`` bound in, and the ROI fetch case passes its
 filter run.
 
+Bench sign-off at 16 lanes
+--------------------------
+
+CI's step ``make x16-bench-signoff`` on 6281aa6 (the RTL of ccf0724):
+lock, design, bench (13 of 13), coverage (4 of 4; lines 100.0%, branches
+99.3% by the design's bench alone) and mutants (2 of 2) pass. The draw
+has six survivors. Five are the survivors argued in the record of the bench
+at 16 lanes (there 4, 17, 22, 23 and 96, here 18, 17, 24, 25 and 97).
+Survivor 90 is new: ``dbf_roi.sv:249``, ``read_word[1:0] == 2'(b)``
+inverted in the enhancement layer's read request of bank 3. It was not
+analyzed and has no test yet.
+
 Results
 -------
 
@@ -75,44 +90,63 @@ Global route of the top, ``make x16-top-timing`` at SS (``5_1_grt``):
      - r23 (5243104)
      - r25 (ccf0724, 46e7863)
      - trial T1
+     - trial T2
    * - worst setup
      - -201.5
      - -183.2
      - -260.4
+     - -237.9
    * - setup TNS (ns), failing endpoints
      - -127.6, 2,041
      - -112.5, 2,174
      - -80.3, 1,674
+     - -141.7, 2,637
    * - fetch (window buffer)
      - -201.5
      - -179.4
      - -195.1
+     - -209.0 (select flop to the fetch register)
    * - window buffer, other
      - -161.8
      - -183.2 (slot counter to the corner P register)
      - -113.0
+     - -173.6 (P strip to the corner P register)
    * - read select (to engine pins)
      - -192.9
      - -156.8
      - -200.4 (corner P register to the vertical engine)
+     - -237.9 (corner columns to the horizontal engine)
    * - reset fanout
      - -184.5
      - -153.6
      - -77.3
+     - -165.6
    * - strength unit
      - -103.7
      - -121.6
      - -88.7
+     - -83.6
    * - other
      - -106.8
      - -164.0 (above-row store's write stage into the SRAM input register)
      - -260.4 (the same path)
+     - -142.4
 
 Trial T1 decoded the corner segments' selects per stream, from a flop per
 stream that says its slot comes next and from each stream's own record
-port (the 4-lane netlist unchanged, nine bench runs passing). Its worst
-path moved to the above-row store and the corner P register moved away
-from the vertical engine, so it was not kept and not routed.
+port. Trial T2 made the selects flops, one per stream and segment, loaded
+a cycle ahead from the segment that each slot expects next (a slot's
+records come in a fixed order), with an assertion that holds the
+expectation to the record at the head; the assertion fired on a wrong
+successor. Both left the 4-lane netlist unchanged and passed the nine bench
+runs at 16 lanes. In T1 the worst path moved to the above-row store and
+the corner P register away from the vertical engine; in T2 the selects
+start at flops, but the fetch from the four streams' P strips into lanes 0
+to 3 still misses by 209 ps and the other classes got worse. Neither was
+kept or routed. The corner segment gathers its rows from every lane of a
+stream's P strip into lanes 0 to 3, and the engines take lanes 0 to 7 on
+their north edge and 8 to 15 on their south edge, so the gather crosses
+the vertical engine.
 
 The routed top of r25 (``make x16-top-route``, cores 4-11, 8 threads, 40
 minutes of routing) has 142,965 signal nets, none without wires, and no
@@ -135,14 +169,64 @@ router violation. CI's steps on it:
    * - ``x16-equivalence``
      - EQUIVALENT at all three levels
 
+ECO stage
+---------
+
+``make x16-top-final`` took the routed top through fill, GDS and
+extraction and ran the ECO stage's three rounds (10 minutes)::
+
+    eco.tcl: before: setup WNS -137.89 ps, TNS -51504.22 ps, 1506 endpoints failing
+    eco.tcl: before: hold WNS -21.88 ps, TNS -157.23 ps, 41 endpoints failing
+    eco.tcl: round 1: setup WNS -171.09 ps, TNS -32628.31 ps, 1292 endpoints failing
+    eco.tcl: round 2: setup WNS -199.17 ps, TNS -36169.64 ps, 1427 endpoints failing
+    eco.tcl: round 3: setup WNS -108.12 ps, TNS -32169.53 ps, 1395 endpoints failing
+    eco.tcl: round 3: worst setup slack -108.12 ps, worst hold slack 0.69 ps
+
+Each round left no router violation. The stage fails on the endpoints that
+still miss and writes ``7_eco`` for inspection. Failing setup endpoints on
+its extracted wires, by the units that they join, at SS with the
+constraints read as ``make x16-top-timing`` reads them (1,936 endpoints,
+against the ECO stage's own count of 1,395; the difference was not
+traced):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Endpoints
+     - Worst (ps)
+   * - window buffer, horizontal engine pins (read select)
+     - 351
+     - -108.1
+   * - window buffer, vertical engine pins (read select)
+     - 218
+     - -70.9
+   * - window buffer, window buffer (corner selects, fetch)
+     - 400
+     - -68.4
+   * - sample input ports, input port
+     - 511
+     - -52.7
+   * - strength unit, window buffer (records into the fetch)
+     - 146
+     - -44.4
+   * - strength unit, strength unit
+     - 73
+     - -65.3
+   * - above-row store, its SRAM input registers
+     - 6
+     - -104.6
+   * - others (reset fanout, sequencer, output ready, engine results)
+     - 231
+     - -94.9 to -0.9
+
 Not done
 --------
 
-The top still misses setup by about 140 ps and hold by 22 ps on the routed
-layout. The ECO stage, the GDS, the views and the top's sign-off were not
-run on this layout, nor were its clock report, flat timing and summed drop.
-The picture ``doc/layout_x16.png`` is of this routed layout (``5_route``),
-before the ECO stage. The window buffer covers nearly all of the standard
+The top still misses setup by 108 ps after the ECO stage. Its clock report,
+flat timing and summed drop were not run on this layout. The picture
+``doc/layout_x16.png`` is of the routed layout (``5_route``), before the
+ECO stage. The window buffer covers nearly all of the standard
 cell area between the two SRAM bands and both engines, so its selects and
 its reset span the die. The next steps are a smaller core utilization or a
 larger outline, and register stages on the window buffer's die-wide selects
