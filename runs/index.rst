@@ -342,11 +342,11 @@ follows the table.
      - 42,514
    * - r25 the 96-channel top with the above register's corner columns apart
      - RTL ccf0724, flow 46e7863
-     - flow to routing; ECO stage not run; not signed off
+     - ECO stage; sign-off with ``--record``: SIGNOFF FAIL, 25 passed (slack, clocks, electrical, levels)
      - 96,022 synthesized
-     - -137.9 (routed, flow gate)
-     - -112.5 (global route)
-     - -21.9 (routed, flow gate)
+     - -95.7 (sign-off, SS; -137.9 routed, flow gate)
+     - -15.3 (sign-off)
+     - +1.2 (sign-off; -21.9 routed, flow gate)
      - n/a
      - 0
      - 42,738 (synthesis)

@@ -75,8 +75,14 @@ lock, design, bench (13 of 13), coverage (4 of 4; lines 100.0%, branches
 has six survivors. Five are the survivors argued in the record of the bench
 at 16 lanes (there 4, 17, 22, 23 and 96, here 18, 17, 24, 25 and 97).
 Survivor 90 is new: ``dbf_roi.sv:249``, ``read_word[1:0] == 2'(b)``
-inverted in the enhancement layer's read request of bank 3. It was not
-analyzed and has no test yet.
+inverted in the enhancement layer's read request of bank 3, so bank 3 is
+read with the row of every bank 0 to 2 word and not with its own. A bank
+3 word then returns the row as read with the bank 2 word before it, which
+is stale only if the rasterizer had not yet written it at that read. A
+temporary monitor over the nine runs at 16 lanes (not committed) counted
+27 bank-3 reads of the enhancement map, each written before its row's
+bank-2 read, so no run reaches the case. It needs a run in which the map
+reader catches the rasterizer at a bank-2 word; none was written.
 
 Results
 -------
@@ -220,13 +226,55 @@ traced):
      - 231
      - -94.9 to -0.9
 
+Sign-off of the top
+-------------------
+
+``make x16-signoff-run-top SIGNOFF_FLAGS=--record`` on the ``7_eco``
+layout, with the views rebuilt from it (2 h 35 min, beside other runs)::
+
+    SIGNOFF FAIL burbot_dbf_x16 (not signed off): 25 passed; failed: slack, clocks, electrical, levels; open: goals
+    fail setup/func/SS: -0.095673 ns (at least 0), u_wbuf.hp_pick[1][5]$_DFF_P_/QN to u_hedge/edge_p[392]; 942 of 87744 endpoints miss, by 15.27 ns in all
+    fail output_setup/func/SS: -0.052245 ns (at least 0), u_core_rst_sync/stage2$_DFF_P_/QN to flt_out_valid; 2 of 613 endpoints miss
+    fail slew/func/SS: 21 pins over; worst rebuffer20220/A 0.458 ns (at most 0.32)
+    fail port_skew/func/SS/core_clk: 0.049324 ns (at most 0.0356); 1 of 1247 port registers over
+    fail slew/func/TT: 108.25 ps (at most 60), u_bs.g_side[1].g_luma[0].record_q[11]$_DFF_P_/CLK; 4 of 41302 pins over
+    fail dbf_vedge: build/x16/signoff/dbf_vedge/report.json says PASS, but changed since: rtl/dbf_wbuf.sv
+
+Bench, coverage, mutants, gatesim (18 of 18), equivalence, crossings,
+structure, grid, macros, LVS, DRC, routing, power (213.87 mW at TT, an
+estimate), IR drop, parasitics and corners pass; hold passes at +1.2 ps.
+``levels`` fails because both engines' sign-off reports predate the change
+to ``rtl/dbf_wbuf.sv``, which the engines' own configurations list; the
+engines' netlists do not depend on that file, but their sign-off was not
+run again. The goal reads open on its throughput row. Sign-off's setup
+figure (-95.7 ps) is better than the ECO stage's own (-108.1 ps), and
+both fail. ``runs/signoff.csv`` holds the run's figures.
+
 Not done
 --------
 
-The top still misses setup by 108 ps after the ECO stage. Its clock report,
+The top still misses setup by 96 to 108 ps after the ECO stage. Its clock report,
 flat timing and summed drop were not run on this layout. The picture
 ``doc/layout_x16.png`` is of the routed layout (``5_route``), before the
-ECO stage. The window buffer covers nearly all of the standard
+ECO stage.
+
+The worst path after the ECO stage shows the budget at the engines' P
+inputs. The read select flop ``hp_pick[1][5]`` is clocked at 410.6 ps, the
+horizontal engine's clock pin at 216.6 ps, and the engine's model asks for
+209.9 ps of setup there, so the select, its fanout and the 8-way AND-OR
+have about 300 ps, of which the flop's clock-to-output (116.8 ps into
+fanout 7) and four buffer stages take 220 ps. The next steps we see, each
+to be judged at global route:
+
+* corner segments on the lanes that hold their rows (segment ``k`` on the
+  quad of ``k - 1``, its P through the normal P select and its Q through
+  the fetch register from the next quad), so that no operand crosses the
+  engine; the top's 32 chains of 1,500 flops hold 356 more flops at most,
+  which rules out a 512-bit corner P register;
+* the engines' P input budgets against their own slack (both engines sign
+  off with about 30 ps to spare);
+* the input capture registers' clocks, whose hold repair costs the sample
+  inputs up to 53 ps of setup after the ECO stage. The window buffer covers nearly all of the standard
 cell area between the two SRAM bands and both engines, so its selects and
 its reset span the die. The next steps are a smaller core utilization or a
 larger outline, and register stages on the window buffer's die-wide selects

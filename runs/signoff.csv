@@ -18,25 +18,25 @@ burbot_dbf,setup_slack_ns,0.021448
 burbot_dbf,synth_cells,103065
 burbot_dbf,timed_endpoints,164176
 burbot_dbf,wire_length_um,1.61049e+06
-burbot_dbf_x16,bench_frame_pair_cycles,13.4
+burbot_dbf_x16,bench_frame_pair_cycles,24.23
 burbot_dbf_x16,bench_lanes,16
-burbot_dbf_x16,bench_pair_cycles,12
-burbot_dbf_x16,bench_workload_end_ns,4997.5
-burbot_dbf_x16,bench_workload_start_ns,3459.6
-burbot_dbf_x16,cell_area_um2,22772.3
+burbot_dbf_x16,bench_pair_cycles,24
+burbot_dbf_x16,bench_workload_end_ns,9344.3
+burbot_dbf_x16,bench_workload_start_ns,6268.4
+burbot_dbf_x16,cell_area_um2,25052.9
 burbot_dbf_x16,core_area_um2,80534.5
 burbot_dbf_x16,die_area_um2,81812
 burbot_dbf_x16,excepted_endpoints,8
 burbot_dbf_x16,exceptions,8
-burbot_dbf_x16,hold_slack_ns,0.004592
+burbot_dbf_x16,hold_slack_ns,0.001184
 burbot_dbf_x16,max_delays_ns,2.136
-burbot_dbf_x16,pair_cycles_at_16_lanes,12
+burbot_dbf_x16,pair_cycles_at_16_lanes,24
 burbot_dbf_x16,period_ns,0.712
-burbot_dbf_x16,power_mw,219.994
-burbot_dbf_x16,setup_slack_ns,0.000328
-burbot_dbf_x16,synth_cells,88554
-burbot_dbf_x16,timed_endpoints,175660
-burbot_dbf_x16,wire_length_um,1.65489e+06
+burbot_dbf_x16,power_mw,213.87
+burbot_dbf_x16,setup_slack_ns,-0.095673
+burbot_dbf_x16,synth_cells,95984
+burbot_dbf_x16,timed_endpoints,176712
+burbot_dbf_x16,wire_length_um,2.18305e+06
 dbf_hedge,cell_area_um2,4362.23
 dbf_hedge,core_area_um2,6088.61
 dbf_hedge,die_area_um2,6438.53
