@@ -1,7 +1,9 @@
 // Boundary strength and filter thresholds for every edge of both layers.
 module dbf_bs
   import dbf_pkg::*;
-(
+#(
+  parameter int LANES = LANES_DEFAULT
+) (
   input  logic              clk,
   input  logic              rst,
   input  logic              test_mode,
@@ -504,9 +506,13 @@ module dbf_bs
 
   // CORNER SEGMENTS
   // Segment 3 of each horizontal edge (luma columns 12 to 15, chroma columns
-  // 6 and 7) is filtered by the vertical engine on the last column strip,
-  // before the next macroblock's left edge reads that strip, so it travels
-  // with the vertical records and the horizontal records carry bS 0 there.
+  // 6 and 7) is filtered on the last column strip, before the next
+  // macroblock's left edge reads that strip, and the horizontal edge records
+  // carry bS 0 there. At 4 lanes the horizontal engine filters the segments,
+  // so they travel ahead of the macroblock's horizontal edges. With more
+  // lanes the vertical engine filters them after the vertical edges.
+  localparam int CORNER_SIDE = (LANES == 4) ? 1 : 0;
+
   typedef struct packed {
     logic [3:0][2:0] bs;
     index_pair_t     luma_edge;
@@ -547,6 +553,8 @@ module dbf_bs
   for (genvar side = 0; side < 2; side++) begin : g_side
     localparam int DEPTH = (side == 0) ? 2 : 4;
     localparam int AW = (side == 0) ? 1 : 2;
+    localparam bit HAS_CORNERS = (side == CORNER_SIDE);
+    localparam bit CORNERS_FIRST = HAS_CORNERS & (side == 1);
 
     mb_result_t      entry [2][DEPTH];
     corner_t         corner_entry [2][DEPTH];
@@ -592,7 +600,7 @@ module dbf_bs
 
         assign entry[l][e] = stored;
 
-        if (side == 0) begin : g_corner
+        if (side == CORNER_SIDE) begin : g_corner
           corner_t corner_stored;
 
           always_ff @(posedge entry_clk) begin
@@ -643,9 +651,12 @@ module dbf_bs
       assign free = ~valid | record_ready[side][l];
       assign issue = active & available & free & ~done & ~flush_due;
       assign issue_flush = flush_due & free;
-      assign last_mb = (head.mbx == last_x) & (head.mby == last_y) & (k == 2'd3) & (corner | (side == 1));
+      // A macroblock ends with its vertical corner segments, or with its
+      // horizontal edges, which follow the horizontal corner segments.
+      assign last_mb = (head.mbx == last_x) & (head.mby == last_y) & (k == 2'd3) & (CORNERS_FIRST ? ~corner : (corner | (side != CORNER_SIDE)));
 
-      // Side 0 sends the four vertical edges, then the four corner segments.
+      // A corner record takes the thresholds of the macroblock's horizontal
+      // edge, which a horizontal corner entry holds twice.
       always_comb begin
         if (k != 2'd0) begin
           index = head.luma_inner;
@@ -696,7 +707,7 @@ module dbf_bs
         if (rst | frame_start) begin
           luma_ptr[l] <= '0;
           k <= 2'd0;
-          corner <= 1'b0;
+          corner <= CORNERS_FIRST;
           flush_due <= 1'b0;
           done <= 1'b0;
           valid <= 1'b0;
@@ -705,8 +716,8 @@ module dbf_bs
           if (issue) begin
             k <= k + 2'd1;
             if (k == 2'd3) begin
-              corner <= (side == 0) & ~corner;
-              if (corner | (side == 1)) begin
+              corner <= HAS_CORNERS & ~corner;
+              if (CORNERS_FIRST ? ~corner : (corner | (side != CORNER_SIDE))) begin
                 luma_ptr[l] <= luma_ptr[l] + 1'b1;
               end
             end
@@ -742,7 +753,11 @@ module dbf_bs
 
     // CHROMA EMITTER
     // Base and enhancement chroma share one stream, two edges per macroblock
-    // each, and a flush record for each layer at frame end.
+    // each, and a flush record for each layer at frame end. With horizontal
+    // corner segments each layer sends a macroblock's edges and the next
+    // macroblock's segments in one turn, so that the base segments of n
+    // come between the horizontal edges of n-1 of both layers, as the
+    // vertical engine frees them.
     begin : g_chroma
       mb_result_t  head;
       corner_t     corner_head;
@@ -756,6 +771,7 @@ module dbf_bs
       logic        flush_due;
       logic        flush_layer;
       logic        last_mb;
+      logic [1:0]  pending;
       logic        valid;
       logic        done;
       logic        record_en;
@@ -772,11 +788,10 @@ module dbf_bs
       assign free = ~valid | record_ready[side][2];
       assign issue = active & available & free & ~done & ~flush_due;
       assign issue_flush = flush_due & free;
-      assign last_mb = (head.mbx == last_x) & (head.mby == last_y) & layer & k & (corner | (side == 1));
+      assign last_mb = (head.mbx == last_x) & (head.mby == last_y) & layer & k & (CORNERS_FIRST ? ~corner : (corner | (side != CORNER_SIDE)));
 
-      // Side 0 sends both layers' vertical edges, then both layers' corner
-      // segments, so that a macroblock edge's segment finds its above strip
-      // already read.
+      // Vertical corner segments follow both layers' vertical edges, so that
+      // a macroblock edge's segment finds its above strip already read.
       always_comb begin
         if (k) begin
           index = head.chroma_inner;
@@ -834,7 +849,8 @@ module dbf_bs
           chroma_ptr[1] <= '0;
           layer <= 1'b0;
           k <= 1'b0;
-          corner <= 1'b0;
+          corner <= CORNERS_FIRST;
+          pending <= 2'b00;
           flush_due <= 1'b0;
           flush_layer <= 1'b0;
           done <= 1'b0;
@@ -845,11 +861,25 @@ module dbf_bs
             k <= ~k;
             if (k) begin
               layer <= ~layer;
-              if ((side == 0) & layer) begin
+              if (((side == CORNER_SIDE) && !CORNERS_FIRST) & layer) begin
                 corner <= ~corner;
               end
-              if (corner | (side == 1)) begin
+              if (CORNERS_FIRST ? ~corner : (corner | (side != CORNER_SIDE))) begin
                 chroma_ptr[layer] <= chroma_ptr[layer] + 1'b1;
+              end
+            end
+            if (k & CORNERS_FIRST) begin
+              if (corner) begin
+                pending[layer] <= 1'b1;
+                corner <= ~pending[~layer];
+              end else begin
+                pending[layer] <= 1'b0;
+                if ((head.mbx != last_x) | (head.mby != last_y)) begin
+                  layer <= layer;
+                  corner <= 1'b1;
+                end else begin
+                  corner <= ~pending[~layer];
+                end
               end
             end
             if (last_mb) begin

@@ -78,6 +78,13 @@ module dbf_out_port
   end
 
   // CHROMA ASSEMBLY
+  // At 4 lanes a chroma strip arrives in the horizontal engine's order: Cb
+  // columns 0 to 3, Cr columns 0 to 3, Cb and Cr columns 4 and 5, then Cb
+  // and Cr columns 6 and 7.
+  localparam bit ENGINE_ORDER = LANES_DEFAULT == 4;
+  localparam int CB_COLUMN [8] = ENGINE_ORDER ? '{0, 1, 2, 3, 8, 9, 12, 13} : '{0, 1, 2, 3, 4, 5, 6, 7};
+  localparam int CR_COLUMN [8] = ENGINE_ORDER ? '{4, 5, 6, 7, 10, 11, 14, 15} : '{8, 9, 10, 11, 12, 13, 14, 15};
+
   logic [511:0] cb_beat;
   logic [511:0] cr_beat;
   logic [255:0] bottom_chroma;
@@ -86,21 +93,21 @@ module dbf_out_port
     for (int row = 0; row < 8; row++) begin
       for (int col = 0; col < 8; col++) begin
         if (row < 2) begin
-          cb_beat[8*(8*row+col) +: 8] = held_rows[8*(16*row+col) +: 8];
-          cr_beat[8*(8*row+col) +: 8] = held_rows[8*(16*row+col+8) +: 8];
+          cb_beat[8*(8*row+col) +: 8] = held_rows[8*(16*row+CB_COLUMN[col]) +: 8];
+          cr_beat[8*(8*row+col) +: 8] = held_rows[8*(16*row+CR_COLUMN[col]) +: 8];
         end else if (row < 6) begin
-          cb_beat[8*(8*row+col) +: 8] = hout_p[8*(16*(row-2)+col) +: 8];
-          cr_beat[8*(8*row+col) +: 8] = hout_p[8*(16*(row-2)+col+8) +: 8];
+          cb_beat[8*(8*row+col) +: 8] = hout_p[8*(16*(row-2)+CB_COLUMN[col]) +: 8];
+          cr_beat[8*(8*row+col) +: 8] = hout_p[8*(16*(row-2)+CR_COLUMN[col]) +: 8];
         end else begin
-          cb_beat[8*(8*row+col) +: 8] = hout_q[8*(16*(row-6)+col) +: 8];
-          cr_beat[8*(8*row+col) +: 8] = hout_q[8*(16*(row-6)+col+8) +: 8];
+          cb_beat[8*(8*row+col) +: 8] = hout_q[8*(16*(row-6)+CB_COLUMN[col]) +: 8];
+          cr_beat[8*(8*row+col) +: 8] = hout_q[8*(16*(row-6)+CR_COLUMN[col]) +: 8];
         end
       end
     end
     for (int row = 0; row < 2; row++) begin
       for (int col = 0; col < 8; col++) begin
-        bottom_chroma[8*(8*row+col) +: 8] = hout_q[8*(16*(row+2)+col) +: 8];
-        bottom_chroma[128+8*(8*row+col) +: 8] = hout_q[8*(16*(row+2)+col+8) +: 8];
+        bottom_chroma[8*(8*row+col) +: 8] = hout_q[8*(16*(row+2)+CB_COLUMN[col]) +: 8];
+        bottom_chroma[128+8*(8*row+col) +: 8] = hout_q[8*(16*(row+2)+CR_COLUMN[col]) +: 8];
       end
     end
   end

@@ -85,6 +85,12 @@ module dbf_wbuf
   localparam int GROUP = 32 * LANES;
   localparam int LANE_GROUPS = LANES / 4;
 
+  // At 4 lanes the horizontal engine filters the corner segments, and a
+  // horizontal edge takes three passes while its segment 3 columns travel
+  // beside the engine. With more lanes the vertical engine filters them.
+  localparam bit H_CORNERS = (LANES == 4);
+  localparam bit V_CORNERS = !H_CORNERS;
+
   // Streams: 0 base luma, 1 enhancement luma, 2 base chroma, 3 enhancement
   // chroma. Slots 0, 1 and 2 serve base luma, enhancement luma and chroma.
 
@@ -297,11 +303,17 @@ module dbf_wbuf
   logic       vfree_early;
   logic       vfree_same;
   logic [4:0] hunit [4];
+  logic [1:0] hpending [4];               // macroblocks whose columns 0 to 11 wait for the horizontal engine
+  logic [2:0] corners_done [4];
+  logic [2:0] last_passes [4];
+  logic       corner_clear;
   logic [3:0] hrow_valid;
   logic [3:0] fill_place;
   logic [3:0] collected;
+  logic [3:0] own_collected;
   logic [3:0] collecting;
   logic       hissue;
+  logic       hcorner;
   logic [1:0] hstream;
 
   assign vchroma = (slot == 2'd2);
@@ -311,7 +323,7 @@ module dbf_wbuf
   assign vpass_slot[1] = vpass[1];
   assign vpass_slot[2] = vpass[2];
   assign vpass_slot[3] = vpass[2];
-  assign vcorner = vrec.corner;
+  assign vcorner = V_CORNERS ? vrec.corner : 1'b0;
   assign vpass_last = (vpass_slot[slot] == 2'(PASSES - 1)) | vcorner;
 
   always_comb begin
@@ -364,11 +376,26 @@ module dbf_wbuf
 
   assign vnext_unit = 5'(PASSES * vnext_col_slot) + 5'(vpass_slot[check_slot]);
 
+  // With horizontal corner segments up to two macroblocks can wait for the
+  // horizontal engine, and the unit count is that of the older one. A
+  // column of the next macroblock lands in the rows of the one before it,
+  // and the last column of a waiting macroblock in the rows of the
+  // macroblock before that.
+  logic [2:0] waiting;
+  logic       last_column;
+  logic       pending_free;
+
+  assign waiting = {1'b0, hpending[vnext_stream]} + {2'b00, own_collected[vnext_stream]};
+  assign last_column = vrec_slot[check_slot].flush | (vrec_slot[check_slot].k == 2'd0);
+  assign pending_free = last_column ? ((waiting <= 3'd1) | (hunit[vnext_stream] > vnext_unit))
+                                    : ((waiting == 3'd0) | ((waiting == 3'd1) & (hunit[vnext_stream] > vnext_unit)));
+
   always_ff @(posedge clk) begin
-    vfree_early <= vrec_slot[check_slot].first
-                 | ~(hrow_valid[vnext_stream] | collected[vnext_stream])
-                 | (hunit[vnext_stream] > vnext_unit);
-    vfree_same  <= (hunit[vnext_stream] == vnext_unit);
+    vfree_early <= V_CORNERS ? (vrec_slot[check_slot].first
+                                | ~(hrow_valid[vnext_stream] | collected[vnext_stream])
+                                | (hunit[vnext_stream] > vnext_unit))
+                             : (vrec_slot[check_slot].first | pending_free);
+    vfree_same  <= V_CORNERS ? (hunit[vnext_stream] == vnext_unit) : 1'b0;
   end
 
   assign vcol_free = vfree_early | (hissue & (hstream == vstream) & vfree_same);
@@ -376,7 +403,17 @@ module dbf_wbuf
   // macroblock edge reads the above strip, which must already be this
   // macroblock's when the segment's operands are fetched.
   assign vissue = vrec_present & vrec_valid_slot[slot]
-                & (vcorner ? ((vrec.k != 2'd0) | corner_above_ok) : (vq_present & vcol_free));
+                & (vcorner ? ((vrec.k != 2'd0) | corner_above_ok)
+                           : (V_CORNERS ? (vq_present & vcol_free) : (vq_present & vcol_free & corner_clear)));
+
+  // CORNER ORDER
+  // With horizontal corner segments, a left edge or flush pass waits for the
+  // segments that write the P rows it reads, and each segment waits for the
+  // last vertical edge's passes over its rows (see the horizontal issue).
+  logic [2:0] corner_need;
+
+  assign corner_need = vchroma ? 3'd2 : ((vpass_slot[slot] == 2'd0) ? 3'd2 : (vpass_slot[slot] == 2'd1) ? 3'd3 : 3'd4);
+  assign corner_clear = vrec.first | ~(vrec.flush | (vrec.k == 2'd0)) | (corners_done[vstream] >= corner_need);
 
   // A record is taken in the cycle after its last pass issues, which keeps
   // the issue decision off the ready output. It leaves before the next copy
@@ -520,7 +557,7 @@ module dbf_wbuf
 
     always_comb begin
       vp_next[group] = 4'd0;
-      if (vrec_slot[group_slot_next[group]].corner) begin
+      if (V_CORNERS ? vrec_slot[group_slot_next[group]].corner : 1'b0) begin
         vp_next[group] = 4'd0;
       end else if (group_slot_next[group] == 2'd2) begin
         vp_next[group][2 + vrec_data[2].layer] = 1'b1;
@@ -648,6 +685,33 @@ module dbf_wbuf
     end
   end
 
+  // HORIZONTAL PIPELINE STAGES
+  logic       h1_valid;
+  logic [1:0] h1_slot;
+  logic [1:0] h1_stream;
+  logic [1:0] h1_pass;
+  logic       h1_last;
+  logic       h1_corner;
+  logic [1:0] h1_k;
+  logic       h1_last_edge;
+  logic       h1_top;
+  logic       h1_bottom;
+  logic [7:0] h1_mbx;
+  logic [7:0] h1_mby;
+  logic [7:0] h1_frame;
+  logic       h2_valid;
+  logic [1:0] h2_slot;
+  logic [1:0] h2_stream;
+  logic [1:0] h2_pass;
+  logic       h2_last;
+  logic       h2_corner;
+  logic [1:0] h2_k;
+  logic       h2_last_edge;
+  logic       h2_bottom;
+  logic [7:0] h2_mbx;
+  logic [7:0] h2_mby;
+  logic [7:0] h2_frame;
+
   // VERTICAL PIPELINE
   logic       v1_valid;
   logic       v1_corner;
@@ -713,7 +777,8 @@ module dbf_wbuf
   // The P strip is held as four quads of four lanes, each with its own gate.
   // An edge loads its Q result into the quads of its pass. A corner segment
   // writes its P and Q results back across the rows it read, keeping the
-  // chroma columns that it does not filter.
+  // chroma columns that it does not filter. The horizontal engine returns a
+  // segment as rows of its four columns, the vertical engine as columns.
   for (genvar stream = 0; stream < 4; stream++) begin : g_vwrite
     localparam bit CHROMA = (stream >= 2);
 
@@ -731,9 +796,21 @@ module dbf_wbuf
       logic [127:0] held;
 
       assign edge_load = v2_valid & v2_write_p & (v2_stream == 2'(stream)) & (v2_pass == 2'(PASS));
-      assign corner_p_load = v2_valid & v2_corner & (v2_stream == 2'(stream)) & ({1'b0, v2_k} == 3'(ROW_QUAD + 1));
-      assign corner_q_load = v2_valid & v2_corner & (v2_stream == 2'(stream)) & (v2_k == 2'(ROW_QUAD));
-      assign corner_source = corner_p_load ? vres_p[127:0] : vres_q[127:0];
+
+      assign corner_p_load = H_CORNERS ? (h2_valid & h2_corner & (h2_stream == 2'(stream)) & ({1'b0, h2_k} == 3'(ROW_QUAD + 1)))
+                                       : (v2_valid & v2_corner & (v2_stream == 2'(stream)) & ({1'b0, v2_k} == 3'(ROW_QUAD + 1)));
+      assign corner_q_load = H_CORNERS ? (h2_valid & h2_corner & (h2_stream == 2'(stream)) & (h2_k == 2'(ROW_QUAD)))
+                                       : (v2_valid & v2_corner & (v2_stream == 2'(stream)) & (v2_k == 2'(ROW_QUAD)));
+      assign corner_source = H_CORNERS ? (corner_p_load ? hres_p[127:0] : hres_q[127:0])
+                                       : (corner_p_load ? vres_p[127:0] : vres_q[127:0]);
+
+      if (H_CORNERS) begin : g_horizontal_corner
+        always_ff @(posedge clk) begin
+          if (!rst) begin
+            assert (!(edge_load & (corner_p_load | corner_q_load)));
+          end
+        end
+      end
 
       always_comb begin
         data = held;
@@ -742,8 +819,12 @@ module dbf_wbuf
         end else begin
           for (int row = 0; row < 4; row++) begin
             for (int c = 0; c < 4; c++) begin
-              if (!CHROMA) begin
+              if (!CHROMA && H_CORNERS) begin
+                data[32*row + 8*c +: 8] = corner_source[32*row + 8*c +: 8];
+              end else if (!CHROMA) begin
                 data[32*row + 8*c +: 8] = corner_source[32*c + 8*row +: 8];
+              end else if ((c >= 2) && H_CORNERS) begin
+                data[32*row + 8*c +: 8] = corner_source[32*row + 8*(2*(quad/2) + c - 2) +: 8];
               end else if (c >= 2) begin
                 data[32*row + 8*c +: 8] = corner_source[32*(2*(quad/2) + c - 2) + 8*row +: 8];
               end
@@ -826,6 +907,12 @@ module dbf_wbuf
 
   // Row k of a stream in either placement, as a horizontal strip. Part r of
   // the strip is row r of the tiles, and lane group q is tile column q.
+  // With horizontal corner segments a chroma strip is held in engine order:
+  // Cb columns 0 to 3, Cr columns 0 to 3, Cb and Cr columns 4 and 5, then
+  // the corner columns, Cb and Cr 6 and 7. Segment 3 then fills lane group
+  // 3 alone, as in luma, and so does the above-row store.
+  localparam int ENGINE_COLUMN [16] = '{0, 1, 2, 3, 8, 9, 10, 11, 4, 5, 12, 13, 6, 7, 14, 15};
+
   logic [511:0] row_view [4][4][2];
 
   for (genvar stream = 0; stream < 4; stream++) begin : g_row_view
@@ -837,7 +924,14 @@ module dbf_wbuf
           localparam int PLANE = q / SIDE;
           localparam int COLUMN = q % SIDE;
 
-          if (k < SIDE) begin : g_used
+          if ((k < SIDE) && (stream >= 2) && H_CORNERS) begin : g_engine_order
+            for (genvar b = 0; b < 4; b++) begin : g_byte
+              localparam int SOURCE = ENGINE_COLUMN[4*q + b];
+
+              assign row_view[stream][k][0][8*(16*row+4*q+b) +: 8] = tile[stream][SOURCE/8][k][(SOURCE%8)/4][32*row + 8*(SOURCE%4) +: 8];
+              assign row_view[stream][k][1][8*(16*row+4*q+b) +: 8] = tile[stream][SOURCE/8][(SOURCE%8)/4][k][32*row + 8*(SOURCE%4) +: 8];
+            end
+          end else if (k < SIDE) begin : g_used
             assign row_view[stream][k][0][8*(16*row+4*q) +: 32] = tile[stream][PLANE][k][COLUMN][32*row +: 32];
             assign row_view[stream][k][1][8*(16*row+4*q) +: 32] = tile[stream][PLANE][COLUMN][k][32*row +: 32];
           end else begin : g_unused
@@ -857,8 +951,13 @@ module dbf_wbuf
   logic [3:0] hrow_release;
   logic [3:0] hunit_step;
 
+  logic [2:0] hunit_add;
+  logic [3:0] hplace;
+  logic [2:0] last_columns [4];
+
   for (genvar stream = 0; stream < 4; stream++) begin : g_buffer_state
     localparam logic [1:0] LAST_COLUMN = (stream < 2) ? 2'd3 : 2'd1;
+    localparam logic [1:0] OWN_LAST = (stream < 2) ? 2'd2 : 2'd0;
     localparam int UNITS = ((stream < 2) ? 4 : 2) * PASSES;
 
     assign collected[stream] = v2_valid & v2_push & v2_last
@@ -880,7 +979,44 @@ module dbf_wbuf
       if (rst) begin
         hunit[stream] <= 5'd0;
       end else if (hunit_step[stream]) begin
-        hunit[stream] <= (hunit[stream] == 5'(UNITS - 1)) ? 5'd0 : hunit[stream] + 5'd1;
+        hunit[stream] <= H_CORNERS ? (((hunit[stream] + {2'b00, hunit_add}) >= 5'(UNITS)) ? 5'd0 : hunit[stream] + {2'b00, hunit_add})
+                                   : ((hunit[stream] == 5'(UNITS - 1)) ? 5'd0 : hunit[stream] + 5'd1);
+      end
+    end
+
+    if (V_CORNERS) begin : g_whole
+      assign own_collected[stream] = 1'b0;
+      assign hpending[stream] = 2'd0;
+      assign hplace[stream] = 1'b0;
+      assign last_columns[stream] = 3'd0;
+    end else begin : g_early
+      // A macroblock waits for the horizontal engine from its last own
+      // column on. Its segment 3 columns arrive with the next macroblock's
+      // left edge, and are counted a cycle after their write so that the
+      // engine's Q fetch, a cycle ahead of its issue, finds them.
+      logic last_written;
+
+      assign own_collected[stream] = v2_valid & v2_push & v2_last
+                                   & (v2_stream == 2'(stream)) & (v2_col_slot == OWN_LAST);
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          hpending[stream] <= 2'd0;
+          hplace[stream] <= 1'b0;
+          last_written <= 1'b0;
+          last_columns[stream] <= 3'd0;
+        end else begin
+          hpending[stream] <= hpending[stream] + {1'b0, own_collected[stream]} - {1'b0, hrow_release[stream]};
+          hplace[stream] <= hplace[stream] ^ hrow_release[stream];
+          last_written <= v2_valid & v2_push & (v2_stream == 2'(stream)) & (v2_col_slot == LAST_COLUMN);
+          last_columns[stream] <= last_columns[stream] + {2'b00, last_written} - (hrow_release[stream] ? 3'd4 : 3'd0);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst) begin
+          assert (!(own_collected[stream] & (hpending[stream] == 2'd2)));
+        end
       end
     end
   end
@@ -993,7 +1129,8 @@ module dbf_wbuf
     // The macroblock edge's corner segment writes its P result, the above
     // rows of its four columns, back into the above register, where the
     // horizontal engine reads them as they are.
-    assign corner_load = v2_valid & v2_corner & (v2_stream == 2'(stream)) & (v2_k == 2'd0);
+    assign corner_load = H_CORNERS ? (h2_valid & h2_corner & (h2_stream == 2'(stream)) & (h2_k == 2'd0))
+                                   : (v2_valid & v2_corner & (v2_stream == 2'(stream)) & (v2_k == 2'd0));
 
     if (LANE_GROUPS == 1) begin : g_corner_in_strip
       assign corner_above[stream] = '0;
@@ -1040,7 +1177,8 @@ module dbf_wbuf
         above_fresh[stream] <= 1'b0;
       end else if (returned | (above_pop[stream] & ~above_read[stream])) begin
         above_fresh[stream] <= 1'b1;
-      end else if (vissue & vcorner & (vrec.k == 2'd0) & (vstream == 2'(stream))) begin
+      end else if (H_CORNERS ? (hissue & hcorner & (hrec.k == 2'd0) & (hstream == 2'(stream)))
+                             : (vissue & vcorner & (vrec.k == 2'd0) & (vstream == 2'(stream)))) begin
         above_fresh[stream] <= 1'b0;
       end
     end
@@ -1089,7 +1227,7 @@ module dbf_wbuf
         end else begin
           for (int row = 0; row < 4; row++) begin
             for (int c = 0; c < 4; c++) begin
-              data[8*(16*row + 12 + c) +: 8] = vres_p[32*c + 8*row +: 8];
+              data[8*(16*row + 12 + c) +: 8] = H_CORNERS ? hres_p[32*row + 8*c +: 8] : vres_p[32*c + 8*row +: 8];
             end
           end
         end
@@ -1125,7 +1263,11 @@ module dbf_wbuf
         end else begin
           for (int row = 2; row < 4; row++) begin
             for (int c = 0; c < 4; c++) begin
-              data[8*(16*(row - 2) + 8*(c/2) + 6 + c%2) +: 8] = vres_p[32*c + 8*row +: 8];
+              if (H_CORNERS) begin
+                data[8*(16*(row - 2) + 12 + c) +: 8] = hres_p[32*row + 8*c +: 8];
+              end else begin
+                data[8*(16*(row - 2) + 8*(c/2) + 6 + c%2) +: 8] = vres_p[32*c + 8*row +: 8];
+              end
             end
           end
         end
@@ -1163,18 +1305,90 @@ module dbf_wbuf
   assign hchroma = (slot == 2'd2);
   assign hlayer = hchroma ? hrec.layer : slot[0];
   assign hstream = {hchroma, hlayer};
+  assign hcorner = H_CORNERS ? hrec.corner : 1'b0;
   assign hpass_slot[0] = hpass[0];
   assign hpass_slot[1] = hpass[1];
   assign hpass_slot[2] = hpass[2];
   assign hpass_slot[3] = hpass[2];
-  assign hpass_last = (hpass_slot[slot] == 2'(PASSES - 1));
+  assign hpass_last = H_CORNERS ? (hcorner | (hpass_slot[slot] == 2'(PASSES - 2))) : (hpass_slot[slot] == 2'(PASSES - 1));
   assign hlast_edge = hchroma ? (hrec.k == 2'd1) : (hrec.k == 2'd3);
 
-  assign hissue = hrec_present
-                & hrec_valid_slot[slot]
-                & hrow_valid[hstream]
-                & ((hrec.k != 2'd0) | above_full[hstream])
-                & hout_room;
+  logic hissue_corners;
+
+  assign hissue = V_CORNERS ? (hrec_present
+                               & hrec_valid_slot[slot]
+                               & hrow_valid[hstream]
+                               & ((hrec.k != 2'd0) | above_full[hstream])
+                               & hout_room)
+                            : hissue_corners;
+
+  if (V_CORNERS) begin : g_hissue_whole
+    assign hissue_corners = 1'b0;
+    assign hunit_add = 3'd1;
+  end else begin : g_hissue_corners
+    // A segment and the last pass of an edge read the rows that the same
+    // passes wrote: a segment the last vertical edge's, and an edge's
+    // segment 3 columns the next macroblock's left edge's. Luma row group
+    // k is pass k; chroma also needs Cr, two passes later.
+    logic [2:0] rows_written;
+
+    assign rows_written = {1'b0, hrec.k} + (hchroma ? 3'd3 : 3'd1);
+
+    assign hissue_corners = hrec_present
+                  & hrec_valid_slot[slot]
+                  & (hcorner ? ((last_passes[hstream] >= rows_written) & ((hrec.k != 2'd0) | corner_above_ok))
+                             : ((hpending[hstream] != 2'd0)
+                                & ((hrec.k != 2'd0) | above_full[hstream])
+                                & hout_room
+                                & ((hpass_slot[slot] != 2'd2) | (last_columns[hstream] >= rows_written))));
+
+    // The unit count moves past the tiles that each pass has read. Chroma
+    // pass 1 reads Cr columns 0 to 3 ahead of Cb columns 4 to 7, which stay
+    // in use until the last pass.
+    always_comb begin
+      if (hpass_slot[slot] == 2'd2) begin
+        hunit_add = hchroma ? 3'd3 : 3'd2;
+      end else if (hchroma & (hpass_slot[slot] == 2'd1)) begin
+        hunit_add = 3'd0;
+      end else begin
+        hunit_add = 3'd1;
+      end
+    end
+
+    for (genvar stream = 0; stream < 4; stream++) begin : g_corner_count
+      localparam logic [1:0] LAST_K = (stream < 2) ? 2'd3 : 2'd1;
+      logic moved;
+
+      assign moved = vissue & vpass_last & (vrec.flush | (vrec.k == 2'd0)) & (vstream == 2'(stream));
+
+      always_ff @(posedge clk) begin
+        if (rst | moved) begin
+          corners_done[stream] <= 3'd0;
+          last_passes[stream]  <= 3'd0;
+        end else begin
+          if (hissue & hcorner & (hstream == 2'(stream))) begin
+            corners_done[stream] <= corners_done[stream] + 3'd1;
+          end
+          if (vissue & ~vrec.flush & (vrec.k == LAST_K) & (vstream == 2'(stream))) begin
+            last_passes[stream] <= last_passes[stream] + 3'd1;
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst) begin
+          assert (!(moved & hissue & hcorner & (hstream == 2'(stream))));
+        end
+      end
+    end
+  end
+
+  if (V_CORNERS) begin : g_no_corner_count
+    for (genvar stream = 0; stream < 4; stream++) begin : g_stream
+      assign corners_done[stream] = 3'd0;
+      assign last_passes[stream]  = 3'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1189,9 +1403,9 @@ module dbf_wbuf
     hrow_release  = 4'd0;
     hunit_step    = 4'd0;
     above_consume = 4'd0;
-    hrow_release[hstream]  = hissue & hpass_last & hlast_edge;
-    hunit_step[hstream]    = hissue;
-    above_consume[hstream] = hissue & hpass_last & (hrec.k == 2'd0);
+    hrow_release[hstream]  = H_CORNERS ? (hissue & ~hcorner & hpass_last & hlast_edge) : (hissue & hpass_last & hlast_edge);
+    hunit_step[hstream]    = H_CORNERS ? (hissue & ~hcorner) : hissue;
+    above_consume[hstream] = H_CORNERS ? (hissue & ~hcorner & hpass_last & (hrec.k == 2'd0)) : (hissue & hpass_last & (hrec.k == 2'd0));
   end
 
   always_ff @(posedge clk) begin
@@ -1224,6 +1438,12 @@ module dbf_wbuf
   logic [GROUP-1:0] q_first;
   logic [GROUP-1:0] q_enh_chroma;
   logic [31:0]      q_use_enh;
+  logic             hcorner_next;     // the coming slot's horizontal record is a corner segment
+  logic [1:0]       hcorner_stream_next;
+  logic [127:0]     hcorner_p_next;
+  logic [127:0]     hcorner_q_next;
+  logic [127:0]     hcorner_p;
+  logic [LANES-1:0] hcorner_pick;
 
   for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_luma_after
     assign luma_after[group] = {1'b0, group_slot_after[group][0]};
@@ -1232,7 +1452,7 @@ module dbf_wbuf
   for (genvar stream = 0; stream < 4; stream++) begin : g_qnext
     assign next_row[stream]   = 2'(hunit[stream] / PASSES);
     assign next_group[stream] = 2'(hunit[stream] % PASSES);
-    assign next_place[stream] = ~fill_place[stream];
+    assign next_place[stream] = H_CORNERS ? hplace[stream] : ~fill_place[stream];
   end
 
   // Each row has a copy of the selects for every group of four lanes, and
@@ -1281,13 +1501,15 @@ module dbf_wbuf
     end
   end
 
+  // With horizontal corner segments the unit count skips the tiles that a
+  // pass reads beside the engine, so the group is the slot's pass.
   always_ff @(posedge clk) begin
     if (slot_after == 2'd2) begin
-      first_group <= next_group[2];
+      first_group <= H_CORNERS ? hpass_slot[2] : next_group[2];
     end else begin
-      first_group <= next_group[luma_after[0]];
+      first_group <= H_CORNERS ? hpass_slot[slot_after] : next_group[luma_after[0]];
     end
-    enh_group <= next_group[3];
+    enh_group <= H_CORNERS ? hpass_slot[2] : next_group[3];
   end
 
   // With one pass, a macroblock completed in this cycle is read in the next,
@@ -1332,8 +1554,9 @@ module dbf_wbuf
     end
   end
 
+  // A corner segment's Q rows come from the vertical window instead.
   always_ff @(posedge clk) begin
-    q_first <= first_next;
+    q_first <= H_CORNERS ? (hcorner_next ? hcorner_q_next : first_next) : first_next;
   end
 
   // Each group of four lanes has a gate of its own, enabled from its own
@@ -1382,7 +1605,8 @@ module dbf_wbuf
     localparam int LANE_GROUP = ((LANES * part / 8) % LANES) / 4;
 
     always_ff @(posedge clk) begin
-      q_use_enh[part] <= (group_slot_next[LANE_GROUP] == 2'd2) & hrec_data[2].layer;
+      q_use_enh[part] <= H_CORNERS ? ((group_slot_next[LANE_GROUP] == 2'd2) & hrec_data[2].layer & ~hrec_data[2].corner)
+                                   : ((group_slot_next[LANE_GROUP] == 2'd2) & hrec_data[2].layer);
     end
 
     assign hrd_q[LANES*part +: LANES] = q_use_enh[part] ? q_enh_chroma[LANES*part +: LANES]
@@ -1429,13 +1653,24 @@ module dbf_wbuf
 
     always_ff @(posedge clk) begin
       for (int g = 0; g < PASSES; g++) begin
-        hp_pick[lane][8*g +: 8] <= (hpass_slot[group_slot_next[LANE_GROUP]] == 2'(g)) ? hp_next[LANE_GROUP] : 8'd0;
+        hp_pick[lane][8*g +: 8] <= (hpass_slot[group_slot_next[LANE_GROUP]] == 2'(g))
+                                   ? (H_CORNERS ? (hp_next[LANE_GROUP] & {8{~hrec_slot[group_slot_next[LANE_GROUP]].corner}})
+                                                : hp_next[LANE_GROUP])
+                                   : 8'd0;
       end
+    end
+
+    if (H_CORNERS) begin : g_corner_pick
+      always_ff @(posedge clk) begin
+        hcorner_pick[lane] <= hrec_slot[group_slot_next[LANE_GROUP]].corner;
+      end
+    end else begin : g_no_corner_pick
+      assign hcorner_pick[lane] = 1'b0;
     end
 
     for (genvar row = 0; row < 4; row++) begin : g_row
       always_comb begin
-        hrd_p[8*(LANES*row+lane) +: 8] = '0;
+        hrd_p[8*(LANES*row+lane) +: 8] = H_CORNERS ? (hcorner_p[32*row + 8*lane +: 8] & {8{hcorner_pick[lane]}}) : '0;
         for (int g = 0; g < PASSES; g++) begin
           for (int source = 0; source < 8; source++) begin
             hrd_p[8*(LANES*row+lane) +: 8] = hrd_p[8*(LANES*row+lane) +: 8]
@@ -1448,7 +1683,33 @@ module dbf_wbuf
 
   assign hrd_valid  = hissue;
 
-  if (LANE_GROUPS == 1) begin : g_hrecord_one
+  if (H_CORNERS) begin : g_hrecord_engine_order
+    // In engine order chroma pass 1 holds Cr columns 0 to 3, taken as the
+    // engine's pass 2, and pass 2 holds segment 2 of both planes, taken as
+    // pass 1 with segment 3 set to segment 2. A corner record has one bS
+    // and tc0 in all four segments.
+    logic merged;
+
+    assign merged = hchroma & ~hcorner & (hpass_slot[slot] == 2'd2);
+
+    always_comb begin
+      if (hcorner) begin
+        hrd_pass[0] = 2'd0;
+      end else if (hchroma & (hpass_slot[slot] == 2'd1)) begin
+        hrd_pass[0] = 2'd2;
+      end else if (merged) begin
+        hrd_pass[0] = 2'd1;
+      end else begin
+        hrd_pass[0] = hpass_slot[slot];
+      end
+    end
+
+    assign hrd_chroma[0] = hchroma;
+    assign hrd_bs[0]     = merged ? {hrec.bs[2], hrec.bs[2:0]} : hrec.bs;
+    assign hrd_tc0[0]    = merged ? {hrec.tc0[2], hrec.tc0[2:0]} : hrec.tc0;
+    assign hrd_alpha[0]  = hrec.alpha;
+    assign hrd_beta[0]   = hrec.beta;
+  end else if (LANE_GROUPS == 1) begin : g_hrecord_one
     assign hrd_chroma[0] = hchroma;
     assign hrd_pass[0]   = hpass_slot[slot];
     assign hrd_bs[0]     = hrec.bs;
@@ -1526,7 +1787,7 @@ module dbf_wbuf
   end
 
   assign corner_stream_next = (group_slot_next[0] == 2'd2) ? {1'b1, vrec_data[2].layer} : {1'b0, group_slot_next[0][0]};
-  assign corner_next = vrec_slot[group_slot_next[0]].corner;
+  assign corner_next = V_CORNERS ? vrec_slot[group_slot_next[0]].corner : 1'b0;
   assign corner_k_next = vrec_slot[group_slot_next[0]].k;
 
   assign corner_p_bypass = v2_valid & v2_corner & (v2_stream == corner_stream_next) & (corner_k_next != 2'd0);
@@ -1570,32 +1831,78 @@ module dbf_wbuf
 
   always_ff @(posedge clk) begin
     corner_p        <= corner_p_next;
-    corner_above_ok <= above_fresh[corner_stream_next];
+    corner_above_ok <= H_CORNERS ? above_fresh[hcorner_stream_next] : above_fresh[corner_stream_next];
+  end
+
+  // HORIZONTAL CORNER READ
+  // At 4 lanes a corner segment runs on the horizontal engine, lane c on
+  // column c of its four, with the rows as the engine's P and Q rows. Both
+  // operands are fetched a cycle ahead: the Q rows from the vertical
+  // window, or from the vertical engine when its last pass over them is
+  // still in the write stage, and the P rows from the window, from the above
+  // register for the macroblock edge, or from the previous segment's Q
+  // result in the horizontal write stage.
+  assign hcorner_next = H_CORNERS & hrec_slot[group_slot_next[0]].corner;
+  assign hcorner_stream_next = (group_slot_next[0] == 2'd2) ? {1'b1, hrec_data[2].layer} : {1'b0, group_slot_next[0][0]};
+
+  if (H_CORNERS) begin : g_hcorner_read
+    logic [127:0] p_view [4][4];     // stream, segment; rows of the four columns
+    logic [127:0] q_view [4][4];
+    logic [1:0]   k_next;
+    logic         p_bypass;
+
+    for (genvar stream = 0; stream < 4; stream++) begin : g_view
+      localparam bit CHROMA = (stream >= 2);
+
+      for (genvar k = 0; k < 4; k++) begin : g_k
+        for (genvar c = 0; c < 4; c++) begin : g_column
+          localparam int PLANE = c / 2;
+          localparam int BYTE = CHROMA ? 2 + c % 2 : c;
+
+          for (genvar row = 0; row < 4; row++) begin : g_row
+            localparam int Q_LANE = CHROMA ? 8*PLANE + (4*k + row) % 8 : 4*k + row;
+            localparam int P_LANE = CHROMA ? 8*PLANE + (4*k + 4 + row) % 8 : (4*k + 12 + row) % 16;
+
+            assign q_view[stream][k][32*row + 8*c +: 8] = p_strip[stream][32*Q_LANE + 8*BYTE +: 8];
+            if (k == 0) begin : g_above
+              assign p_view[stream][k][32*row + 8*c +: 8] = above_strip[stream][8*(16*row + 12 + c) +: 8];
+            end else begin : g_strip
+              assign p_view[stream][k][32*row + 8*c +: 8] = p_strip[stream][32*P_LANE + 8*BYTE +: 8];
+            end
+          end
+        end
+      end
+    end
+
+    assign k_next = hrec_slot[group_slot_next[0]].k;
+    assign p_bypass = h2_valid & h2_corner & (h2_stream == hcorner_stream_next) & (k_next != 2'd0);
+
+    always_comb begin
+      hcorner_q_next = q_view[hcorner_stream_next][k_next];
+      if (v2_valid & v2_write_p & (v2_stream == hcorner_stream_next)) begin
+        for (int c = 0; c < 4; c++) begin
+          for (int row = 0; row < 4; row++) begin
+            if (!hcorner_stream_next[1] && (v2_pass == k_next)) begin
+              hcorner_q_next[32*row + 8*c +: 8] = vres_q[32*row + 8*c +: 8];
+            end else if (hcorner_stream_next[1] && (v2_pass == k_next + 2'(2*(c/2)))) begin
+              hcorner_q_next[32*row + 8*c +: 8] = vres_q[32*row + 8*(2 + c%2) +: 8];
+            end
+          end
+        end
+      end
+      hcorner_p_next = p_bypass ? hres_q[127:0] : p_view[hcorner_stream_next][k_next];
+    end
+
+    always_ff @(posedge clk) begin
+      hcorner_p <= hcorner_p_next;
+    end
+  end else begin : g_no_hcorner_read
+    assign hcorner_q_next = '0;
+    assign hcorner_p_next = '0;
+    assign hcorner_p = '0;
   end
 
   // HORIZONTAL PIPELINE
-  logic       h1_valid;
-  logic [1:0] h1_slot;
-  logic [1:0] h1_stream;
-  logic [1:0] h1_pass;
-  logic       h1_last;
-  logic [1:0] h1_k;
-  logic       h1_last_edge;
-  logic       h1_bottom;
-  logic [7:0] h1_mbx;
-  logic [7:0] h1_mby;
-  logic [7:0] h1_frame;
-  logic       h2_valid;
-  logic [1:0] h2_slot;
-  logic [1:0] h2_stream;
-  logic [1:0] h2_pass;
-  logic       h2_last;
-  logic [1:0] h2_k;
-  logic       h2_last_edge;
-  logic       h2_bottom;
-  logic [7:0] h2_mbx;
-  logic [7:0] h2_mby;
-  logic [7:0] h2_frame;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1630,13 +1937,96 @@ module dbf_wbuf
     h2_frame     <= h1_frame;
   end
 
+  if (H_CORNERS) begin : g_corner_stages
+    always_ff @(posedge clk) begin
+      h1_corner <= hcorner;
+      h1_top    <= hrec.top;
+      h2_corner <= h1_corner;
+    end
+  end else begin : g_no_corner_stages
+    assign h1_corner = 1'b0;
+    assign h1_top    = 1'b0;
+    assign h2_corner = 1'b0;
+  end
+
+  // SEGMENT 3 COLUMNS
+  // With horizontal corner segments an edge's segment 3 columns are final
+  // before its passes, and pass beside the engine. The Q rows are read from
+  // the shared buffer in the edge's last pass, whose unit count step keeps
+  // those tiles until the write stage. The P rows are the previous edge's,
+  // or the above register's corner columns, which the macroblock edge's
+  // segment has filtered. A top macroblock reads a zero above strip.
+  logic [127:0] column_q;           // Q rows of the columns, in the write stage
+  logic [127:0] column_p;
+
+  if (H_CORNERS) begin : g_columns
+    logic [31:0]  q_pick;           // stream, row and placement
+    logic [7:0]   p_pick;           // above strip, then P strip, of each stream
+    logic [127:0] q_rows;
+    logic         q_gclk;
+
+    always_ff @(posedge clk) begin
+      q_pick <= 32'd0;
+      q_pick[8*hstream + 2*hrec.k + {1'b0, hplace[hstream]}] <= 1'b1;
+      p_pick <= 8'd0;
+      if (h1_k != 2'd0) begin
+        p_pick[4 + h1_stream] <= 1'b1;
+      end else if (~h1_top) begin
+        p_pick[h1_stream] <= 1'b1;
+      end
+    end
+
+    always_comb begin
+      q_rows = '0;
+      for (int stream = 0; stream < 4; stream++) begin
+        for (int k = 0; k < 4; k++) begin
+          for (int place = 0; place < 2; place++) begin
+            for (int row = 0; row < 4; row++) begin
+              q_rows[32*row +: 32] = q_rows[32*row +: 32]
+                                   | (row_view[stream][k][place][8*(16*row + 12) +: 32] & {32{q_pick[8*stream + 2*k + place]}});
+            end
+          end
+        end
+      end
+    end
+
+    dbf_clock_gate u_q_gate (
+      .clk     (clk),
+      .en      ((h1_valid & h1_last & ~h1_corner) | rst),
+      .test_en (test_mode),
+      .gclk    (q_gclk)
+    );
+
+    always_ff @(posedge q_gclk) begin
+      column_q <= q_rows;
+    end
+
+    always_comb begin
+      column_p = '0;
+      for (int stream = 0; stream < 4; stream++) begin
+        for (int row = 0; row < 4; row++) begin
+          column_p[32*row +: 32] = column_p[32*row +: 32]
+                                 | (above_strip[stream][8*(16*row + 12) +: 32] & {32{p_pick[stream]}})
+                                 | (hp_strip[stream][8*(16*row + 12) +: 32] & {32{p_pick[4 + stream]}});
+        end
+      end
+    end
+  end else begin : g_no_columns
+    assign column_q = '0;
+    assign column_p = '0;
+  end
+
   // HORIZONTAL WRITE SELECT
   for (genvar stream = 0; stream < 4; stream++) begin : g_hwrite
     for (genvar g = 0; g < PASSES; g++) begin : g_group
+      localparam bit BESIDE = H_CORNERS && (g == PASSES - 1);
+
       logic gclk;
       logic load;
 
-      assign load = h2_valid & (h2_stream == 2'(stream)) & (h2_pass == 2'(g));
+      assign load = BESIDE ? (h2_valid & ~h2_corner & h2_last & (h2_stream == 2'(stream)))
+                           : (H_CORNERS ? (h2_valid & ~h2_corner & (h2_stream == 2'(stream)) & (h2_pass == 2'(g)))
+                                        : (h2_valid & (h2_stream == 2'(stream)) & (h2_pass == 2'(g))));
 
       dbf_clock_gate u_gate (
         .clk     (clk),
@@ -1648,7 +2038,7 @@ module dbf_wbuf
       logic [GROUP-1:0] hp_group;
 
       always_ff @(posedge gclk) begin
-        hp_group <= hres_q;
+        hp_group <= BESIDE ? column_q : hres_q;
       end
 
       for (genvar row = 0; row < 4; row++) begin : g_row
@@ -1667,14 +2057,23 @@ module dbf_wbuf
     assign out_p = hres_p;
     assign out_q = hres_q;
   end else begin : g_out_groups
+    // With horizontal corner segments the engine's last pass is the one
+    // before the segment 3 columns.
+    localparam int ENGINE_PASSES = H_CORNERS ? PASSES - 1 : PASSES;
+
     logic [GROUP-1:0] held_p [3][PASSES-1];
 
     for (genvar ss = 0; ss < 3; ss++) begin : g_held
-      for (genvar g = 0; g < PASSES - 1; g++) begin : g_group
+      for (genvar g = ENGINE_PASSES - 1; g < PASSES - 1; g++) begin : g_unused
+        assign held_p[ss][g] = '0;
+      end
+
+      for (genvar g = 0; g < ENGINE_PASSES - 1; g++) begin : g_group
         logic gclk;
         logic load;
 
-        assign load = h2_valid & (h2_slot == 2'(ss)) & (h2_pass == 2'(g));
+        assign load = H_CORNERS ? (h2_valid & ~h2_corner & (h2_slot == 2'(ss)) & (h2_pass == 2'(g)))
+                                : (h2_valid & (h2_slot == 2'(ss)) & (h2_pass == 2'(g)));
 
         dbf_clock_gate u_gate (
           .clk     (clk),
@@ -1697,7 +2096,7 @@ module dbf_wbuf
     // stream, which keeps the select short on the long way to the above-row
     // store.
     for (genvar row = 0; row < 4; row++) begin : g_row
-      for (genvar g = 0; g < PASSES - 1; g++) begin : g_group
+      for (genvar g = 0; g < ENGINE_PASSES - 1; g++) begin : g_group
         logic [3:0]         q_stream;
         logic [8*LANES-1:0] q_part;
 
@@ -1715,21 +2114,25 @@ module dbf_wbuf
         assign out_p[8*(16*row+LANES*g) +: 8*LANES] = held_p[h2_slot][g][8*LANES*row +: 8*LANES];
         assign out_q[8*(16*row+LANES*g) +: 8*LANES] = q_part;
       end
-      assign out_p[8*(16*row+LANES*(PASSES-1)) +: 8*LANES] = hres_p[8*LANES*row +: 8*LANES];
-      assign out_q[8*(16*row+LANES*(PASSES-1)) +: 8*LANES] = hres_q[8*LANES*row +: 8*LANES];
+      assign out_p[8*(16*row+LANES*(ENGINE_PASSES-1)) +: 8*LANES] = hres_p[8*LANES*row +: 8*LANES];
+      assign out_q[8*(16*row+LANES*(ENGINE_PASSES-1)) +: 8*LANES] = hres_q[8*LANES*row +: 8*LANES];
+      if (H_CORNERS) begin : g_beside
+        assign out_p[8*(16*row+12) +: 32] = column_p[32*row +: 32];
+        assign out_q[8*(16*row+12) +: 32] = column_q[32*row +: 32];
+      end
     end
   end
 
   // The transfer that reaches the output port two cycles later through the
   // result copy, which the port counts against its room until it arrives.
-  assign hcoming_valid  = h1_valid & h1_last;
+  assign hcoming_valid  = H_CORNERS ? (h1_valid & h1_last & ~h1_corner) : (h1_valid & h1_last);
   assign hcoming_chroma = h1_stream[1];
   assign hcoming_k      = h1_k;
   assign hcoming_last   = h1_last_edge;
   assign hcoming_bottom = h1_bottom;
 
   if (LANE_GROUPS == 1) begin : g_out_direct
-    assign hout_valid  = h2_valid & h2_last;
+    assign hout_valid  = H_CORNERS ? (h2_valid & h2_last & ~h2_corner) : (h2_valid & h2_last);
     assign hout_layer  = h2_stream[0];
     assign hout_chroma = h2_stream[1];
     assign hout_k      = h2_k;
@@ -1742,7 +2145,7 @@ module dbf_wbuf
     assign hout_q      = out_q;
 
     // ABOVE-ROW WRITE
-    assign arow_wr_en     = h2_valid & h2_last & h2_last_edge;
+    assign arow_wr_en     = H_CORNERS ? (h2_valid & h2_last & ~h2_corner & h2_last_edge) : (h2_valid & h2_last & h2_last_edge);
     assign arow_wr_layer  = h2_stream[0];
     assign arow_wr_chroma = h2_stream[1];
     assign arow_wr_addr   = h2_mbx;
