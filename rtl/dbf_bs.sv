@@ -600,7 +600,17 @@ module dbf_bs
 
         assign entry[l][e] = stored;
 
-        if (side == CORNER_SIDE) begin : g_corner
+        if (CORNERS_FIRST) begin : g_corner_bs
+          // A horizontal corner record takes the horizontal edge's
+          // thresholds, so only the segment 3 strengths are held.
+          logic [3:0][2:0] corner_bs;
+
+          always_ff @(posedge entry_clk) begin
+            corner_bs <= corner_result.bs;
+          end
+
+          assign corner_entry[l][e] = '{bs: corner_bs, default: '0};
+        end else if (side == CORNER_SIDE) begin : g_corner
           corner_t corner_stored;
 
           always_ff @(posedge entry_clk) begin
@@ -656,12 +666,12 @@ module dbf_bs
       assign last_mb = (head.mbx == last_x) & (head.mby == last_y) & (k == 2'd3) & (CORNERS_FIRST ? ~corner : (corner | (side != CORNER_SIDE)));
 
       // A corner record takes the thresholds of the macroblock's horizontal
-      // edge, which a horizontal corner entry holds twice.
+      // edge, which a horizontal entry holds itself.
       always_comb begin
         if (k != 2'd0) begin
           index = head.luma_inner;
         end else if (corner) begin
-          index = corner_head.luma_edge;
+          index = CORNERS_FIRST ? head.luma_edge : corner_head.luma_edge;
         end else begin
           index = head.luma_edge;
         end
@@ -796,7 +806,7 @@ module dbf_bs
         if (k) begin
           index = head.chroma_inner;
         end else if (corner) begin
-          index = corner_head.chroma_edge;
+          index = CORNERS_FIRST ? head.chroma_edge : corner_head.chroma_edge;
         end else begin
           index = head.chroma_edge;
         end

@@ -629,7 +629,16 @@ module dbf_wbuf
 
     always_ff @(posedge clk) begin
       vq_fetch[32*lane +: 32] <= fetched;
-      corner_use[lane] <= (lane < 4) && corner_next;
+    end
+
+    // Kept registers are never trimmed, so the vertical corner operand
+    // exists only where the vertical engine filters the segments.
+    if (V_CORNERS) begin : g_corner_use
+      always_ff @(posedge clk) begin
+        corner_use[lane] <= (lane < 4) && corner_next;
+      end
+    end else begin : g_no_corner_use
+      assign corner_use[lane] = 1'b0;
     end
 
     always_comb begin
@@ -1830,8 +1839,15 @@ module dbf_wbuf
   end
 
   always_ff @(posedge clk) begin
-    corner_p        <= corner_p_next;
     corner_above_ok <= H_CORNERS ? above_fresh[hcorner_stream_next] : above_fresh[corner_stream_next];
+  end
+
+  if (V_CORNERS) begin : g_corner_operand
+    always_ff @(posedge clk) begin
+      corner_p <= corner_p_next;
+    end
+  end else begin : g_no_corner_operand
+    assign corner_p = '0;
   end
 
   // HORIZONTAL CORNER READ
