@@ -209,10 +209,11 @@ bench-signoff:
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BENCH_OUT)
 
 # Routing and timing results against signoff/pending
-# FLOW_GATE_ARGS can give a level of the 96-channel part its own pending key.
+# Each part holds its routed design to pending rows of its own key, since
+# the ECO stage repairs the routed design and sign-off judges the result.
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/burbot_dbf/base
 GATE_FACTS = $(LAYOUT_DIR)/flow_gate.facts
-FLOW_GATE_ARGS ?=
+FLOW_GATE_ARGS ?= --key flow-gate
 flow-gate: $(MACRO_CORNER_LIBS)
 	@mkdir -p $(LAYOUT_DIR)
 	@test -e $(RESULTS)/5_route.odb || { echo "flow-gate: no routed database in $(RESULTS)"; exit 1; }

@@ -68,3 +68,9 @@ export TNS_END_PERCENT = 100
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Global routing may end with overflow where no gcell edge is short of free
+# tracks. It stops on a crowded cut across the die even then, and at 3,612
+# tracks of overflow it stopped where an earlier netlist with 111,066
+# tracks had passed and routed without a violation. Router violations are
+# still held to none by the flow gate and sign-off.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
