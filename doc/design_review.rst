@@ -27,16 +27,17 @@ First review
        the model self-test's corner case).
      - serious
      - Filter in H.264's order (specification, Edge order). Segment 3 of
-       each horizontal edge is filtered as a corner segment on lanes 0 to 3
-       of the vertical engine, between n's last vertical edge and n+1's
-       left edge, and the horizontal engine takes bS 0 there. The 12 corner
-       segments of a pair cost 12 vertical issues: 24 cycles per pair at 16
-       lanes and 60 at 4, against the goal of 12 and 48, which is missed
-       (specification, Throughput).
+       each horizontal edge is filtered as a corner segment on the strip
+       that waits as n's vertical ``P``, between n's last vertical edge and
+       n+1's left edge, and the horizontal edges take bS 0 there. At 4
+       lanes the horizontal engine filters the segments in the passes that
+       segment 3 no longer takes, and a pair takes 48 cycles, the goal. At
+       16 lanes the vertical engine filters them in issues of their own, a
+       pair takes 24 cycles against the goal of 12, and that miss is
+       listed (specification, Throughput).
      - ``filter`` (macroblock-corner frame against the model in H.264's
        order), the model self-test (corner case against a macroblock-order
-       loop), ``workload`` (pair cycles). At 4 lanes the ``filter`` run
-       fails on its drain limit.
+       loop), ``workload`` (pair cycles)
    * - R2
      - Window overflow at the hand-over between the vertical and horizontal
        windows slips the steady state to 15 cycles per pair.
@@ -211,12 +212,9 @@ serious fault was shown.
      - Traced at 4 lanes from the ``workload`` run in the simulator, with
        the slot counter and unit strobes printed every cycle. The
        specification's section Slot table holds the trace of one pair at
-       commit 5243104. Each vertical pass that writes the shared buffer
-       issues in the same cycle as the horizontal pass that frees its
-       tiles, so the buffer has no slack.
-     - ``workload`` prints ``FIGURE pair_cycles`` 60.00 at 4 lanes, and the
-       traced run shows the vertical engine busy in all 10,800 cycles of
-       its steady-state window
+       commit 3806acb, in which both engines issue in every cycle.
+     - ``workload`` prints ``FIGURE pair_cycles`` 48.00 at 4 lanes, and the
+       traced pair shows both engines busy in all 48 cycles
 
 Review of the SRAM clock gates
 ------------------------------

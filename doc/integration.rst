@@ -7,25 +7,23 @@ These notes give what the SoC must provide around it and what it gets. Port
 behaviour is in the Burbot-DBF interface note. The 96-channel part, the same
 RTL at 16 lanes, has notes of its own (96-channel part).
 
-The current design filters in H.264's edge order (RTL of commit 5243104),
-and its layout is that of record r23. It meets setup (+21.4 ps at SS) and
-hold (+6.8 ps at FF) at sign-off, both estimates since the SRAM has a
-typical view only, and its sign-off is open on throughput and on the
-bench's filter run (96-channel part, Open items). The figures of the
-24-channel part below come from that run where a row or table names r23.
-Tables that name run r13 give the layout of commit 5f2a98f (Release 1.1, in
-picture order), which the clean ``make signoff`` of commit 2929feb passed,
-and were not measured again on the new layout: pins and their layers, the
-models at the sampled ports, the static IR drop, power and the scan chain
-lengths. The abstract and Liberty
-models in ``views/`` are those of the r23 layout.
+The current design filters in H.264's edge order (RTL of commit 3806acb),
+and its layout is that of record r26, which gives its sign-off. Its setup
+and hold figures are estimates, since the SRAM has a typical view only. Tables that name
+run r23 give the layout of commit 5243104, the previous RTL in the same
+order, and were not measured again. Tables that name run r13 give the
+layout of commit 5f2a98f (Release 1.1, in picture order), which the clean
+``make signoff`` of commit 2929feb passed, and were not measured again on
+the new layouts: pins and their layers, the models at the sampled ports,
+the static IR drop, power and the scan chain lengths. The abstract and
+Liberty models in ``views/`` are those of the r26 layout.
 
 Capacity
 --------
 
 The edge engines have 4 lanes each (``LANES`` is 4, see the Burbot-DBF
 specification, Throughput), not the 16 that sized ``core_clk``. A macroblock
-pair takes 60 cycles, against the specification's goal of 48, so one block
+pair takes 48 cycles, the specification's goal at 4 lanes, so one block
 serves 24 channels of 4K30 in both layers, not 96.
 
 .. list-table:: Throughput at 1.404 GHz
@@ -36,27 +34,28 @@ serves 24 channels of 4K30 in both layers, not 96.
      - Source
    * - lanes per engine
      - 4
-     - ``FIGURE lanes``, the bench's workload on the RTL of commit 5243104
+     - ``FIGURE lanes``, the bench's workload on the RTL of commit 3806acb
        (Burbot-DBF specification, Slot table)
    * - cycles per macroblock pair, steady state
-     - 60.00
+     - 48.00
      - ``FIGURE pair_cycles``, the same run
    * - cycles per macroblock pair over whole 60 x 5 frames with up to two
        regions per layer
-     - 60.96
+     - 48.31
      - ``FIGURE frame_pair_cycles``, the same run
    * - cycles per macroblock pair over a 240 x 135 frame
-     - 60.04
+     - 48.01
      - derived in the specification, Throughput
-   * - pairs per second at 60 cycles
-     - 23.4 M
-     - 1.404 GHz / 60
+   * - pairs per second at 48 cycles
+     - 29.25 M
+     - 1.404 GHz / 48
    * - pairs per second for 24 channels of 4K30
      - 23.3 M
      - 24 x 30 x 240 x 135 macroblocks
 
-The 24-channel rate leaves 0.3% of the steady-state rate, and 0.25% over a
-240 x 135 frame, for stalls at the ports. The SoC must not route more than
+At the 24-channel rate the block is idle in 20% of its cycles, over a
+240 x 135 frame as in the steady state, which is left for stalls at the
+ports. The SoC must not route more than
 24 channels of 4K30, or the equivalent macroblock rate, to the block.
 
 Hand-off views
@@ -1269,8 +1268,20 @@ Open items
 ~~~~~~~~~~
 
 Each of the following stands with its figure in the project's list of open
-sign-off items, except the setup margin and the throughput.
+sign-off items.
 
+* The top's timing in H.264's edge order. The current top is the layout of
+  record r25 (RTL of ccf0724, whose 16-lane netlist the later RTL of
+  3806acb gives byte for byte). Its sign-off ends SIGNOFF FAIL with 25
+  checks passed: setup -95.7 ps at SS over 942 endpoints (the read select
+  to the horizontal engine worst, the reset to ``flt_out_valid`` -52.2
+  ps), 21 pins over the slew limit at SS, clock slew at 4 pins and port
+  skew at one register, and the levels check, because the engines'
+  sign-off reports are older than the working buffer's RTL. In the flow
+  the routed top reads setup -137.9 ps and hold -21.9 ps, and the ECO
+  stage ends at -108.1 ps and +0.69 ps. The tables of this part above give
+  the layouts of runs r20 and r21, in picture order, the last that signed
+  off.
 * Flat timing across the levels. The whole design meets setup and hold flat,
   but engine budgets are missed at SS. Counted pin by pin (run r22), 89
   inputs of the vertical engine and 553 inputs and 11 results of the
@@ -1283,20 +1294,12 @@ sign-off items, except the setup margin and the throughput.
 * The top's clock skew by the project's clock report, 56.1 ps at SS and 46.5
   ps at FF against its own 30 ps, after three attempts (run r21). Sign-off's
   window at the port registers is met.
-* The top's timing on the RTL of 5243104. Laid out again (run r23), the top
-  routes clean but reads setup -136.3 ps and hold -18.5 ps before the ECO
-  stage, whose first round repaired hold and left setup at -187.6 ps. It
-  was not signed off, and the figures of this part above are those of run
-  r21's layout, on the RTL in picture order.
 * The top's starting utilization, 68.4% of the core less the engines
-  against 60 +- 5% (run r23; 67.0% in r21), and its longest scan chain,
-  1,501 flops against 1,500. The outline is fixed and the engines take
-  their footprint at 60%, and the utilization moves only with the top's
-  cell area.
-* Throughput. In H.264's edge order the vertical engine also filters the
-  12 corner segments of each pair, so a pair takes 24 cycles at 16 lanes
-  against the specification's 12, and the part serves 60 channels of 4K30,
-  not 96 (Capacity). The 24-channel part takes 60 cycles against 48 and
-  keeps its 24 channels with 0.3% to spare. At 4 lanes the bench's
-  ``filter`` run fails, because its last frame (240 x 7) does not drain
-  within the run's 100,000-cycle limit at 60 cycles per pair.
+  against 60 +- 5% (runs r23 and r25; 67.0% in r21). The outline is fixed
+  and the engines take their footprint at 60%, and the utilization moves
+  only with the top's cell area.
+* Throughput. At 16 lanes a whole edge is one issue, and a macroblock's
+  four vertical edges and four corner segments are a chain of eight
+  dependent issues three cycles apart, so a pair takes 24 cycles against
+  the specification's 12, and the part serves 60 channels of 4K30, not 96
+  (Capacity).

@@ -359,17 +359,30 @@ the write stage, so that each of the three stages fits the clock.
 Segment 3 of each horizontal edge of macroblock ``n`` (luma columns 12 to
 15, chroma columns 6 and 7 of each plane) must be filtered before
 macroblock ``n+1``'s left edge reads those columns as ``p`` samples. At that
-time they are the strip that waits as ``P`` in the vertical window, so the
-vertical engine filters them there as corner segments, after ``n``'s last
-vertical edge and before ``n+1``'s left edge, one segment per issue on lanes
-0 to 3. Lane ``c`` takes column ``c`` of the four, with the rows above the
-edge as ``p3`` to ``p0`` and those below as ``q0`` to ``q3``. The segments go
-top to bottom, so each reads the rows left by the one above it, and the
-segment of the macroblock edge reads its ``p`` rows from the above register
-and writes them back there. At 16 lanes the corner columns of the above
-register are held in a register of their own, so that the rest of the above
-register has no path to or from the vertical engine. The horizontal engine
-filters the rest of each horizontal edge, with bS 0 on segment 3.
+time they are the strip that waits as ``P`` in the vertical window, and
+they are filtered there as corner segments, after ``n``'s last vertical
+edge has passed over their rows and before ``n+1``'s left edge reads them,
+one segment per issue on four lanes. Lane ``c`` takes column ``c`` of the
+four, with the rows above the edge as ``p3`` to ``p0`` and those below as
+``q0`` to ``q3``. The segments go top to bottom, so each reads the rows left
+by the one above it, and the segment of the macroblock edge reads its ``p``
+rows from the above register and writes them back there. The horizontal
+edge records carry bS 0 on segment 3.
+
+* At 4 lanes the horizontal engine filters the segments, in the passes that
+  segment 3 of each horizontal edge would otherwise take. A horizontal edge
+  takes three passes, and its segment 3 columns, final before the edge
+  starts, pass beside the engine to the output and the above-row store.
+  Segment ``k`` issues once the last vertical edge has passed over its rows
+  (luma pass ``k``, chroma passes ``k`` and ``k + 2``), and each pass of
+  ``n+1``'s left edge waits for the segments that write the rows it reads.
+  On the horizontal side a chroma strip is held in the engine's order (Cb
+  columns 0 to 3, Cr columns 0 to 3, Cb and Cr columns 4 and 5, then Cb
+  and Cr columns 6 and 7), so that segment 3 fills one pass as in luma.
+* At 16 lanes the vertical engine filters them on lanes 0 to 3, in a slot
+  of their own after the last vertical edge. The corner columns of the
+  above register are held in a register of their own, so that the rest of
+  the above register has no path to or from the vertical engine.
 
 Columns 13 to 15 of ``n`` are final only after ``n+1``'s left edge, so the
 horizontal engine works on ``n`` while the vertical engine works on ``n+1``.
@@ -382,145 +395,119 @@ One slot counter in the working buffer drives both engines. It repeats base
 luma, enhancement luma and chroma, one slot per cycle, and it never stalls.
 At ``LANES`` below 16 each edge takes ``16 / LANES`` passes in successive
 rounds of its stream's slot, and the stream's window moves after the last
-pass. A corner segment takes one round at any lane count. At 4 lanes each
-luma slot has 20 issues per macroblock pair on the vertical side (four
-edges of four passes and four corner segments), and the chroma slot has
-two edges of four passes and two corner segments for each layer. The
-chroma slot sends both layers' vertical edges before their corner
-segments, so that each layer's above strip has been read when its
-macroblock edge's segment issues. A pair therefore takes 3 x 20 = 60
-cycles, and the vertical engine sets the pace.
+pass. At 4 lanes a stream has 16 rounds per macroblock pair on each engine.
+On the vertical engine a luma slot takes a macroblock's four edges of four
+passes, and the chroma slot both layers' two edges of four passes. On the
+horizontal engine a luma slot takes the four corner segments of ``n`` and
+the four edges of ``n-1`` in three passes each, and the chroma slot the two
+corner segments and the two edges of three passes of each layer. A pair
+therefore takes 3 x 16 = 48 cycles, and both engines issue in every cycle.
 
 The table is a cycle trace of one pair in the steady state at 4 lanes. It
 comes from the bench's ``workload`` run (``+test=workload +seed=1``) in the
-simulator at commit 5243104, with a monitor bound into the design that
+simulator at commit 3806acb, with a monitor bound into the design that
 printed the slot counter and the strobes of each unit in every cycle (the
 monitor is not part of the repository). The same run prints
-``FIGURE pair_cycles 60.00`` and ``FIGURE frame_pair_cycles 60.96``, the
-second over whole 60 x 5 frames with up to two regions per layer, with
-their start, top row and bottom row. Cycle 0 is core cycle 27,413 of the
-run, in which the vertical engine issues the first base luma pass of
-macroblock ``n`` (column 30 of row 2 in the second frame). The chroma slot
-started ``n`` a cycle earlier, as cycle 59 shows for ``n+1``.
+``FIGURE pair_cycles 48.00`` and ``FIGURE frame_pair_cycles 48.31``, the
+second over whole 60 x 5 frames with up to two regions per layer. Cycle 0
+is the cycle in which the vertical engine issues the first base luma pass
+of macroblock ``n`` (column 30 of row 2 in the second frame).
 
 The notation is B and E for the layers, BL, EL, BC and EC for the streams,
 ``k`` for the edge at column or row ``4k``, ``p`` for the pass (lanes ``4p``
-to ``4p + 3`` of the edge), ``c`` for the corner segment of horizontal edge
-``k`` (``c0`` to ``c3``) and ``kind`` as in the interface note (Filtered
-beats). A sample beat is shown in the cycle in which the working buffer
-takes it, and an above-row access in the cycle in which its SRAMs see the
-request.
+to ``4p + 3`` of the edge, or the engine order of a horizontal chroma strip),
+``c`` for the corner segment of horizontal edge ``k`` (``c0`` to ``c3``) and
+``kind`` as in the interface note (Filtered beats). A sample beat is shown
+in the cycle in which the working buffer takes it, and an above-row access
+in the cycle in which the working buffer requests it.
 
-=====  ====  ============  =============  ===============  ==============  ============
-Cycle  Slot  Sample beat   Vertical pass  Horizontal pass  Above-row SRAM  Output beat
-=====  ====  ============  =============  ===============  ==============  ============
-0      BL                  BL n k0 p0                      wr BL n-2       E n-2 kind 5
-1      EL                  EL n-1 c3      EL n-2 k3 p3                     B n-2 kind 3
-2      C                   BC n k0 p1
-3      BL                  BL n k0 p1
-4      EL                  EL n k0 p0                      wr EL n-2       E n-2 kind 3
-5      C                   BC n k0 p2
-6      BL                  BL n k0 p2
-7      EL                  EL n k0 p1
-8      C                   BC n k0 p3
-9      BL                  BL n k0 p3
-10     EL    B n+1 luma 0  EL n k0 p2
-11     C                   BC n k1 p0     BC n-1 k0 p0
-12     BL                  BL n k1 p0     BL n-1 k0 p0
-13     EL                  EL n k0 p3
-14     C                   BC n k1 p1     BC n-1 k0 p1
-15     BL                  BL n k1 p1     BL n-1 k0 p1
-16     EL                  EL n k1 p0     EL n-1 k0 p0
-17     C                   BC n k1 p2     BC n-1 k0 p2
-18     BL                  BL n k1 p2     BL n-1 k0 p2
-19     EL                  EL n k1 p1     EL n-1 k0 p1
-20     C                   BC n k1 p3     BC n-1 k0 p3
-21     BL                  BL n k1 p3     BL n-1 k0 p3     rd BC n
-22     EL    B n+1 luma 1  EL n k1 p2     EL n-1 k0 p2     rd BL n
-23     C                   EC n k0 p0     BC n-1 k1 p0
-24     BL                  BL n k2 p0     BL n-1 k1 p0                     B n-1 kind 0
-25     EL                  EL n k1 p3     EL n-1 k0 p3
-26     C                   EC n k0 p1     BC n-1 k1 p1     rd EL n
-27     BL                  BL n k2 p1     BL n-1 k1 p1
-28     EL                  EL n k2 p0     EL n-1 k1 p0                     E n-1 kind 0
-29     C                   EC n k0 p2     BC n-1 k1 p2
-30     BL                  BL n k2 p2     BL n-1 k1 p2
-31     EL                  EL n k2 p1     EL n-1 k1 p1
-32     C                   EC n k0 p3     BC n-1 k1 p3
-33     BL                  BL n k2 p3     BL n-1 k1 p3
-34     EL    B n+1 luma 2  EL n k2 p2     EL n-1 k1 p2
-35     C                   EC n k1 p0     EC n-1 k0 p0     wr BC n-1       B n-1 kind 4
-36     BL                  BL n k3 p0     BL n-1 k2 p0                     B n-1 kind 5
-37     EL                  EL n k2 p3     EL n-1 k1 p3                     B n-1 kind 1
-38     C                   EC n k1 p1     EC n-1 k0 p1
-39     BL                  BL n k3 p1     BL n-1 k2 p1
-40     EL                  EL n k3 p0     EL n-1 k2 p0                     E n-1 kind 1
-41     C                   EC n k1 p2     EC n-1 k0 p2
-42     BL                  BL n k3 p2     BL n-1 k2 p2
-43     EL                  EL n k3 p1     EL n-1 k2 p1
-44     C                   EC n k1 p3     EC n-1 k0 p3
-45     BL                  BL n k3 p3     BL n-1 k2 p3     rd EC n
-46     EL    B n+1 luma 3  EL n k3 p2     EL n-1 k2 p2
-47     C     B n+1 Cb      BC n c0        EC n-1 k1 p0
-48     BL    B n+1 Cr      BL n c0        BL n-1 k3 p0                     B n-1 kind 2
-49     EL    E n+1 luma 0  EL n k3 p3     EL n-1 k2 p3
-50     C     E n+1 luma 1  BC n c1        EC n-1 k1 p1
-51     BL    E n+1 luma 2  BL n c1        BL n-1 k3 p1
-52     EL    E n+1 luma 3  EL n c0        EL n-1 k3 p0                     E n-1 kind 2
-53     C     E n+1 Cb      EC n c0        EC n-1 k1 p2
-54     BL    E n+1 Cr      BL n c2        BL n-1 k3 p2
-55     EL                  EL n c1        EL n-1 k3 p1
-56     C                   EC n c1        EC n-1 k1 p3
-57     BL                  BL n c3        BL n-1 k3 p3
-58     EL                  EL n c2        EL n-1 k3 p2
-59     C                   BC n+1 k0 p0                    wr EC n-1       E n-1 kind 4
-=====  ====  ============  =============  ===============  ==============  ============
+=====  ====  ============  =============  ===============  =================  ============
+Cycle  Slot  Sample beat   Vertical pass  Horizontal pass  Above-row request  Output beat
+=====  ====  ============  =============  ===============  =================  ============
+0      BL    B n Cr        BL n k0 p0     BL n-1 c3
+1      EL    E n luma 0    EL n-1 k3 p3   EL n-1 c2        wr EC n-2
+2      C     E n luma 1    BC n k0 p0     EC n-1 c0                           E n-2 kind 4
+3      BL    E n luma 2    BL n k0 p1     BL n-1 k0 p0                        E n-2 kind 5
+4      EL    E n luma 3    EL n k0 p0     EL n-1 c3
+5      C     E n Cb        BC n k0 p1     EC n-1 c1
+6      BL    E n Cr        BL n k0 p2     BL n-1 k0 p1
+7      EL                  EL n k0 p1     EL n-1 k0 p0
+8      C                   BC n k0 p2     BC n-1 k0 p0
+9      BL                  BL n k0 p3     BL n-1 k0 p2
+10     EL    B n+1 luma 0  EL n k0 p2     EL n-1 k0 p1
+11     C                   BC n k0 p3     BC n-1 k0 p1
+12     BL                  BL n k1 p0     BL n-1 k1 p0                        B n-1 kind 0
+13     EL                  EL n k0 p3     EL n-1 k0 p2
+14     C                   BC n k1 p0     BC n-1 k0 p2     rd BL n
+15     BL                  BL n k1 p1     BL n-1 k1 p1
+16     EL                  EL n k1 p0     EL n-1 k1 p0     rd BC n            E n-1 kind 0
+17     C                   BC n k1 p1     BC n-1 k1 p0
+18     BL                  BL n k1 p2     BL n-1 k1 p2     rd EL n
+19     EL                  EL n k1 p1     EL n-1 k1 p1
+20     C                   BC n k1 p2     BC n-1 k1 p1
+21     BL                  BL n k1 p3     BL n-1 k2 p0                        B n-1 kind 1
+22     EL    B n+1 luma 1  EL n k1 p2     EL n-1 k1 p2
+23     C                   BC n k1 p3     BC n-1 k1 p2
+24     BL                  BL n k2 p0     BL n-1 k2 p1
+25     EL                  EL n k1 p3     EL n-1 k2 p0     wr BC n-1          E n-1 kind 1
+26     C                   EC n k0 p0     BC n c0                             B n-1 kind 4
+27     BL                  BL n k2 p1     BL n-1 k2 p2                        B n-1 kind 5
+28     EL                  EL n k2 p0     EL n-1 k2 p1
+29     C                   EC n k0 p1     BC n c1
+30     BL                  BL n k2 p2     BL n-1 k3 p0                        B n-1 kind 2
+31     EL                  EL n k2 p1     EL n-1 k2 p2
+32     C                   EC n k0 p2     EC n-1 k0 p0
+33     BL                  BL n k2 p3     BL n-1 k3 p1
+34     EL    B n+1 luma 2  EL n k2 p2     EL n-1 k3 p0                        E n-1 kind 2
+35     C                   EC n k0 p3     EC n-1 k0 p1
+36     BL                  BL n k3 p0     BL n-1 k3 p2
+37     EL                  EL n k2 p3     EL n-1 k3 p1
+38     C                   EC n k1 p0     EC n-1 k0 p2     wr BL n-1
+39     BL                  BL n k3 p1     BL n c0                             B n-1 kind 3
+40     EL                  EL n k3 p0     EL n-1 k3 p2     rd EC n
+41     C                   EC n k1 p1     EC n-1 k1 p0
+42     BL                  BL n k3 p2     BL n c1          wr EL n-1
+43     EL                  EL n k3 p1     EL n c0                             E n-1 kind 3
+44     C                   EC n k1 p2     EC n-1 k1 p1
+45     BL                  BL n k3 p3     BL n c2
+46     EL    B n+1 luma 3  EL n k3 p2     EL n c1
+47     C     B n+1 Cb      EC n k1 p3     EC n-1 k1 p2
+=====  ====  ============  =============  ===============  =================  ============
 
-The trace shows where the 60 cycles go:
+The trace shows where the 48 cycles go:
 
-* The vertical engine issues in every cycle, so it is the bottleneck. Over
-  the bench's steady-state window (rows 1 to 3 of the second frame, 180
-  pairs in 10,800 cycles) the run has a vertical issue in every cycle and
-  a horizontal issue in 8,640, and the 60-cycle pattern repeats unchanged
-  across row ends. Only the above-row reads of the top row drop out.
-* In each stream the corner segments of ``n`` follow its last vertical
-  edge and come before the left edge of ``n+1`` (base luma at cycles 48,
-  51, 54 and 57). The 12 corner segments of a pair take 12 cycles of the
-  vertical engine at any lane count.
-* The horizontal engine works one macroblock behind the vertical engine.
-  In each stream it starts macroblock ``n-1`` in the cycle after that
-  macroblock's last column group is written, which is the stream's next
-  slot after the last pass of ``n``'s edge 0 (base luma at cycle 12 after
-  cycle 9). From then on each vertical pass that writes a column group of
-  ``n`` issues in the same cycle as the horizontal pass of ``n-1`` that
-  frees those tiles, which the buffer allows through its same-cycle
-  release. The horizontal engine is idle in 12 cycles of each pair (0, 2
-  to 10, 13 and 59), the slots in which base luma, enhancement luma and
-  base chroma issue the left edge that it waits for.
+* Both engines issue in every cycle. Over the bench's steady-state window
+  (rows 1 to 3 of the second frame, 180 pairs in 8,640 cycles) the pattern
+  repeats unchanged across row ends. Only the above-row reads of the top
+  row drop out.
+* In each stream corner segment ``k`` of ``n`` follows the last vertical
+  edge's pass over its rows by one round, and ``n+1``'s left edge follows
+  the segments without a gap (base luma: edge 3 at cycles 36 to 45, the
+  segments at 39 to 48, and ``n+1``'s edge 0 from cycle 48 on). The
+  enhancement luma stream runs one round behind the base luma stream,
+  because its sample beats enter after the base beats.
+* The horizontal engine takes ``n-1``'s edges between the segments. A luma
+  edge's last pass also reads the segment 3 columns, which ``n``'s left
+  edge has written one round or more before. The base chroma segments of
+  ``n`` come between the horizontal edges of ``n-1`` of both layers.
 * The sample input waits for room. A base luma beat enters in the cycle
   after the last pass of the edge that empties its input strip (cycles 10,
-  22, 34 and 46), and the chroma and enhancement beats follow in order,
-  12 beats in 60 cycles. The vertical engine never waits for samples in
-  the window. The tightest margin is the base Cr beat, which enters 11
-  cycles before the first chroma pass of its macroblock.
+  22, 34 and 46), and the chroma and enhancement beats follow in order, 12
+  beats in 48 cycles. The vertical engine never waits for samples in the
+  window. The tightest margin is the base Cr beat, which enters two cycles
+  before the first chroma pass of its macroblock.
 * A filtered beat leaves three cycles after the last pass of its edge, or
-  one cycle later behind a Cr beat (base kinds 1 and 3), and a chroma edge
-  1 gives its Cb and Cr beats in successive cycles, 12 beats in 60 cycles.
+  one cycle later behind a Cr beat, and a chroma edge 1 gives its Cb and Cr
+  beats in successive cycles, 12 beats in 48 cycles.
 * Each above-row SRAM group (the luma or chroma rows of one layer) sees one
-  read and one write per pair. Every read is requested 26 cycles before the
-  corner segment that first uses it (8 for enhancement chroma) and 50
-  cycles before the first horizontal pass.
-* The strength unit takes the descriptors of ``n+2`` at cycles 1 (base)
-  and 56 (enhancement). After each take the sequencer assembles the next
-  descriptor from four parameter beats (cycles 3 to 6, and 58 to 1), and
-  the side-information SRAMs see their reads and writes at cycles 2, 3, 57
-  and 58.
+  read and one write per pair. Every read is requested 10 to 25 cycles
+  before the corner segment that first uses it.
 
 With ``DBF_LANES`` set to 16 the same run prints ``FIGURE pair_cycles
-24.00``. The vertical engine is then busy in every cycle, 12 with edges and
-12 with corner segments, and the horizontal engine, the sample input and
-the output in 12 of 24. The horizontal engine starts ``n-1`` at cycle 3, in
-the same cycle as the vertical engine's edge 1 of ``n``.
+24.00``. The vertical engine then filters the corner segments, and is busy
+in every cycle, 12 with edges and 12 with corner segments, while the
+horizontal engine, the sample input and the output are busy in 12 of 24
+(96-channel part, Throughput).
 
 Window occupancy
 ~~~~~~~~~~~~~~~~
@@ -537,8 +524,8 @@ Per stream, in strips of 64 samples:
    * - vertical input
      - 4
      - 2 (the Cb and Cr beats)
-     - Base strips wait 50 cycles for their first pass at 4 lanes (23 at
-       16 lanes), and all four are full for 56 cycles of each pair (20 of
+     - Base strips wait 38 cycles for their first pass at 4 lanes (23 at
+       16 lanes), and all four are full for 44 cycles of each pair (20 of
        24 at 16 lanes). Both chroma beats are live until the second chroma
        edge.
    * - vertical ``P``
@@ -559,25 +546,32 @@ Per stream, in strips of 64 samples:
    * - above strip
      - 1
      - 1/2
-     - requested 8 to 26 cycles before the corner segment that first uses
+     - requested 10 to 25 cycles before the corner segment that first uses
        it and writes it back at 4 lanes (7 at 16 lanes)
 
 That is 11 strips for each luma stream and 6.5 for each chroma stream, 35
 strips or 17,920 flops in all, plus the engines' stage registers and a
-128-bit register for the ``p`` rows of a corner segment. At 4
-lanes three more registers per side hold the earlier passes of ``P``
-until the edge's one output transfer.
+128-bit register for the ``p`` rows of a corner segment. At 4 lanes two
+more registers per slot hold the horizontal engine's earlier passes of
+``P`` until the edge's one output transfer, and a 128-bit register carries
+the ``Q`` rows of the segment 3 columns beside the engine.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
 
 The strength unit drives each engine with edge records, one per edge, one
-per corner segment on the vertical side and one per flush step, on three
-valid/ready streams per engine: base luma, enhancement luma and chroma
-(base and enhancement chroma in macroblock order). A vertical luma stream
-sends a macroblock's four edges and then its four corner segments, and the
-vertical chroma stream sends both layers' edges of a macroblock and then
-both layers' corner segments.
+per corner segment and one per flush step, on three valid/ready streams per
+engine: base luma, enhancement luma and chroma (base and enhancement chroma
+in macroblock order). At 4 lanes the corner segments travel on the
+horizontal streams. A horizontal luma stream sends a macroblock's four
+corner segments and then its four edges. The horizontal chroma stream takes
+the layers in turns of a macroblock's edges and the next macroblock's
+corner segments, after a first turn of each layer's first segments, so that
+it sends the base segments of ``n`` between the edges of ``n-1`` of the two
+layers. At 16 lanes the corner segments travel on the vertical streams. A
+vertical luma stream then sends a macroblock's four edges and then its four
+corner segments, and the vertical chroma stream sends both layers' edges of
+a macroblock and then both layers' corner segments.
 The record type ``dbf_edge_t`` is declared in ``dbf_pkg``:
 
 .. list-table::
@@ -603,8 +597,9 @@ The record type ``dbf_edge_t`` is declared in ``dbf_pkg``:
      - vertical: no input strip; ``P`` leaves unfiltered (frame end)
    * - ``corner``
      - 1
-     - vertical: segment 3 of horizontal edge ``k``, filtered in ``P`` (and
-       the above register for ``k`` 0); no input strip, nothing leaves
+     - segment 3 of horizontal edge ``k``, filtered in the vertical ``P``
+       strip (and the above register for ``k`` 0); no input strip, nothing
+       leaves
    * - ``first``
      - 1
      - vertical: first strip of the frame in its stream; nothing leaves
@@ -652,53 +647,56 @@ Throughput
      - Cycles at 16 lanes
      - Busy cycles at 4 lanes, traced
    * - vertical engine
-     - 128 luma and 64 chroma line filters, 12 corner segments
+     - 128 luma and 64 chroma line filters; at 16 lanes also 12 corner
+       segments
      - 24
-     - 60 of 60
+     - 48 of 48
    * - horizontal engine
-     - 128 luma and 64 chroma line filters
+     - 96 luma and 48 chroma line filters, segment 3 excluded; at 4 lanes
+       also 12 corner segments
      - 12
-     - 48 of 60
+     - 48 of 48
    * - sample input
      - 768 bytes, 12 beats
      - 12
-     - 12 of 60
+     - 12 of 48
    * - filtered output
      - 12 beats (16 in the bottom row)
      - 12
-     - 12 of 60
+     - 12 of 48
    * - parameter input
      - 8 beats
      - 8
-     - 8 of 60
+     - 8 of 48
    * - each above-row SRAM
      - one read and one write of its layer
      - 2 of 24
-     - 2 of 60
+     - 2 of 48
 
-At ``LANES`` lanes a pair takes ``192 / LANES + 12`` cycles, because each of
-the 12 corner segments of a pair takes one vertical issue at any lane
-count. The last column is counted from the trace of the workload run over
-the bench's steady-state window (see Slot table), which leaves out the
-bottom row. The goal of one pair every 12 cycles at 16 lanes (48 at 4) is
-missed, since the vertical engine needs 24 cycles at 16 lanes and 60 at 4.
-The bottom macroblock row sends 16 beats per pair, fewer than the vertical
-engine's cycles at either lane count. The 16-lane rate is derived in
-96-channel part, Throughput.
+At 4 lanes the horizontal engine filters the 12 corner segments of a pair
+in the passes that segment 3 of its edges no longer takes, so a pair takes
+48 cycles, the goal. At 16 lanes a whole edge is one issue, and a
+macroblock's four vertical edges and four corner segments are a chain of
+eight dependent issues of its stream three cycles apart, so a pair takes 24
+cycles against the goal of 12. The last column is counted from the trace of
+the workload run over the bench's steady-state window (see Slot table),
+which leaves out the bottom row. The bottom macroblock row sends 16 beats
+per pair, fewer than the engines' cycles at either lane count. The 16-lane
+rate is derived in 96-channel part, Throughput.
 
 ``LANES`` is 4, because a lane costs about 1,500 cells at 712 ps and the
 windows do not shrink with it (runs r01 and r03): 16 lanes gave 141,500
 cells at the first synthesis and 4 lanes 104,600, then 96,800 after the
-windows were cut. A pair then takes 60 cycles (``FIGURE pair_cycles
-60.00``, Slot table), or 23.4 M pairs/s at 1.404 GHz, 0.3% above the 23.3 M
+windows were cut. A pair then takes 48 cycles (``FIGURE pair_cycles
+48.00``, Slot table), or 29.25 M pairs/s at 1.404 GHz, against the 23.3 M
 pairs/s of 24 channels of 4K30 (240 x 135 macroblocks). In the workload
-run's whole frames (``FIGURE frame_pair_cycles 60.96``, Slot table) the 120
-pairs of the top and bottom rows take 7,488 of the frame's 18,288 cycles,
-288 more than at 60 cycles each. Scaled with the frame's width, as an upper
-bound, a 240 x 135 frame takes 60 x 32,400 + 4 x 288 = 1,945,152 cycles, or
-60.04 cycles per pair, against the 60.19 that 24 channels allow. The part
-therefore serves 24 channels with 0.25% to spare, and a stall at its ports
-takes from that.
+run's whole frames (``FIGURE frame_pair_cycles 48.31``, Slot table, a
+figure rounded to 0.01) the 120 pairs of the top and bottom rows take about
+5,850 of the frame's 14,490 cycles, about 93 more than at 48 cycles each.
+Scaled with the frame's width, as an upper bound, a 240 x 135 frame takes
+48 x 32,400 + 4 x 93 = 1,555,572 cycles, or 48.01 cycles per pair, against
+the 60.19 that 24 channels allow. The part therefore serves 24 channels
+with 20% of its cycles to spare for stalls at its ports.
 
 Memories
 --------
@@ -895,8 +893,9 @@ Throughput
 At 16 lanes the vertical engine is busy 24 of 24 cycles in the steady state,
 12 with edges and 12 with corner segments, and the horizontal engine, the
 sample input and the filtered output 12 of 24 each. The bench's
-``workload`` run at 16 lanes (``+test=workload +seed=1``, simulator, commit
-5243104) prints ``FIGURE pair_cycles 24.00`` over rows 1 to 3 of its frames
+``workload`` run at 16 lanes (``+test=workload +seed=1``, simulator, commits
+5243104 and 3806acb, whose 16-lane netlists are the same) prints ``FIGURE
+pair_cycles 24.00`` over rows 1 to 3 of its frames
 and ``FIGURE frame_pair_cycles 24.23`` over whole 60 x 5 frames with up to
 two regions per layer. The 120 pairs of the top and bottom rows take 2,949
 of the frame's 7,269 cycles, 69 more than at 24 cycles each, all in the
@@ -905,7 +904,9 @@ in 24 cycles. Scaled with the frame's width, as an upper bound, a 240 x 135
 frame takes 24 x 32,400 + 4 x 69 = 777,876 cycles, or 24.01 cycles per
 pair, against the 15.0 that 96 channels of 4K30 allow (1.404 GHz over 93.3
 M pairs/s). The part therefore serves 60 channels of 4K30, and the goal of
-96 is missed.
+96 is missed. The horizontal corner segments of the 4-lane part do not help
+here, since at 16 lanes the rate is set by the chain of a macroblock's eight
+dependent vertical issues (Throughput), not by the engines' load.
 
 Outline
 ~~~~~~~

@@ -350,6 +350,16 @@ follows the table.
      - n/a
      - 0
      - 42,738 (synthesis)
+   * - r26 corner segments on the horizontal engine, the 24-channel part
+     - RTL 3806acb, flow 80ff0ed
+     - ECO stage; sign-off with ``--record`` (see the record)
+     - 105,196 synthesized
+     - +0.07 (ECO stage; -3.2 routed, flow gate)
+     - 0 (ECO stage)
+     - +5.95 (ECO stage; +1.6 routed, flow gate)
+     - 3,612 (global route)
+     - 0
+     - 43,634 (synthesis)
 
 The 96-channel part's records are ``r15_x16_first_synthesis.rst``,
 ``x16_budgets.rst`` (engine boundary budgets from Release 1.1's selects),
