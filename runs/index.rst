@@ -352,7 +352,7 @@ follows the table.
      - 42,738 (synthesis)
    * - r26 corner segments on the horizontal engine, the 24-channel part
      - RTL 3806acb, flow 80ff0ed
-     - ECO stage; sign-off with ``--record`` (see the record)
+     - ECO stage; sign-off with ``--record``: SIGNOFF FAIL, 28 passed (slack, one endpoint at -0.095 ps)
      - 105,196 synthesized
      - +0.07 (ECO stage; -3.2 routed, flow gate)
      - 0 (ECO stage)

@@ -192,3 +192,60 @@ whose top netlist is that of r25's layout) gave 42,793 um2 at effort high
 (rated 10.7% better in period times area, and larger), the balanced build
 again under the area goal, and 42,416 um2 with registers that may merge,
 against 42,738 um2. At the top's 68.4% that is about 67.9% at best.
+
+Checks beside sign-off
+----------------------
+
+On the layout of 80ff0ed and the RTL of 3806acb, run one by one beside the
+sign-off run:
+
+* flow gate: 8 passed, setup -3.2 ps on the routed design listed
+  (``flow-gate/setup``), hold +1.6 ps, 0 router violations;
+* floorplan check: 10 passed, utilization 66.4% listed;
+* ``signoff run --early`` on the placed DEF: SIGNOFF PARTIAL, 5 passed
+  (lock, placement, constrained, sdc and exceptions as the early run
+  takes them);
+* equivalence of the routed netlist with the RTL: EQUIVALENT;
+* SRAM check derate: every check widened by at least 1.10 in every mode;
+* ``slvt-share`` 14.69% and ``grid-share`` 25.43% of M6 and 26.94% of M7.
+
+``scan-shift``, ``xcheck`` and ``handoff-check`` were not run on this
+layout.
+
+Sign-off
+--------
+
+``signoff run signoff/burbot_dbf.toml --record`` on the layout above,
+beside the checks of the previous section:
+
+::
+
+    FAIL  slack        35 of 36 items passed, 2814 s
+            fail setup/func/SS: -9.5e-05 ns (at least 0), smp_in_data[413] to u_in_port.smp_capture[413]$_DFF_P_/D; 1 of 80993 endpoints miss, by 9.5e-05 ns in all
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF FAIL burbot_dbf (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, levels, faults, record
+
+Every other check passed: lock, rebuilt, size, placement, design,
+structure, grid, crossings, equiv, bench, coverage, macros, LVS, RTL,
+gatesim (18 of 18), electrical, parasitics, corners, DRC, mutants, power
+(130.93 mW at TT), IR (1.68% on VDD and VSS), routing, exceptions,
+constrained, clocks and sdc. Hold is +5.67 ps at FF. Timing, power and
+drop are estimates, since the SRAM has a typical view only.
+``runs/signoff.csv`` holds the run's figures.
+
+The one failing endpoint is a sample input against its 463 ps budget, 0.1
+ps late. The ECO stage read +0.07 ps on the flow's own extraction and
+stopped, because its rounds continue only while an endpoint fails, not
+while the worst slack is below its 5 ps margin. The miss was listed in
+``signoff/pending`` after the run (``burbot_dbf:slack:setup/func/SS``). A
+further round to the margin was not run, because it changes the layout
+of record and a second whole sign-off did not fit.
+
+Not checked
+-----------
+
+* ``handoff-check`` was not run on this layout, and the clock report row
+  keeps record r23's figures.
+* No whole ``.ci/run`` was rehearsed.
+* The 96-channel levels were not laid out or signed off again, since the
+  top's netlist is unchanged.
