@@ -75,6 +75,75 @@ proc router_violations {report} {
   return $violations
 }
 
+# HOLD BUFFERS THAT SETUP CANNOT AFFORD
+# The hold repair of earlier stages pads paths before their wires are known,
+# and the routed wires can leave a path with more hold slack than it needs and
+# less setup slack than the margin. For each endpoint below the setup margin,
+# the chain of single-load buffers into it is followed back; the first hold
+# buffer on it is removed where the endpoint's hold slack, less that buffer's
+# delay at the fast corner, still meets the hold margin. The hold repair that
+# follows restores anything that hold then misses. Times are in ps here.
+proc spare_hold_buffers {block} {
+  set names {}
+  set setup_margin [setting ECO_SETUP_MARGIN]
+  set hold_margin [setting ECO_HOLD_MARGIN]
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $setup_margin] {
+    set endpoint [get_property $path endpoint]
+    set hold [get_property $endpoint slack_min]
+    set iterm [$block findITerm [get_full_name $endpoint]]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    for {set step 0} {$step < 8} {incr step} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        break
+      }
+      set loads 0
+      set driver "NULL"
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver $term
+        } else {
+          incr loads
+        }
+      }
+      if {$driver eq "NULL" || $loads != 1} {
+        break
+      }
+      set inst [$driver getInst]
+      set name [$inst getName]
+      if {![string match {BUF*} [[$inst getMaster] getName]]} {
+        break
+      }
+      set input "NULL"
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} {
+          set input $term
+        }
+      }
+      if {$input eq "NULL"} {
+        break
+      }
+      if {[string match {hold*} $name] && ![$inst isDoNotTouch]} {
+        set out [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        set in [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+        set delay [expr {max([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise],
+                             [get_property $out arrival_min_fall] - [get_property $in arrival_min_fall])}]
+        if {$hold - $delay >= $hold_margin && [lsearch -exact $names $name] < 0} {
+          lappend names $name
+        }
+        break
+      }
+      set iterm $input
+    }
+  }
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+
 # Fill is taken out so that buffers and resized cells find room, and put
 # back once the router is done.
 proc eco_round {block output round} {
@@ -104,6 +173,9 @@ proc eco_round {block output round} {
   # REPAIR
   # Each repair runs only where its own check fails, because the hold repair
   # also pads endpoints that already meet, which widens the change.
+  if {[sta::worst_slack_cmd max] * 1e12 < [setting ECO_SETUP_MARGIN]} {
+    puts "eco.tcl: round $round: [spare_hold_buffers $block] hold buffers removed from paths below the setup margin"
+  }
   if {[sta::worst_slack_cmd max] * 1e12 < [setting ECO_SETUP_MARGIN]} {
     repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN] -skip_pin_swap
   }
@@ -259,10 +331,11 @@ if {![needs_repair] && [llength $::eco_cell_swaps] == 0} {
 
 # ROUNDS
 # Extraction after routing reads a little worse than the repair's own
-# estimate, so a path repaired to its margin can still fail by a fraction of
-# a picosecond. Another round takes those few.
+# estimate, and sign-off's extraction differs again by a fraction of a
+# picosecond, so rounds go on while any check is below its margin, not only
+# while an endpoint fails.
 set rounds [setting ECO_ROUNDS]
-for {set round 1} {$round <= $rounds && ($round == 1 || $failing > 0)} {incr round} {
+for {set round 1} {$round <= $rounds && ($round == 1 || [needs_repair])} {incr round} {
   eco_round $block $output $round
   set failing [report_slack "round $round"]
 }
