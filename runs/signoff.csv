@@ -4,20 +4,20 @@ burbot_dbf,bench_lanes,4
 burbot_dbf,bench_pair_cycles,48
 burbot_dbf,bench_workload_end_ns,18581.1
 burbot_dbf,bench_workload_start_ns,12429.4
-burbot_dbf,cell_area_um2,24280.8
+burbot_dbf,cell_area_um2,24269.3
 burbot_dbf,core_area_um2,70872.1
 burbot_dbf,die_area_um2,72080
 burbot_dbf,excepted_endpoints,8
 burbot_dbf,exceptions,8
-burbot_dbf,hold_slack_ns,0.00567
+burbot_dbf,hold_slack_ns,0.005066
 burbot_dbf,max_delays_ns,2.136
 burbot_dbf,pair_cycles_at_16_lanes,12
 burbot_dbf,period_ns,0.712
-burbot_dbf,power_mw,130.934
-burbot_dbf,setup_slack_ns,-9.5e-05
+burbot_dbf,power_mw,130.915
+burbot_dbf,setup_slack_ns,0.004162
 burbot_dbf,synth_cells,105160
 burbot_dbf,timed_endpoints,163210
-burbot_dbf,wire_length_um,1.71465e+06
+burbot_dbf,wire_length_um,1.71452e+06
 burbot_dbf_x16,bench_frame_pair_cycles,24.23
 burbot_dbf_x16,bench_lanes,16
 burbot_dbf_x16,bench_pair_cycles,24
