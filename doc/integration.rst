@@ -8,7 +8,7 @@ behaviour is in the Burbot-DBF interface note. The 96-channel part, the same
 RTL at 16 lanes, has notes of its own (96-channel part).
 
 The current design filters in H.264's edge order (RTL of commit 3806acb),
-and its layout is that of record r26, which gives its sign-off. Its setup
+and its layout is that of record r27, which gives its sign-off. Its setup
 and hold figures are estimates, since the SRAM has a typical view only. Tables that name
 run r23 give the layout of commit 5243104, the previous RTL in the same
 order, and were not measured again. Tables that name run r13 give the
@@ -16,7 +16,7 @@ layout of commit 5f2a98f (Release 1.1, in picture order), which the clean
 ``make signoff`` of commit 2929feb passed, and were not measured again on
 the new layouts: pins and their layers, the models at the sampled ports,
 the static IR drop, power and the scan chain lengths. The abstract and
-Liberty models in ``views/`` are those of the r26 layout.
+Liberty models in ``views/`` are those of the r27 layout.
 
 Capacity
 --------
@@ -125,7 +125,7 @@ compares every setup, hold and clock-to-output arc with the Liberty model.
 The tolerance is 2 ps, which covers reading the model's load tables between
 their points.
 
-.. list-table:: Liberty models against the layout, run r23
+.. list-table:: Liberty models against the layout, run r27
    :header-rows: 1
 
    * - Corner
@@ -135,13 +135,13 @@ their points.
      - Result
    * - SS
      - 68
-     - 0.62 ps
-     - ``prm_in_ready``, late clock to output, rise
+     - 0.45 ps
+     - ``flt_out_data[0]`` and ``[511]``, late clock to output, rise
      - pass
    * - FF
      - 68
-     - 0.45 ps
-     - ``prm_in_ready``, late clock to output, rise
+     - 0.48 ps
+     - ``flt_out_data[511]``, late clock to output, rise
      - pass
 
 Pins and routing over the block
@@ -224,7 +224,7 @@ The block's ``axi_clk`` tree is built to the insertion delay of the
 balance its own clock tree to the insertion delay below, which the Liberty
 models also carry in their arcs from the clock pins.
 
-.. list-table:: Clock insertion delay, run r23 (make clock-report on the extracted layout)
+.. list-table:: Clock insertion delay, run r27 (make clock-report on the extracted layout)
    :header-rows: 1
 
    * - Corner
@@ -237,36 +237,36 @@ models also carry in their arcs from the clock pins.
      - Port registers from the mean (ps)
    * - SS
      - ``core_clk``
-     - 39,172
-     - 307.0
-     - 321.5
-     - 359.6
-     - 52.6
-     - 11.5 (bound 35.6)
+     - 38,932
+     - 342.6
+     - 367.7
+     - 411.5
+     - 68.9
+     - 24.2 (bound 35.6)
    * - SS
      - ``axi_clk``
      - 150
-     - 330.6
-     - 333.7
-     - 334.4
-     - 3.8
-     - 3.1 (bound 71.2)
+     - 347.4
+     - 349.2
+     - 350.2
+     - 2.8
+     - 1.0 (bound 71.2)
    * - FF
      - ``core_clk``
-     - 39,172
-     - 200.9
-     - 213.6
-     - 233.6
-     - 32.8
-     - 12.7 (bound 35.6)
+     - 38,932
+     - 216.1
+     - 234.5
+     - 275.1
+     - 59.0
+     - 15.5 (bound 35.6)
    * - FF
      - ``axi_clk``
      - 150
-     - 197.1
-     - 199.6
-     - 200.6
-     - 3.5
-     - 2.5 (bound 71.2)
+     - 205.2
+     - 206.9
+     - 207.9
+     - 2.7
+     - 1.0 (bound 71.2)
 
 The last column is the largest distance of a port register's clock arrival
 from the mean, against sign-off's bound of 5% of the period. The 1,196
@@ -279,8 +279,8 @@ Each SRAM's clock passes a clock gate in its wrapper that opens only in
 cycles with a request, so the SRAM sees a rising edge only when it reads or
 writes. The gate is clocked by a buffer hung on the ungated ``core_clk``
 tree, and the SRAM's clock pin still leads the wrapper's input registers.
-On the routed layout of run r23 the SRAM clock pins arrive on average
-66.2 ps (SS) and 47.8 ps (FF) ahead of the mean register arrival in the
+On the routed layout of run r27 the SRAM clock pins arrive on average
+72.0 ps (SS) and 51.3 ps (FF) ahead of the mean register arrival in the
 table.
 
 Port budgets

@@ -360,6 +360,16 @@ follows the table.
      - 3,612 (global route)
      - 0
      - 43,634 (synthesis)
+   * - r27 ECO stage to its margin, the 24-channel part
+     - RTL 3806acb, flow c382041
+     - ECO stage; sign-off with ``--record``: SIGNOFF PASS, 29 passed
+     - 105,196 synthesized
+     - +4.16 (sign-off; +5.02 ECO stage, -3.2 routed, flow gate)
+     - 0 (sign-off)
+     - +5.07 (sign-off; +5.95 ECO stage)
+     - 3,612 (global route)
+     - 0
+     - 43,634 (synthesis)
 
 The 96-channel part's records are ``r15_x16_first_synthesis.rst``,
 ``x16_budgets.rst`` (engine boundary budgets from Release 1.1's selects),
