@@ -18,3 +18,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 puts "top_cts.tcl: [llength $::engine_clock_pins] engine clock pins taken off the clock"
+
+# CLOCK GATE COPIES
+# Register clock gates whose registers the placer spread far apart are
+# copied by place (top_gate_clone.tcl) where X16_GATE_CLONE_SPAN is set.
+if {[info exists ::env(X16_GATE_CLONE_SPAN)] && $::env(X16_GATE_CLONE_SPAN) ne ""} {
+  source [file join [file dirname [info script]] top_gate_clone.tcl]
+}
