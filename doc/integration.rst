@@ -1277,9 +1277,13 @@ sign-off items.
   to the horizontal engine worst, the reset to ``flt_out_valid`` -52.2
   ps), 21 pins over the slew limit at SS, clock slew at 4 pins and port
   skew at one register, and the levels check, because the engines'
-  sign-off reports are older than the working buffer's RTL. In the flow
-  the routed top reads setup -137.9 ps and hold -21.9 ps, and the ECO
-  stage ends at -108.1 ps and +0.69 ps. The tables of this part above give
+  sign-off reports were older than the working buffer's RTL (both engines
+  signed off again on the RTL of 3806acb in run r27). In the flow that
+  layout's routed top reads setup -137.9 ps and hold -21.9 ps, and the ECO
+  stage ends at -108.1 ps and +0.69 ps. The flow now copies the top's
+  register clock gates by place before the clock tree (run r27): the
+  routed top then reads setup -121.8 ps and hold +2.3 ps, and its ECO
+  stage and sign-off have not been run. The tables of this part above give
   the layouts of runs r20 and r21, in picture order, the last that signed
   off.
 * Flat timing across the levels. The whole design meets setup and hold flat,
@@ -1291,9 +1295,14 @@ sign-off items.
   a top layout held to the budgets took this to 21 pins and 15.3 ps, with
   both engines signed off, but the top's sign-off read setup 2.0 ps short at
   47 sample-input ports, so it is not the delivered layout (run r22).
-* The top's clock skew by the project's clock report, 56.1 ps at SS and 46.5
-  ps at FF against its own 30 ps, after three attempts (run r21). Sign-off's
-  window at the port registers is met.
+* The top's clock skew by the project's clock report, 136.3 ps at SS and
+  123.9 ps at FF on the layout of run r25, against its own 30 ps (56.1 and
+  46.5 ps in run r21, after three attempts). With the clock gates copied
+  by place, the routed and extracted top of run r27 clocks its registers
+  at 343.9 ps on average and at 391.1 ps at the latest at SS, against
+  404.0 and 504.4 ps on r25's routed top (both before the ECO stage); the
+  project's clock report was not run on it. Sign-off's window
+  at the port registers is met on r25's layout.
 * The top's starting utilization, 68.4% of the core less the engines
   against 60 +- 5% (runs r23 and r25; 67.0% in r21). The outline is fixed
   and the engines take their footprint at 60%, and the utilization moves

@@ -385,4 +385,6 @@ route), ``r20_x16_engines.rst`` (both engines again) and
 sign-off) and ``r22_x16_engine_budgets.rst`` (every level rebuilt and
 signed off again, engine pins over budget, and the trial of later budgets
 and a top held to them), and ``r25_x16_top_corner_columns.rst`` (CI's own top layout, the
-scan reorder, and the top on the corner columns held apart).
+scan reorder, and the top on the corner columns held apart), and
+``r27_eco_margin.rst`` (both engines signed off again, and the top's
+clock gates copied by place, routed).

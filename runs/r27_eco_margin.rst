@@ -148,9 +148,89 @@ swings by round more than the change moves it. The database was not kept
 and the top's layout of record stays r25's. A rebuild of the top's ECO
 stage now runs this version.
 
+Engines
+-------
+
+Both engines' sign-off reports predated the window buffer RTL of 4c2deda
+and 3806acb, which their configurations list because their benches run the
+whole design; their netlists and layouts did not change. Both were signed
+off again on their layouts of record with ``--record`` (commit 7473827,
+cores 0-11 and 0-6, one after the other): ``dbf_vedge`` SIGNOFF PASS, 27
+passed, setup +29.8 ps, hold +3.6 ps; ``dbf_hedge`` SIGNOFF PASS, 27
+passed, setup +30.0 ps, hold +3.6 ps. The figures equal those in
+``runs/signoff.csv``, which did not change.
+
+96-channel top: clock gates copied by place
+-------------------------------------------
+
+The project's clock report, run for the first time on the top's layout of
+record r25 (``make x16-own-clock-report-top``), reads core_clk skew
+136.3 ps at SS and 123.9 ps at FF (56.1 and 46.5 ps on r21's layout). At
+SS the mean arrival is 405.4 ps and 1,621 registers arrive more than
+35 ps after it, all but four in the window buffer; the latest (505.5 ps)
+are a transposer tile's registers. Their clock path: the main tree reaches
+the tile's clock gate at 238.4 ps, and the gate's own sub-tree of four
+BUFx6f stages drives 28 to 38 fF each with 62 to 75 ps slews, so it adds
+261 ps. The tile's 128 registers span 148 to 359 um in x and 95 to 224 um
+in y: the placer spreads them to where they are read. 128 of the top's
+285 clock gates have registers spanning over 100 um (width plus height).
+With the wires estimated at global route the same tree reads 199 to 375
+ps, so the tail appears only once the clock is routed, and global route
+cannot judge it.
+
+``flow/x16/top_gate_clone.tcl``, sourced by the top's tree step where
+``X16_GATE_CLONE_SPAN`` is set, copies each register clock gate whose
+registers span more than that (80 um) into clusters by place, at least
+``X16_GATE_CLONE_MIN_SINKS`` (24) registers a copy, each copy on the same
+clock, enable and test enable and placed at its cluster's centre, before
+the tree is built. On the top it made 438 copies of 134 gates.
+
+The trial ran in a separate checkout of 7473827 with the two settings in
+the environment, at 8 threads. Every stage to placement repeated r25's
+(``3_3_place_gp`` 6f756759...). Results, each against r25's same stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r25
+     - gate copies
+   * - global route, setup WNS / TNS / failing (SS)
+     - -183.2 ps / -112.5 ns / 2,174
+     - -241.7 ps / -147.8 ns / 2,243
+   * - routed, router violations (``x16-top-route-check``)
+     - 0
+     - 0 (138,451 signal nets)
+   * - routed and extracted, register clock arrival at SS, mean / latest
+     - 404.0 / 504.4 ps (``6_final``)
+     - 343.9 / 391.1 ps (``5_route``, extracted here)
+   * - routed and extracted, setup WNS / TNS / failing (SS)
+     - -137.9 ps / -53.6 ns / 1,791
+     - -118.2 ps / -46.2 ns / 1,328
+   * - routed and extracted, hold WNS (FF)
+     - -21.9 ps
+     - +3.1 ps
+   * - CI's flow gate on the route
+     - setup -137.9 ps, hold -21.9 ps
+     - setup -121.8 ps (listed), hold +2.3 ps
+   * - CI's floorplan check
+     - 11 passed, utilization listed
+     - 11 passed, utilization listed, longest chain 1,489
+
+At global route the copies read worse: an enable now reaches up to 12
+gates each, and the reset fanout class, which ends on the gates' enables,
+fell from -153.6 to -198.2 ps. After routing the reset fanout reads
+-92.1 ps, and the worst setup paths are the vertical engine's results into
+the fetch register (-118.2 ps), the read selects (-98.8 ps) and the fetch
+(-92.5 ps). The setting was kept in the top's flow (``flow/x16/top/config.mk``),
+so CI now routes this top, and its flow gate rows were brought to these
+figures. The ECO stage and sign-off were not run on it, and the project's
+clock report was not run on it either.
+
 Not done
 --------
 
-* The 96-channel top still misses timing, and was neither laid out again
-  nor signed off.
+* The 96-channel top still misses timing. Its flow with the clock gate
+  copies was routed but not taken through the ECO stage, its views and
+  picture are still those of record r25, and it was not signed off.
 * No whole ``.ci/run`` was rehearsed on these commits.
