@@ -1282,8 +1282,8 @@ sign-off items.
   layout's routed top reads setup -137.9 ps and hold -21.9 ps, and the ECO
   stage ends at -108.1 ps and +0.69 ps. The flow now copies the top's
   register clock gates by place before the clock tree (run r27): the
-  routed top then reads setup -121.8 ps and hold +2.3 ps, and its ECO
-  stage and sign-off have not been run. The tables of this part above give
+  routed top then reads setup -121.8 ps and hold +2.3 ps; the ECO stage,
+  run once on it, ended at -384.6 ps, and it was not signed off. The tables of this part above give
   the layouts of runs r20 and r21, in picture order, the last that signed
   off.
 * Flat timing across the levels. The whole design meets setup and hold flat,

@@ -224,13 +224,30 @@ fell from -153.6 to -198.2 ps. After routing the reset fanout reads
 the fetch register (-118.2 ps), the read selects (-98.8 ps) and the fetch
 (-92.5 ps). The setting was kept in the top's flow (``flow/x16/top/config.mk``),
 so CI now routes this top, and its flow gate rows were brought to these
-figures. The ECO stage and sign-off were not run on it, and the project's
-clock report was not run on it either.
+figures. The project's clock report was not run on it, and it was not
+signed off.
+
+The ECO stage (``make x16-top-final`` in the same checkout) ran once on
+it and failed::
+
+    top_eco_clock: u_hedge lead error +49.4 ps at SS and +33.9 ps at FF ...; +28.4 and +25.4 ps with BUFx8_ASAP7_75t_SL/BUFx4f_ASAP7_75t_SL
+    top_eco_clock: u_vedge lead error +18.7 ps at SS and +10.5 ps at FF ...; +0.2 and +1.0 ps with BUFx8_ASAP7_75t_SL/BUFx8_ASAP7_75t_SL
+    eco.tcl: before: setup WNS -121.83 ps, TNS -70550.92 ps, 1868 endpoints failing
+    eco.tcl: round 1: 405 hold buffers removed ...  setup WNS -154.60 ps, TNS -53509.97 ps, 1563 endpoints failing
+    eco.tcl: round 2: 92 hold buffers removed ...   setup WNS -450.64 ps, TNS -52568.30 ps, 1551 endpoints failing
+    eco.tcl: round 3: 108 hold buffers removed ...  setup WNS -384.57 ps, TNS -53065.38 ps, 1566 endpoints failing
+
+Hold stays met in every round. The total falls by a quarter, but the worst
+path jumps by 300 ps in the second round; that path was not traced. The
+horizontal engine's clock lead is 28 ps off its target after the stage's
+resize, since the top's own registers now clock 60 ps earlier on average
+while the engine's pin stays where the tree step hung it. Its output was
+not kept.
 
 Not done
 --------
 
 * The 96-channel top still misses timing. Its flow with the clock gate
-  copies was routed but not taken through the ECO stage, its views and
+  copies was routed; its one ECO stage run failed, its views and
   picture are still those of record r25, and it was not signed off.
 * No whole ``.ci/run`` was rehearsed on these commits.
