@@ -1280,10 +1280,11 @@ sign-off items.
   sign-off reports were older than the working buffer's RTL (both engines
   signed off again on the RTL of 3806acb in run r27). In the flow that
   layout's routed top reads setup -137.9 ps and hold -21.9 ps, and the ECO
-  stage ends at -108.1 ps and +0.69 ps. The flow now copies the top's
-  register clock gates by place before the clock tree (run r27): the
-  routed top then reads setup -121.8 ps and hold +2.3 ps; the ECO stage,
-  run once on it, ended at -384.6 ps, and it was not signed off. The tables of this part above give
+  stage ends at -108.1 ps and +0.69 ps. A trial that copied the top's
+  register clock gates by place before the clock tree (run r27) routed at
+  setup -121.8 ps and hold +2.3 ps, but its ECO stage ended at -384.6 ps
+  and the equivalence check of its netlist was inconclusive; the flow does
+  not use it. The tables of this part above give
   the layouts of runs r20 and r21, in picture order, the last that signed
   off.
 * Flat timing across the levels. The whole design meets setup and hold flat,
@@ -1297,8 +1298,9 @@ sign-off items.
   47 sample-input ports, so it is not the delivered layout (run r22).
 * The top's clock skew by the project's clock report, 136.3 ps at SS and
   123.9 ps at FF on the layout of run r25, against its own 30 ps (56.1 and
-  46.5 ps in run r21, after three attempts). With the clock gates copied
-  by place, the routed and extracted top of run r27 clocks its registers
+  46.5 ps in run r21, after three attempts). In the trial that copied the
+  clock gates by place (not used by the flow), the routed and extracted
+  top of run r27 clocks its registers
   at 343.9 ps on average and at 391.1 ps at the latest at SS, against
   404.0 and 504.4 ps on r25's routed top (both before the ECO stage); the
   project's clock report was not run on it. Sign-off's window

@@ -387,4 +387,4 @@ signed off again, engine pins over budget, and the trial of later budgets
 and a top held to them), and ``r25_x16_top_corner_columns.rst`` (CI's own top layout, the
 scan reorder, and the top on the corner columns held apart), and
 ``r27_eco_margin.rst`` (both engines signed off again, and the top's
-clock gates copied by place, routed).
+clock gates copied by place in a trial, routed, not used).

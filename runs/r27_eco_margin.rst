@@ -222,9 +222,7 @@ gates each, and the reset fanout class, which ends on the gates' enables,
 fell from -153.6 to -198.2 ps. After routing the reset fanout reads
 -92.1 ps, and the worst setup paths are the vertical engine's results into
 the fetch register (-118.2 ps), the read selects (-98.8 ps) and the fetch
-(-92.5 ps). The setting was kept in the top's flow (``flow/x16/top/config.mk``),
-so CI now routes this top, and its flow gate rows were brought to these
-figures. The project's clock report was not run on it, and it was not
+(-92.5 ps). The project's clock report was not run on it, and it was not
 signed off.
 
 The ECO stage (``make x16-top-final`` in the same checkout) ran once on
@@ -244,10 +242,23 @@ resize, since the top's own registers now clock 60 ps earlier on average
 while the engine's pin stays where the tree step hung it. Its output was
 not kept.
 
+CI's equivalence step for the top (``make x16-equivalence-top``), run in
+the same checkout on that ECO output (which differs from the route only in
+buffers and sizes), ended INCONCLUSIVE after its 1,800 s budget: 2,717
+registers had no partner, and 637 registers of the synthesized netlist
+stayed unknown. The cause was not traced. The last CI run on record,
+which routed the top with the copies set, failed at the same step with
+the same verdict ("no relation between the registers was found"), 22 of
+23 steps passed. Commit 89f7082 had set the copies
+in the top's flow; they were set off again before landing, with the
+script and its hook kept, so CI routes the top of record r25 and the flow
+gate rows are r25's.
+
 Not done
 --------
 
-* The 96-channel top still misses timing. Its flow with the clock gate
-  copies was routed; its one ECO stage run failed, its views and
-  picture are still those of record r25, and it was not signed off.
+* The 96-channel top still misses timing and was not signed off. The
+  clock gate copies, which shorten its clock tree, are off until the
+  equivalence check proves the netlist with them and the ECO stage's jump
+  in its second round is understood.
 * No whole ``.ci/run`` was rehearsed on these commits.

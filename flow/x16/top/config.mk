@@ -66,11 +66,9 @@ export X16_ENGINE_CHAIN_FILES
 export PRE_CTS_TCL = $(X16_TOP_SCRIPTS)/top_cts.tcl
 export CTS_ARGS = -library asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120 $(ROUTER_CTS_ARGS)
 export BURBOT_SRAM_CLOCK_LEAD = 45
-# Register clock gates whose registers span more than 80 um are copied by
-# place before the tree is built, at least 24 registers a copy
-# (top_gate_clone.tcl).
-export X16_GATE_CLONE_SPAN = 80
-export X16_GATE_CLONE_MIN_SINKS = 24
+# top_gate_clone.tcl copies register clock gates by place before the tree
+# where X16_GATE_CLONE_SPAN (um) and X16_GATE_CLONE_MIN_SINKS are set. They
+# are unset: equivalence of the netlist with the copies was not proven.
 X16_ENGINE_INSERTION_FILES ?= $(PROJECT_ROOT)/views/x16/vedge/insertion.txt $(PROJECT_ROOT)/views/x16/hedge/insertion.txt
 export X16_ENGINE_INSERTION_FILES
 export X16_ENGINE_INSERTION_DEFAULT ?= 150
