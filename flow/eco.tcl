@@ -173,7 +173,8 @@ proc eco_round {block output round} {
   # REPAIR
   # Each repair runs only where its own check fails, because the hold repair
   # also pads endpoints that already meet, which widens the change.
-  if {[sta::worst_slack_cmd max] * 1e12 < [setting ECO_SETUP_MARGIN]} {
+  # ECO_SPARE_HOLD_BUFFERS=0 leaves the hold buffers in place.
+  if {[optional ECO_SPARE_HOLD_BUFFERS] ne "0" && [sta::worst_slack_cmd max] * 1e12 < [setting ECO_SETUP_MARGIN]} {
     puts "eco.tcl: round $round: [spare_hold_buffers $block] hold buffers removed from paths below the setup margin"
   }
   if {[sta::worst_slack_cmd max] * 1e12 < [setting ECO_SETUP_MARGIN]} {

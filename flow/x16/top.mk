@@ -341,6 +341,10 @@ X16_TOP_ECO_STAMP = $(X16_TOP_ECO_OUTPUT).inputs
 # load limit: on f21ff96 the routed test-mode net of the vertical engine
 # ended 0.3% over its slew limit at SS in sign-off's run.
 X16_TOP_ECO_SLEW_MARGIN ?= 10
+# The hold buffers stay in at the top: on the routed top of record r25 the
+# rounds that removed them ended at -234.2 ps setup, against -108.1 ps
+# without (record r27).
+X16_TOP_ECO_SPARE_HOLD_BUFFERS ?= 0
 .PHONY: x16-top-eco x16-top-eco-stage
 x16-top-eco:
 	@test -e $(X16_TOP_ECO_INPUT) || { echo "x16-top-eco: no routed database in $(X16_TOP_RESULTS)"; exit 1; }
@@ -352,7 +356,7 @@ x16-top-eco:
 	  ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_THREADS=$(X16_TOP_CORES) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
-	  ECO_SLEW_MARGIN=$(X16_TOP_ECO_SLEW_MARGIN) ECO_CLOCK_TCL=$(X16_TOP_FLOW)/top_eco_clock.tcl X16_ENGINE_INSERTION_FILES='$(strip $(X16_TOP_INSERTION_FILES))' \
+	  ECO_SLEW_MARGIN=$(X16_TOP_ECO_SLEW_MARGIN) ECO_SPARE_HOLD_BUFFERS=$(X16_TOP_ECO_SPARE_HOLD_BUFFERS) ECO_CLOCK_TCL=$(X16_TOP_FLOW)/top_eco_clock.tcl X16_ENGINE_INSERTION_FILES='$(strip $(X16_TOP_INSERTION_FILES))' \
 	  $(X16_TOP_PIN) $(ROUTER_EXE) -exit $(PROJECT_ROOT)/flow/eco.tcl > $(X16_TOP_ECO_LOG) 2>&1 || status=$$?; \
 	  grep '^eco.tcl:' $(X16_TOP_ECO_LOG); \
 	  test -e $(X16_TOP_ECO_OUTPUT).def || { tail -20 $(X16_TOP_ECO_LOG); exit 1; }; \
@@ -369,7 +373,7 @@ x16-top-eco:
 	  fi
 
 x16-top-eco-stage:
-	@hash="$$(cat $(X16_TOP_ECO_INPUT) $(X16_TOP_RESULTS)/6_final.spef $(PROJECT_ROOT)/flow/eco.tcl $(X16_TOP_FLOW)/top_eco_clock.tcl $(X16_TOP_INSERTION) $(ECO_SDC) $(X16_TOP_ENGINE_GDS) | sha256sum | cut -c1-64) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS) $(X16_TOP_ECO_SLEW_MARGIN)"; \
+	@hash="$$(cat $(X16_TOP_ECO_INPUT) $(X16_TOP_RESULTS)/6_final.spef $(PROJECT_ROOT)/flow/eco.tcl $(X16_TOP_FLOW)/top_eco_clock.tcl $(X16_TOP_INSERTION) $(ECO_SDC) $(X16_TOP_ENGINE_GDS) | sha256sum | cut -c1-64) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS) $(X16_TOP_ECO_SLEW_MARGIN) $(X16_TOP_ECO_SPARE_HOLD_BUFFERS)"; \
 	  if [ -e $(X16_TOP_ECO_OUTPUT).gds ] && [ "$$(cat $(X16_TOP_ECO_STAMP) 2>/dev/null)" = "$$hash" ]; then \
 	    echo "x16-top-eco: $(X16_TOP_ECO_OUTPUT) is current"; \
 	  else \
