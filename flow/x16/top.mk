@@ -119,7 +119,8 @@ X16_TOP_STAGE_INPUTS = \
   2_4_floorplan_pdn:$(X16_TOP_FLOW)/top_pdn.tcl 2_4_floorplan_pdn:$(X16_TOP_FLOW)/top_post_pdn.tcl \
   3_1_place_gp_skip_io:$(X16_TOP_FLOW)/top_scan_stitch.tcl $(foreach file,$(X16_TOP_CHAIN_FILES),3_1_place_gp_skip_io:$(file)) \
   $(foreach file,$(FLOW_FILE)/cts.tcl $(X16_TOP_FLOW)/top_test_mode_tree.tcl \
-    $(X16_TOP_FLOW)/top_cts.tcl $(X16_TOP_FLOW)/top_post_cts.tcl $(X16_TOP_FLOW)/top_engine_clock.tcl \
+    $(X16_TOP_FLOW)/top_cts.tcl $(X16_TOP_FLOW)/top_gate_clone.tcl $(X16_TOP_FLOW)/top_gate_place.tcl \
+    $(X16_TOP_FLOW)/top/config.mk $(X16_TOP_FLOW)/top_post_cts.tcl $(X16_TOP_FLOW)/top_engine_clock.tcl \
     $(X16_TOP_FLOW)/top_scan_reorder.tcl $(PROJECT_ROOT)/tools/tools.mk $(X16_TOP_INSERTION),4_1_cts:$(file))
 
 .PHONY: x16-top-inputs x16-top-floorplan x16-top-place x16-top-cts x16-top-grt x16-top-route x16-top-final

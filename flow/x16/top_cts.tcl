@@ -25,3 +25,10 @@ puts "top_cts.tcl: [llength $::engine_clock_pins] engine clock pins taken off th
 if {[info exists ::env(X16_GATE_CLONE_SPAN)] && $::env(X16_GATE_CLONE_SPAN) ne ""} {
   source [file join [file dirname [info script]] top_gate_clone.tcl]
 }
+
+# CLOCK GATES AT THEIR REGISTERS
+# Register clock gates far from their registers are moved to them
+# (top_gate_place.tcl) where X16_GATE_PLACE_DISTANCE is set.
+if {[info exists ::env(X16_GATE_PLACE_DISTANCE)] && $::env(X16_GATE_PLACE_DISTANCE) ne ""} {
+  source [file join [file dirname [info script]] top_gate_place.tcl]
+}

@@ -69,6 +69,10 @@ export BURBOT_SRAM_CLOCK_LEAD = 45
 # top_gate_clone.tcl copies register clock gates by place before the tree
 # where X16_GATE_CLONE_SPAN (um) and X16_GATE_CLONE_MIN_SINKS are set. They
 # are unset: equivalence of the netlist with the copies was not proven.
+# top_gate_place.tcl moves register clock gates to their registers' median
+# place before the tree where X16_GATE_PLACE_DISTANCE (um) is set. It is
+# unset: on r25's placement the routed top read -124.5 ps, but the ECO stage
+# ended at -217.0 ps against -108.1 ps without the moves (record r28).
 X16_ENGINE_INSERTION_FILES ?= $(PROJECT_ROOT)/views/x16/vedge/insertion.txt $(PROJECT_ROOT)/views/x16/hedge/insertion.txt
 export X16_ENGINE_INSERTION_FILES
 export X16_ENGINE_INSERTION_DEFAULT ?= 150
