@@ -1272,21 +1272,21 @@ sign-off items.
 
 * The top's timing in H.264's edge order. The current top is the layout of
   record r25 (RTL of ccf0724, whose 16-lane netlist the later RTL of
-  3806acb gives byte for byte). Its sign-off ends SIGNOFF FAIL with 25
-  checks passed: setup -95.7 ps at SS over 942 endpoints (the read select
-  to the horizontal engine worst, the reset to ``flt_out_valid`` -52.2
-  ps), 21 pins over the slew limit at SS, clock slew at 4 pins and port
-  skew at one register, and the levels check, because the engines'
-  sign-off reports were older than the working buffer's RTL (both engines
-  signed off again on the RTL of 3806acb in run r27). In the flow that
+  3806acb gives byte for byte), rebuilt from an empty build folder in run
+  r28 with its views byte for byte the committed ones. Its sign-off (run
+  r28) ends SIGNOFF OPEN with 26 checks passed, so the part is not signed
+  off; what fails, each item listed: setup -95.7 ps at SS over 942 endpoints (the
+  read select to the horizontal engine worst), the reset to
+  ``flt_out_valid`` -52.2 ps, 21 pins over the slew limit at SS and 2 at TT
+  and FF, port skew at one register at SS and TT, and clock slew at 4 pins
+  at TT; every other check passes, levels included. In the flow that
   layout's routed top reads setup -137.9 ps and hold -21.9 ps, and the ECO
-  stage ends at -108.1 ps and +0.69 ps. A trial that copied the top's
-  register clock gates by place before the clock tree (run r27) routed at
-  setup -121.8 ps and hold +2.3 ps, but its ECO stage ended at -384.6 ps
-  and the equivalence check of its netlist was inconclusive; the flow does
-  not use it. The tables of this part above give
-  the layouts of runs r20 and r21, in picture order, the last that signed
-  off.
+  stage ends at -108.1 ps and +0.69 ps. Trials that copied the register
+  clock gates by place (run r27) or moved them to their registers (run
+  r28) before the clock tree routed at -121.8 and -124.5 ps, but their ECO
+  stages ended at -384.6 and -217.0 ps; the flow uses neither. The tables
+  of this part above give the layouts of runs r20 and r21, in picture
+  order, the last that signed off.
 * Flat timing across the levels. The whole design meets setup and hold flat,
   but engine budgets are missed at SS. Counted pin by pin (run r22), 89
   inputs of the vertical engine and 553 inputs and 11 results of the

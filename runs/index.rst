@@ -370,6 +370,26 @@ follows the table.
      - 3,612 (global route)
      - 0
      - 43,634 (synthesis)
+   * - r28 the 96-channel top of r25 rebuilt from an empty build, its misses listed
+     - RTL ccf0724 (netlist of 3806acb), flow 60df35e
+     - ECO stage; sign-off with ``--record``: SIGNOFF OPEN, 26 passed (slack, clocks, electrical and goals on listed rows)
+     - 96,022 synthesized
+     - -95.7 (sign-off, SS; -108.1 ECO stage, -137.9 routed, flow gate)
+     - -15.3 (sign-off)
+     - +1.2 (sign-off; -21.9 routed, flow gate)
+     - n/a
+     - 0
+     - 42,738 (synthesis)
+   * - r28 trial: register clock gates moved to their registers before the tree
+     - RTL ccf0724, flow b7c5ad3 with X16_GATE_PLACE_DISTANCE=10
+     - ECO stage (not kept)
+     - 96,022 synthesized
+     - -217.0 (ECO stage; -124.5 routed, flow gate; -287.6 global route)
+     - -47.6 (ECO stage)
+     - +2.0 (ECO stage; -19.5 routed)
+     - n/a
+     - 0
+     - 42,738 (synthesis)
 
 The 96-channel part's records are ``r15_x16_first_synthesis.rst``,
 ``x16_budgets.rst`` (engine boundary budgets from Release 1.1's selects),
@@ -387,4 +407,7 @@ signed off again, engine pins over budget, and the trial of later budgets
 and a top held to them), and ``r25_x16_top_corner_columns.rst`` (CI's own top layout, the
 scan reorder, and the top on the corner columns held apart), and
 ``r27_eco_margin.rst`` (both engines signed off again, and the top's
-clock gates copied by place in a trial, routed, not used).
+clock gates copied by place in a trial, routed, not used), and
+``r28_x16_top_rebuilt.rst`` (the part rebuilt and signed off again, the
+top's misses listed, and the clock gates moved to their registers in a
+trial).
