@@ -248,7 +248,7 @@ buffers and sizes), ended INCONCLUSIVE after its 1,800 s budget: 2,717
 registers had no partner, and 637 registers of the synthesized netlist
 stayed unknown. The cause was not traced. The last CI run on record,
 which routed the top with the copies set, failed at the same step with
-the same verdict ("no relation between the registers was found"), 22 of
+the same verdict (no registers of the two netlists related), 22 of
 23 steps passed. Commit 89f7082 had set the copies
 in the top's flow; they were set off again before landing, with the
 script and its hook kept, so CI routes the top of record r25 and the flow

@@ -3,8 +3,8 @@ r28 96-channel part rebuilt: engines signed off, the top's misses listed
 
 The last CI run on record failed at its 96-channel equivalence step: the
 top that it routed carried the register clock gate copies of commit
-89f7082, and the equivalence check of that netlist ended INCONCLUSIVE
-("no relation between the registers was found"), with 22 of 23 steps
+89f7082, and the equivalence check of that netlist ended without an
+answer (it related no registers of the two netlists), with 22 of 23 steps
 passed. This record covers the copies set off again (8a12af9), the ECO
 stage's hold buffer removal set off at the top (60df35e), the 96-channel
 part rebuilt from an empty build folder, both engines and the top signed
@@ -124,7 +124,7 @@ rounds.
 
 What fails after the ECO stage, on its own extraction at SS
 (``flow/x16/top_timing.tcl`` on 7_eco with 7_eco.spef), and where the
-time goes by the router's ``report_failing_paths`` (skew is the capture
+time goes by the router's own report of failing paths (skew is the capture
 clock less the launch clock):
 
 .. list-table::
